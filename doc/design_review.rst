@@ -1,0 +1,81 @@
+=====================
+Design review record
+=====================
+
+.. sectnum::
+
+Findings
+========
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. The table lists each fault that was
+shown with its failing case, its severity (S serious, M minor), the fix now
+in the design, and the test or run that covers it. Bench runs are named by
+their plusargs in ``design.json``.
+
+==== === ======================================== ========================================== ==========================================
+Id   Sev Failing case                             Fix                                        Covered by
+==== === ======================================== ========================================== ==========================================
+R1   S   Back-to-back pairs: the next pair was    px_ready rises only when the re-estimator  test=back2back (every record against the
+         taken after the peak fit and its         has at most 1,024 cycles of buffer 2       model, tile period); bank conflict
+         forward transform wrote buffer 2 while   reads left; the next forward transform     assertions in pcr_banks; the sequencer's
+         the re-estimator still read it           waits for buf_free, asserted never to wait  no-wait assertion
+R2   S   Two pairs in flight shared one latency   Sequence number latched per pair at its    test=back2back checks sequence numbers
+         and one sequence counter                 last beat; two deadline counters in        and the latency of every record
+                                                  pcr_result
+R3   S   A one-cycle core event was missed on     Core events held two clk cycles; bus       test=regs on both bus phases, counters
+         one bus phase; a bus command acted twice commands become one clk pulse              against the number of records
+R4   S   BIST from idle never got a clock edge;   Request enters ungated logic, drains the   test=bist_idle, test=bist_busy; A_BIST_EN
+         during a tile A_MEN was high when        block, idles every enable around each      rule assertion in pcr_sram_bank
+         A_BIST_EN rose                           A_BIST_EN change, then grants BIST
+R5   S   A reset of one domain changed flops and  Both clocks run in reset; every flop takes test=reset_core, test=reset_bus,
+         ports between clock edges                its domain's synchronized reset; minimum   test=reset_both; crossings in sign-off
+                                                  lengths stated
+R6   S   Core reset alone: a bus write was        Core-side addresses answer SLVERR during   test=reset_core (accesses before, during
+         answered OKAY and then lost              core reset, writes dropped, commands       and in the first cycle after the reset)
+                                                  cleared
+R7   S   SRAM input hold at the slow corner was   SRAM clock leads the register clock by     hold in every mode at slow and fast in
+         missed by 0.04 to 0.23 ns                0.9 to 1.0 ns, checked at each macro       sign-off; own report of the lead per macro
+R8   S   Unit estimates ignored multipliers and   Cross-power and adjacent products on the   first synthesis cell count per unit in
+         the logic came to about 50,000 cells     butterfly's multiplier; CORDIC             runs/
+                                                  normalization without multipliers
+R9   M   Nine chains on eight port pairs          scan_in[8:0], scan_out[8:0]                scan shift simulation of all nine chains
+R10  M   In test_mode the macros were enabled by  Wrapper holds A_MEN and A_BIST_MEN low in  assertion in pcr_sram_bank; scan shift
+         random scan data                         test_mode                                  simulation
+R11  M   BIST reads on A_BIST_CLK had no Liberty  A_BIST_CLK and A_CLK share one net         sign-off timing in mode bist
+         arc to A_DOUT
+R12  M   Bus and core trees differed by 1.2 ns    Trees balanced at the crossing registers   hold in sign-off; own skew report
+R13  M   Ungated flops near 10%                   Register file gated by its write strobe    own clock gating share check
+R14  M   A beat offered while waking from idle    Two-beat skid register                     test=workload and test=idle (first beat
+         was lost                                                                            offered in the first cycle after idle)
+R15  M   Peak-on-edge flag fired for every shift  Neighbours read modulo 32, LIMIT on the    test=extremes (shifts 0, -1 and 15.5 px)
+         near zero                                signed shift -16
+R16  M   Full load taken back to back loosened    Workload is one pair per 20,480-cycle      power at three loads from the final
+         the power ratios                         slot; separate back-to-back run            netlist
+R17  M   The locked cell figure allows three      Kept as a ceiling; the planned 32,000 is   cell count in runs/ at every synthesis
+         times the planned logic                  tracked at every synthesis
+R18  M   A plain sum of adjacent products gives   Products kept or rejected by their phase   model test showing the second pass
+         the same shift on both passes            after removing the current estimate        changes the estimate on noisy tiles
+==== === ======================================== ========================================== ==========================================
+
+Second review
+=============
+
+A second reading of the plan gave four more cases.
+
+==== === ======================================== ========================================== ==========================================
+Id   Sev Failing case                             Fix                                        Covered by
+==== === ======================================== ========================================== ==========================================
+C1   S   BIST requested while a pair is half      A pair partly received is always           test=bist_busy (request during the input
+         received: px_ready fell, the pair never  completed; BIST is granted after its       of a pair and during processing)
+         ended, BIST was never granted            record
+C2   S   A short pair during the second           An early px_last discards the pair: no     test=framing; model framing tests
+         re-estimation pass wrote buffer 2 under  transform starts and FRAME is set in the
+         the previous pair                        next record
+C3   S   Re-estimating both axes needs 1,984      Half-plane read order, two cycles a point, model and unit bench of pcr_refine;
+         products a pass, twice the schedule      one x and one y product a point, 976       latency in every bench run
+                                                  products in 1,024 cycles
+C4   M   A stuck-at fault on a macro's functional Not built yet: an observation path from    open, listed in signoff/pending
+         inputs is seen neither by BIST nor by    the macro input nets to a scan flop
+         scan
+==== === ======================================== ========================================== ==========================================

@@ -1,0 +1,503 @@
+=====================================
+toyon-PCR phase-correlation engine
+=====================================
+
+.. sectnum::
+
+Design
+======
+
+toyon-PCR measures the sub-pixel shift between two spectral bands of a
+pushbroom imager by phase correlation. It takes one tile pair of 32 x 32
+pixels at a time, 12 bits per band, and returns one 64-bit record with the
+shift of band B against band A in 1/256 pixel, the correlation peak height,
+a sequence number and flags. The block is one flat level, ``toyon_pcr``, in
+IHP SG13G2 with a 137 MHz core clock, twelve
+``RM_IHPSG13_1P_256x32_c2_bm_bist`` SRAMs and about 32,000 standard cells.
+The tile cutter abuts the block on the west and the line resampler lies
+across the die to the east.
+
+The processing of one pair is a fixed sequence. The two tiles are windowed
+and written into buffers 0 and 1 as they arrive. One FFT engine then runs the
+forward 2-D transform of tile A and of tile B, a cross-power unit forms the
+normalized conjugate product into buffer 2, the same engine runs the inverse
+transform, a peak unit finds the correlation maximum and fits a parabola on
+each axis, and a re-estimator refines the shift twice from adjacent-frequency
+products of the cross-power spectrum. The record is released a fixed number
+of cycles after the last pixel of the pair.
+
+The ports, registers and the record are specified in the interface
+description (``doc/interface.rst``). This document gives the algorithm, the
+number formats, the schedule, the memories, the clocks and the physical plan.
+
+Units
+=====
+
+The block contains the units below. Every unit has its own clock gate,
+except the bus registers.
+
+=============== ============================================= ==================================
+Module          Function                                      Memories and multipliers
+=============== ============================================= ==================================
+pcr_window      two-beat skid register, framing, Hann window  three multipliers (16x16, 12x16 x2)
+pcr_fft         stage control, twiddles, butterfly           one complex multiplier (shared)
+pcr_fft_agu     butterfly indices and twiddle exponents
+pcr_butterfly   radix-2 butterfly, forward and inverse
+pcr_cmul        17x16 complex multiplier, three-cycle latency four real multipliers
+pcr_twiddle     16-entry twiddle table
+pcr_banks       bank mapping, request merge, read return      twelve SRAM wrappers
+pcr_sram_bank   one SRAM with its registers and BIST compare  one macro
+pcr_xpower      cross-power normalization by CORDIC
+pcr_peak        running maximum, neighbour reads, fit         two sequential dividers
+pcr_refine      two re-estimation passes                      two 16x8 multipliers
+pcr_result      record assembly, fixed-latency release
+pcr_seq         schedule, gate enables, BIST grant
+pcr_regs        AXI4-Lite registers (bus clock)
+pcr_bist        March C- controller
+pcr_clock_gate  wrapper of ``sg13g2_slgcp_1``
+pcr_sync        two-flop synchronizer
+=============== ============================================= ==================================
+
+The cross-power product and the re-estimator's adjacent-frequency products
+run on the butterfly's complex multiplier, which is idle in those phases.
+
+Number formats
+==============
+
+Points
+------
+
+A point is complex with 16-bit two's complement real and imaginary parts,
+read as fractions of one (Q1.15). One 32-bit SRAM word holds one point, real
+part in bits 31:16. In the formulas below ``>>>`` is an arithmetic shift to
+the right (rounding toward minus infinity) and ``sat16`` clamps to the range
+-32768 to 32767.
+
+Window
+------
+
+The separable Hann window uses the 32 coefficients below (unsigned, 16 bits,
+65535 standing for one). Beat k of a pair is pixel (row r, column c) with
+r = k[9:5] and c = k[4:0].
+
+.. code-block:: text
+
+   w[0..15]  =     0   630  2494  5522  9597 14563 20228 26375
+               32768 39160 45307 50972 55938 60013 63041 64905
+   w[16..31] = 65535 64905 63041 60013 55938 50972 45307 39160
+               32768 26375 20228 14563  9597  5522  2494   630
+
+The coefficient product is ``c2 = (w[r] * w[c] + 32768) >> 16``. Each band
+value p (12 bits, unsigned) becomes ``v = (p * c2 + 4096) >> 13``, at most
+32758, and is stored as the point (v, 0): band A in buffer 0 and band B in
+buffer 1, both at index k.
+
+Transform
+---------
+
+The 2-D transform is a row pass of five radix-2 stages followed by a column
+pass of five stages. Stage s (0 to 9) works on the column bits idx[4:0] when
+s < 5 and on the row bits idx[9:5] otherwise. Within its dimension, q = s mod
+5 and j is the 5-bit position. The twiddle table holds
+W[e] = exp(-j 2 pi e / 32) for e = 0 to 15:
+
+.. code-block:: text
+
+   e   re      im        e   re      im
+   0   32767   0         8   0      -32767
+   1   32137  -6393      9  -6393   -32137
+   2   30273  -12539     10 -12539  -30273
+   3   27245  -18204     11 -18204  -27245
+   4   23170  -23170     12 -23170  -23170
+   5   18204  -27245     13 -27245  -18204
+   6   12539  -30273     14 -30273  -12539
+   7   6393   -32137     15 -32137  -6393
+
+The forward transform is decimation in frequency: natural order in,
+bit-reversed order out. Stage q pairs positions j and j + span with
+span = 16 >> q, bit 4-q of j clear, and exponent e = (j mod span) << q:
+
+.. code-block:: text
+
+   top = ((ar + br + 1) >>> 1, (ai + bi + 1) >>> 1)
+   d   = a - b                                     (17 bits)
+   bot = sat16((d * W[e] + 32768) >>> 16)          (each part)
+
+The inverse transform is decimation in time: bit-reversed order in, natural
+order out. Stage q pairs j and j + span with span = 1 << q, bit q of j clear,
+and e = (j mod span) << (4 - q):
+
+.. code-block:: text
+
+   t   = b * conj(W[e])                            (34 bits)
+   top = sat16(((a << 15) + t + 32768) >>> 16)
+   bot = sat16(((a << 15) - t + 32768) >>> 16)
+
+Every stage therefore scales by one half with rounding, and a full transform
+by 1/1024. The complex products are exact (17 x 16 bits into 34 bits) and
+are rounded once. The order in which the butterflies of a stage are issued
+does not change the result. After the forward transform, index
+{bitrev5(v), bitrev5(u)} holds frequency (u, v), where u counts along a row
+and v along a column.
+
+Cross-power
+-----------
+
+The cross-power spectrum is B times the conjugate of A, normalized to unit
+magnitude. For each index the product X = B * conj(A) is exact (33 bits). Its
+leading bit fixes a shift k = nb - 15, where nb is the larger of the two
+parts' bit lengths without sign, so that the shifted parts x fit 16 bits with
+the larger one using 15 of them. A zero product gives the point (0, 0).
+
+The direction of x is copied onto a vector of fixed length by a pair of
+CORDIC rotators run in step (14 iterations, 18-bit values, start length
+A0 = 19432, final length about 32000):
+
+.. code-block:: text
+
+   if xr < 0:  x = -x;  u = (-A0, 0)  else  u = (A0, 0)
+   for i in 0..13:
+       if xi >= 0:  x = (xr + (xi >>> i), xi - (xr >>> i));  u = (ur - (ui >>> i), ui + (ur >>> i))
+       else:        x = (xr - (xi >>> i), xi + (xr >>> i));  u = (ur + (ui >>> i), ui - (ur >>> i))
+   U = (sat16(ur), sat16(ui))
+
+The first rotator turns x onto the positive real axis, and the second turns u
+by the same angle the other way, so U has the phase of X and a magnitude
+that does not depend on the data. The normalization needs no multiplier,
+square root or divider. U is written to buffer 2 at the same index.
+
+Peak and parabola fit
+---------------------
+
+The inverse transform of U is the correlation surface, written to buffer 1
+by the last inverse stage. The peak unit watches those writes and keeps the
+largest real part, the lower index winning a tie, so the result does not
+depend on the write order. The peak lies at column px and row py with value
+f0. The signed integer shift is sx = px for px < 16 and px - 32 otherwise,
+likewise sy.
+
+The neighbours are read modulo 32 on each axis. With a and c the values left
+and right of the peak (above and below for y):
+
+.. code-block:: text
+
+   D = 2 f0 - a - c,   N = c - a
+   delta = 0 and flag FIT           if D <= 0
+   delta = sign(N) floor(128 |N| / D)   otherwise (|delta| <= 128)
+   dx0 = wrap13(256 sx + delta_x),  wrap13(v) = ((v + 4096) mod 8192) - 4096
+
+The peak is taken as not valid (flag NOPEAK) when f0 is at most PEAK_MIN.
+LIMIT is set when sx or sy is -16, the end of the range that a 32-point
+circular correlation can tell apart.
+
+Re-estimation
+-------------
+
+After the ramp of the true shift (dx, dy) is removed, the cross-power
+spectrum is flat, so the product of a point with the conjugate of its left
+neighbour is exp(-j 2 pi dx / 32) for every frequency, and likewise in v for
+dy. A plain sum of such products would be the same whatever estimate is
+removed first, because removing a linear phase ramp turns every product by
+one angle. The re-estimator therefore uses the current estimate to decide
+which products to keep: a product is kept when its phase, after the ramp of
+the current estimate is removed, is within about 60 degrees of zero. The
+angle of the sum of kept products gives the new estimate, and the second
+pass repeats this with the estimate of the first, so noisy frequencies are
+rejected on the basis of a better estimate.
+
+Each pass reads buffer 2 in this order, two cycles per point of the half
+plane v = 0 to 15 (the other half holds the complex conjugates for real
+tiles):
+
+.. code-block:: text
+
+   for v in 0..15, for u in -16..15:
+       cycle A: cur = R(u, v);     if u > -16:  Px = cur * conj(prev)
+       cycle B: if v <= 14: up = R(u, v+1);     Py = up * conj(cur)
+       prev = cur
+
+That is 496 x products and 480 y products in 1,024 cycles, one product a
+cycle on the shared multiplier. Each product is rounded to 16 bits,
+P = sat16((p + 16384) >>> 15). The ramp of the current estimate turns a
+product by one angle, 2 pi ex / 8192 with ex in 1/256 pixel, so instead of
+rotating every point the unit rotates the product by a coarse table value:
+k = ((ex + 64) >>> 7) mod 64 indexes C[k] = round(127 cos(2 pi k / 64)) and
+S[k] = round(127 sin(2 pi k / 64)), and the product is kept when
+Pr C[k] - Pi S[k] >= KEEP_T. Kept products are summed (26 bits) and counted.
+When at least NMIN products of an axis are kept, the new estimate is
+ex = wrap13(-ang13(Sx)), otherwise the estimate stays and the record gets the
+flag WEAK.
+
+ang13 is a CORDIC vectoring of the sum with 16 iterations, 28-bit values and
+a 16-bit angle (2 pi = 65536), table AT = 8192, 4836, 2555, 1297, 651, 326,
+163, 81, 41, 20, 10, 5, 3, 1, 1, 0, rounded to 13 bits:
+
+.. code-block:: text
+
+   if x < 0:  (x, y) = (-x, -y);  z = 32768  else  z = 0
+   for i in 0..15:
+       if y >= 0:  (x, y, z) = (x + (y >>> i), y - (x >>> i), z + AT[i])
+       else:       (x, y, z) = (x - (y >>> i), y + (x >>> i), z - AT[i])
+   ang13 = wrap13((z16 + 4) >>> 3)      (z16: z as signed 16 bits)
+
+Constants
+---------
+
+The constants below are fixed by the reference model's accuracy tests.
+
+============== ========= =====================================================
+Name           Value     Meaning
+============== ========= =====================================================
+XP_FLOOR_BITS  0         products with nb at most this are set to zero
+PEAK_MIN       0         peak values at most this give NOPEAK
+KEEP_T         2000000   keep threshold, about cos 60 degrees at full product
+NMIN           32        fewest kept products for a new estimate
+============== ========= =====================================================
+
+Schedule
+========
+
+Phases
+------
+
+The phases of one pair at ``FFT_POINTS`` = 2 are listed below. Every step
+starts when the step before it reports done, and every step has a fixed
+length, so the latency of a record is one constant.
+
+================== ================== ================ ======================
+Phase              Reads              Writes           Cycles
+================== ================== ================ ======================
+input and window   port               buffers 0, 1     1,024 at source rate
+forward A (10)     0 and 2 in turn    2 and 0 in turn  10 x (512 + drain)
+forward B (10)     1 and 2 in turn    2 and 1 in turn  10 x (512 + drain)
+cross-power        0 and 1            2                1,024 + pipeline
+inverse (10)       2, then 0 and 1    0, then 1 and 0  10 x (512 + drain)
+peak fit           1                  none             neighbour reads, divides
+re-estimate (2)    2                  none             2 x (1,024 + angles)
+================== ================== ================ ======================
+
+Forward stage s of tile A reads buffer 0 when s is even and buffer 2 when it
+is odd, and writes the other, so tile A's spectrum ends in buffer 0 and tile
+B's in buffer 1. Inverse stage 0 reads buffer 2 and writes buffer 0; later
+stages alternate between buffers 0 and 1 and the surface ends in buffer 1.
+The cross-power spectrum therefore stays in buffer 2 for the re-estimator.
+
+Overlap of pairs
+----------------
+
+The next pair may enter from the first cycle of the second re-estimation
+pass, because that pass reads only buffer 2 and the window writes only
+buffers 0 and 1. The pair needs at least 1,024 cycles to arrive, and the
+pass ends within 1,024 cycles plus its pipeline, so the next forward
+transform never has to wait for buffer 2 or the multiplier. An assertion in
+the sequencer checks this. The record of each pair waits in pcr_result until
+its own deadline, and two records can be pending at once.
+
+Memories
+========
+
+Bank mapping
+------------
+
+Each buffer holds 1,024 points in four banks of 256 words. Point idx goes to
+bank {idx[9], parity(idx)} at word idx[8:1]. The two points of a radix-2
+butterfly differ in one index bit, so their parities differ and they lie in
+different banks in every stage of both passes, forward and inverse. With
+``FFT_POINTS`` = 4 the second butterfly of a cycle is offset by bit 9, or by
+bit 8 when the butterfly span is bit 9, so exactly one of the two offsets is
+bit 9 and the four points fall in four banks. The address generator test
+checks every stage at both widths.
+
+Read path
+---------
+
+Requests leave the clients from flip-flops, are merged and mapped in the bank
+interface, and are registered again beside the macro. ``A_DOUT`` goes
+straight into a capture register with no logic in front of it. The read data
+reaches the client four cycles after the request (RD_LAT = 4). ``A_MEN`` is
+asserted only with ``A_REN`` or ``A_WEN``, and an assertion in pcr_sram_bank
+checks this on every cycle.
+
+SRAM clock lead
+---------------
+
+At the slow corner the macro's clock-to-output is 5.13 to 5.26 ns and its
+input hold time is 0.85 to 0.91 ns at sharp edges, rising to about 1.0 ns at
+a 0.19 ns clock slew. A register launching into the macro gives 0.33 to
+0.40 ns of clock-to-output. The macro clock therefore leads the register
+clock by a planned 0.9 to 1.0 ns at the slow corner (about 0.5 ns at the fast
+corner), which covers the hold time without delay cells. The read path gains
+the same time:
+
+.. code-block:: text
+
+   read slack  = 7.299 + lead - 5.26 - 0.10 (setup) - 0.219 (uncertainty) - OCV  ~ 2.6 ns at 0.9 ns lead
+   write slack = 7.299 - lead - 0.40 (clk-q) - wire - 0.85 (setup) - 0.219       ~ 4.8 ns less wire
+
+The macro branch has one clock gate of its own, taken from the ungated core
+clock, while the registers sit behind the block gate and a unit gate, which
+builds most of the lead. If the tree cannot give the lead, one
+``sg13g2_dlygate4sd1_1`` on each driven macro input is the fallback.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+``clk`` runs at 137 MHz (7.299 ns). ``s_axi_aclk`` is ``clk`` divided by two
+outside the block, edge aligned, so paths between the domains are timed and
+have no false path or clock group. The block does not know the divider's
+phase, so every core event seen by the bus domain is held for two ``clk``
+cycles, and every bus command reaches the core as a single ``clk`` pulse made
+from the rising edge of a level held for one bus cycle. Setup uncertainty is
+3% of each period (0.219 and 0.438 ns) and hold uncertainty 50 ps.
+
+Clock gating
+------------
+
+A block gate near the root stops the whole core domain whenever the
+sequencer's idle detection sees nothing to do. Each unit has a gate that
+stops it outside its phases. The SRAM branch has its own gate. Every gate
+enable comes from a flip-flop, so it settles early in the cycle. Only the
+bus registers' handshake logic, the input skid register and beat counter,
+the sequencer's idle detection and the synchronizers are ungated.
+
+Resets
+------
+
+Each reset port passes a two-flop synchronizer in its own domain, and every
+flip-flop of the domain takes the synchronized reset, so assertion and
+release both fall on a clock edge. Both clocks must run during reset.
+``rst_n`` must stay low for at least 16 ``clk`` cycles and ``s_axi_aresetn``
+for at least 8 ``s_axi_aclk`` cycles, which covers the synchronizers, the
+two-cycle event stretchers and the bus handshakes. The effect of each reset
+alone is given in the interface description.
+
+Modes
+-----
+
+The four modes are held by case analysis on two pins.
+
+============= =========== ========= ==================================
+Mode          test_mode   scan_en   Clocks
+============= =========== ========= ==================================
+func          0           0         7.299 / 14.598 ns
+scan_shift    1           1         40 ns on both
+scan_capture  1           0         7.299 / 14.598 ns, at-speed capture
+bist          0           0         7.299 / 14.598 ns, SRAM BIST pins active
+============= =========== ========= ==================================
+
+Every mode closes setup and hold at the slow corner (1.08 V, 125 C) with 5%
+OCV, and hold also at the fast corner (1.32 V, -40 C).
+
+Test structure
+==============
+
+Scan
+----
+
+Every flip-flop is replaced by a scan flip-flop. The chains are eight on
+``clk`` (``scan_in[7:0]``) and one on ``s_axi_aclk`` (``scan_in[8]``), so no
+chain changes clock and no lockup latch is needed. In ``test_mode`` every
+clock gate is forced open by its test pin, each reset comes straight from its
+port, and every SRAM wrapper holds ``A_MEN`` and ``A_BIST_MEN`` low.
+
+Memory BIST
+-----------
+
+One controller tests all twelve macros through their BIST ports with March
+C-, following the hybrid arrangement of shared test wrappers under a central
+controller described in "A new system for BIST architecture generation for
+embedded memories in SoCs" (sections I and II). The four banks of a buffer
+share one wrapper bus and are tested in parallel, and the three buffers are
+tested in series, so at most four macros are active in a cycle, as in
+functional operation. The address order is selectable between linear,
+address complement and Gray code, the schemes named in the same paper
+(section I). The March elements are:
+
+.. code-block:: text
+
+   up(w0)  up(r0,w1)  up(r1,w0)  down(r0,w1)  down(r1,w0)  up(r0)
+
+Ten operations per address at one operation a cycle give 2,560 cycles per
+buffer, and the whole test takes about 7,700 cycles. The macro forbids any
+access in the cycle before and after ``A_BIST_EN`` changes, so the controller
+idles every enable around each change.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a rectangle 1.8 times as wide as it is tall, sized for 52%
+utilization of the core by cells and macros. The macros take
+12 x 49,488 um\ :sup:`2` = 0.594 mm\ :sup:`2`. With about 0.75 mm\ :sup:`2` of
+cells after the tree and repair, the core is about 2.58 mm\ :sup:`2`, roughly
+2,150 x 1,200 um. The ring of macros below needs a core at least 1,830 um
+wide (four macros and the south pin gaps) and 1,000 um tall.
+
+Macros
+------
+
+Every macro faces its pin edge toward the logic.
+
+========== ==================== ====================================== ===============
+Group      Banks                Place                                  Orientation
+========== ==================== ====================================== ===============
+north row  buffer 0, banks 0-3  flush with the north core edge         R0, pins south
+south row  buffer 1, banks 0-3  flush with the south core edge, gaps   MX, pins north
+west pair  buffer 2, banks 0-1  mid-height at the west edge            MX over R0
+east pair  buffer 2, banks 2-3  mid-height at the east edge            MX over R0
+========== ==================== ====================================== ===============
+
+The window sits in the west of the logic area, the butterfly, bank
+multiplexers and cross-power unit in the middle, and the peak, re-estimator
+and result logic in the east. The bus registers, BIST controller and test
+logic lie along the south edge. Pixel pins enter on the west edge above and
+below the west pair, result pins leave on the east edge, and the bus, clock,
+reset and test pins are on the south edge in the gaps of the south row.
+
+Power grid
+----------
+
+Signals route on Metal1 to Metal5. The grid has Metal1 rails, horizontal
+Metal5 straps that also cross every macro to reach its Metal4 ``VDD!``,
+``VDDARRAY!`` and ``VSS!`` pins, and vertical TopMetal1 straps over the full
+height. TopMetal2 belongs to the chip, whose trunk feeds each rail at five
+taps along the north edge, at x = (2i + 1) W / 10 with VDD 15 um west and VSS
+15 um east of that line. The static drop limit is 2% per rail at 1.25 times
+the power of the sustained run, which is 1.6% at that run's own power
+because static drop scales with current.
+
+Port budgets
+============
+
+Input and output delays count from the mean clock arrival at the registers.
+
+=================== ============ ============= =====================
+Ports               Input delay  Output delay  Clock
+=================== ============ ============= =====================
+px_*                2.9 ns       2.9 ns        clk
+res_*                            3.65 ns       clk
+s_axi_*, irq        6.6 ns       6.6 ns        s_axi_aclk
+other test pins     2.9 ns       3.65 ns       clk
+every port (shift)  10 ns        10 ns         both, 40 ns period
+=================== ============ ============= =====================
+
+The pixel and result ports go straight into and out of flip-flops, so they
+leave 7.299 - 2.9 - 0.219 = 4.18 ns inside for the input and 7.299 - 3.65 -
+0.219 = 3.43 ns for the result outputs, less the port buffer and wire. The
+resets are asynchronous inputs bounded by one core period to their
+synchronizers.
+
+Verification
+============
+
+The bit-accurate Python model (``model/pcr_model.py``) implements every
+formula above and generates the test pairs and expected records in
+``tests/cases/``. The self-checking testbench (``tb/toyon_pcr_tb.sv``) checks
+every record against the model, measures the tile period and the latency,
+and drives the sustained workload used for power. Unit benches under
+``tb/unit/`` compare each datapath unit with the model bit by bit.
