@@ -129,9 +129,8 @@ Bit   Name     Set when
 1     NOPEAK   the correlation peak is not above PEAK_MIN
 2     LIMIT    the integer peak lies at -16 on an axis, the end of the range
 3     FIT      the parabola on an axis had no maximum (the fraction is then 0)
-4     SAT      a value saturated in the transforms of this pair
 5     WEAK     a re-estimation pass kept too few products on an axis
-7:6            always 0
+4, 7:6         always 0 (no datapath value can leave its range)
 ===== ======== ==================================================================
 
 Registers

@@ -194,39 +194,57 @@ Re-estimation
 -------------
 
 After the ramp of the true shift (dx, dy) is removed, the cross-power
-spectrum is flat, so the product of a point with the conjugate of its left
-neighbour is exp(-j 2 pi dx / 32) for every frequency, and likewise in v for
-dy. A plain sum of such products would be the same whatever estimate is
-removed first, because removing a linear phase ramp turns every product by
-one angle. The re-estimator therefore uses the current estimate to decide
-which products to keep: a product is kept when its phase, after the ramp of
-the current estimate is removed, is within about 60 degrees of zero. The
-angle of the sum of kept products gives the new estimate, and the second
-pass repeats this with the estimate of the first, so noisy frequencies are
-rejected on the basis of a better estimate.
+spectrum is flat, so the product of a point with the conjugate of the point
+four bins to its left is exp(-j 2 pi 4 dx / 32) for every frequency, and
+likewise in v for dy. A plain sum of such products would be the same
+whatever estimate is removed first, because removing a linear phase ramp
+turns every product by one angle. The re-estimator therefore uses the
+current estimate to decide which products to keep: a product is kept when
+its phase, after the ramp of the current estimate is removed, is within
+about 30 degrees of zero. The angle of the sum of kept products gives the
+new estimate, and the second pass repeats this with the estimate of the
+first, so noisy frequencies are rejected on the basis of a better estimate.
 
-Each pass reads buffer 2 in this order, two cycles per point of the half
-plane v = 0 to 15 (the other half holds the complex conjugates for real
-tiles):
+The products span four bins rather than one because the Hann window
+convolves the spectrum with a kernel three bins wide. Adjacent bins share
+two of their three components, and the phase step between them is pulled
+toward zero: in the reference model, estimates from adjacent bins followed
+the true shift with a slope of 0.84 to 0.89 for shifts below 2 pixels and
+0.70 to 0.75 for shifts up to 4 pixels. Bins four apart share no component,
+and their estimates follow with a slope of 0.97, the slope of the parabola
+fit on the same tiles. Because the product angle turns four times faster
+with the shift, it is unwrapped with the current estimate, which is correct
+while the estimate is within 4 pixels of the true shift.
+
+Each pass reads buffer 2 in this order, two cycles per point, with a history
+of the last four points of the current row that is cleared at each row
+start:
 
 .. code-block:: text
 
-   for v in 0..15, for u in -16..15:
-       cycle A: cur = R(u, v);     if u > -16:  Px = cur * conj(prev)
-       cycle B: if v <= 14: up = R(u, v+1);     Py = up * conj(cur)
-       prev = cur
+   for v in -2..13, for u in -16..15:
+       cycle A: cur = R(u, v);     if u >= -12:  Px = cur * conj(R(u-4, v))
+       cycle B: if v <= 11: up = R(u, v+4);      Py = up * conj(cur)
 
-That is 496 x products and 480 y products in 1,024 cycles, one product a
-cycle on the shared multiplier. Each product is rounded to 16 bits,
-P = sat16((p + 16384) >>> 15). The ramp of the current estimate turns a
-product by one angle, 2 pi ex / 8192 with ex in 1/256 pixel, so instead of
-rotating every point the unit rotates the product by a coarse table value:
-k = ((ex + 64) >>> 7) mod 64 indexes C[k] = round(127 cos(2 pi k / 64)) and
-S[k] = round(127 sin(2 pi k / 64)), and the product is kept when
-Pr C[k] - Pi S[k] >= KEEP_T. Kept products are summed (26 bits) and counted.
-When at least NMIN products of an axis are kept, the new estimate is
-ex = wrap13(-ang13(Sx)), otherwise the estimate stays and the record gets the
-flag WEAK.
+That is 448 x products and 448 y products in 1,024 cycles, one product a
+cycle on the shared multiplier. Rows -2 to 13 cover, with their complex
+conjugates at (-u, -v), every row of the spectrum but the highest. Each
+product is rounded to 16 bits, P = (p + 16384) >>> 15. The ramp of the
+current estimate turns a product by one angle, 2 pi 4 ex / 8192 with ex in
+1/256 pixel, so the unit rotates the product by a coarse table value instead
+of rotating every point: k = ((ex + 16) >>> 5) mod 64 indexes
+C[k] = round(127 cos(2 pi k / 64)) and S[k] = round(127 sin(2 pi k / 64)),
+and the product is kept when Pr C[k] - Pi S[k] >= KEEP_T. Kept products are
+summed (26 bits) and counted. When at least NMIN products of an axis are
+kept, the new estimate is
+
+.. code-block:: text
+
+   pred = wrap13(-4 ex)
+   diff = wrap13(ang13(Sx) - pred)
+   ex   = wrap13(ex - ((diff + 2) >>> 2))
+
+and otherwise the estimate stays and the record gets the flag WEAK.
 
 ang13 is a CORDIC vectoring of the sum with 16 iterations, 28-bit values and
 a 16-bit angle (2 pi = 65536), table AT = 8192, 4836, 2555, 1297, 651, 326,
@@ -240,6 +258,18 @@ a 16-bit angle (2 pi = 65536), table AT = 8192, 4836, 2555, 1297, 651, 326,
        else:       (x, y, z) = (x - (y >>> i), y + (x >>> i), z - AT[i])
    ang13 = wrap13((z16 + 4) >>> 3)      (z16: z as signed 16 bits)
 
+Word widths
+-----------
+
+No value in the datapath can leave its 16-bit range, so the block has no
+saturation logic. Every forward and inverse butterfly keeps the complex
+magnitude at or below the larger of its input magnitudes plus one least
+significant bit of rounding, the window output is at most 32758, the CORDIC
+output magnitude is at most about 32002, and the re-estimator's products are
+at most 32002 squared before rounding. The RTL truncates to 16 bits and an
+assertion checks every truncation. The model raises an error on any value
+that would not fit.
+
 Constants
 ---------
 
@@ -248,11 +278,49 @@ The constants below are fixed by the reference model's accuracy tests.
 ============== ========= =====================================================
 Name           Value     Meaning
 ============== ========= =====================================================
-XP_FLOOR_BITS  0         products with nb at most this are set to zero
-PEAK_MIN       0         peak values at most this give NOPEAK
-KEEP_T         2000000   keep threshold, about cos 60 degrees at full product
-NMIN           32        fewest kept products for a new estimate
+XP_FLOOR_BITS  6         products with nb at most this are set to zero
+PEAK_MIN       3000      peak values at most this give NOPEAK
+KEEP_T         3437000   keep threshold, cos 30 degrees x 31250 x 127
+NMIN           16        fewest kept products for a new estimate
 ============== ========= =====================================================
+
+XP_FLOOR_BITS suppresses the phase of products that are only rounding noise.
+On sub-pixel tiles at a noise of 48 counts the fit error fell from 0.155 to
+0.056 pixel RMS as the floor rose from 0 to 6 bits, and was flat beyond.
+PEAK_MIN lies below the lowest peak of 450 valid test tiles (3585) and above
+71% of the peaks of unrelated tile pairs. KEEP_T at 30 degrees gave the best
+noisy sub-pixel result of the gates swept from 15 degrees to keeping every
+product. With NMIN at 16 no tile within 4 pixels was flagged WEAK.
+
+Accuracy
+--------
+
+The table gives the shift error of the reference model, RMS and maximum in
+pixels over both axes, 200 synthetic 12-bit texture pairs per row (large
+shifts: the 132 to 138 pairs whose integer peak was found).
+
+================== ====== ============= ============= ============= ===============
+Shifts             Noise  Parabola fit  Pass 1        Pass 2        Pass 2 changed
+================== ====== ============= ============= ============= ===============
+integer, -2 to 2   0      0.040 / 0.160 0.048 / 0.176 0.050 / 0.176 7%
+integer, -2 to 2   48     0.062 / 0.270 0.067 / 0.234 0.073 / 0.246 18%
+under 1 pixel      0      0.047 / 0.126 0.022 / 0.081 0.023 / 0.081 25%
+under 1 pixel      16     0.047 / 0.117 0.027 / 0.110 0.028 / 0.133 32%
+under 1 pixel      48     0.058 / 0.178 0.044 / 0.195 0.045 / 0.195 31%
+under 4 pixels     0      0.099 / 0.288 0.100 / 0.296 0.108 / 0.382 28%
+under 4 pixels     48     0.108 / 0.306 0.110 / 0.392 0.120 / 0.416 30%
+under 14 pixels    16     0.189 / 0.498 0.200 / 0.657 0.221 / 0.825 50%
+================== ====== ============= ============= ============= ===============
+
+The re-estimator halves the error of the fit for shifts under one pixel,
+the case of band-to-band registration after coarse alignment. For integer
+shifts and shifts of several pixels it is 4 to 30% worse than the fit, and
+the second pass is slightly worse than the first in most classes. The
+remaining pull toward zero (slope 0.97) comes from the window and is shared
+by the fit. This is a known weakness of the algorithm, not of the
+arithmetic: a floating-point re-estimator on the same spectra gives the same
+figures.
+
 
 Schedule
 ========

@@ -1,0 +1,350 @@
+// =============================================================================
+// pcr_banks.sv    buffer banks, request steering and read return
+// =============================================================================
+
+module pcr_banks #(
+  parameter int FFT_POINTS = 2
+) (
+  input  logic                             clk,
+  input  logic                             clk_raw,
+  input  logic                             rst_n,
+  input  logic                             test_mode,
+  input  logic                             clk_en,
+  input  logic                             sram_en,
+
+  input  logic                             win_wr_en,
+  input  logic [9:0]                       win_wr_idx,
+  input  logic [31:0]                      win_wr_data_a,
+  input  logic [31:0]                      win_wr_data_b,
+
+  input  logic [FFT_POINTS-1:0]            fft_rd_en,
+  input  logic [FFT_POINTS-1:0][9:0]       fft_rd_idx,
+  input  logic [1:0]                       fft_rd_buf,
+  output logic [FFT_POINTS-1:0][31:0]      fft_rd_data,
+  input  logic [FFT_POINTS-1:0]            fft_wr_en,
+  input  logic [FFT_POINTS-1:0][9:0]       fft_wr_idx,
+  input  logic [FFT_POINTS-1:0][31:0]      fft_wr_data,
+  input  logic [1:0]                       fft_wr_buf,
+
+  input  logic                             xp_rd_en,
+  input  logic [9:0]                       xp_rd_idx,
+  output logic [31:0]                      xp_rd_data_a,
+  output logic [31:0]                      xp_rd_data_b,
+  input  logic                             xp_wr_en,
+  input  logic [9:0]                       xp_wr_idx,
+  input  logic [31:0]                      xp_wr_data,
+
+  input  logic                             pk_rd_en,
+  input  logic [9:0]                       pk_rd_idx,
+  output logic [31:0]                      pk_rd_data,
+
+  input  logic                             rf_rd_en,
+  input  logic [9:0]                       rf_rd_idx,
+  output logic [31:0]                      rf_rd_data,
+
+  input  logic [2:0]                       bist_en,
+  input  logic [2:0]                       bist_men,
+  input  logic [2:0]                       bist_ren,
+  input  logic [2:0]                       bist_wen,
+  input  logic [2:0][7:0]                  bist_addr,
+  input  logic [2:0]                       bist_data,
+  output logic [2:0][3:0]                  bist_error
+);
+
+  localparam int P = FFT_POINTS;
+
+  // Cycles after a request in which a register of this unit or of a wrapper
+  // still changes. The longest is the wrapper BIST error pulse, which is
+  // raised and cleared four cycles after its read.
+  localparam int TAIL = 4;
+
+  // ---------------------------------------------------------------------------
+  // Clock gates
+  // ---------------------------------------------------------------------------
+
+  logic gclk;
+  logic clk_mem;
+  logic busy_q;
+
+  pcr_clock_gate u_gate (
+    .clk    (clk),
+    .en     (clk_en | busy_q),
+    .test_en(test_mode),
+    .gclk   (gclk)
+  );
+
+  // The macro branch is gated from the raw clock, so that the macros see one
+  // gate fewer than their input registers.
+  pcr_clock_gate u_mem_gate (
+    .clk    (clk_raw),
+    .en     (sram_en),
+    .test_en(test_mode),
+    .gclk   (clk_mem)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Request merge per buffer and slot
+  // ---------------------------------------------------------------------------
+
+  // Clients hold index and data at zero while idle, so requests merge by OR.
+  logic [2:0][P-1:0]        rd_en;
+  logic [2:0][P-1:0][9:0]   rd_idx;
+  logic [2:0][P-1:0]        wr_en;
+  logic [2:0][P-1:0][9:0]   wr_idx;
+  logic [2:0][P-1:0][31:0]  wr_data;
+
+  always_comb begin
+    for (int b = 0; b < 3; b++) begin
+      for (int s = 0; s < P; s++) begin
+        rd_en[b][s]   = fft_rd_en[s] & (fft_rd_buf == 2'(b));
+        rd_idx[b][s]  = fft_rd_idx[s] & {10{fft_rd_buf == 2'(b)}};
+        wr_en[b][s]   = fft_wr_en[s] & (fft_wr_buf == 2'(b));
+        wr_idx[b][s]  = fft_wr_idx[s] & {10{fft_wr_buf == 2'(b)}};
+        wr_data[b][s] = fft_wr_data[s] & {32{fft_wr_buf == 2'(b)}};
+      end
+    end
+
+    // buffer 0
+    rd_en[0][0]   = rd_en[0][0] | xp_rd_en;
+    rd_idx[0][0]  = rd_idx[0][0] | xp_rd_idx;
+    wr_en[0][0]   = wr_en[0][0] | win_wr_en;
+    wr_idx[0][0]  = wr_idx[0][0] | win_wr_idx;
+    wr_data[0][0] = wr_data[0][0] | win_wr_data_a;
+
+    // buffer 1
+    rd_en[1][0]   = rd_en[1][0] | xp_rd_en | pk_rd_en;
+    rd_idx[1][0]  = rd_idx[1][0] | xp_rd_idx | pk_rd_idx;
+    wr_en[1][0]   = wr_en[1][0] | win_wr_en;
+    wr_idx[1][0]  = wr_idx[1][0] | win_wr_idx;
+    wr_data[1][0] = wr_data[1][0] | win_wr_data_b;
+
+    // buffer 2
+    rd_en[2][0]   = rd_en[2][0] | rf_rd_en;
+    rd_idx[2][0]  = rd_idx[2][0] | rf_rd_idx;
+    wr_en[2][0]   = wr_en[2][0] | xp_wr_en;
+    wr_idx[2][0]  = wr_idx[2][0] | xp_wr_idx;
+    wr_data[2][0] = wr_data[2][0] | xp_wr_data;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Steering to banks
+  // ---------------------------------------------------------------------------
+
+  logic [2:0][P-1:0][1:0]   rd_bank;
+  logic [2:0][3:0]          bank_ren;
+  logic [2:0][3:0]          bank_wen;
+  logic [2:0][3:0][7:0]     bank_addr;
+  logic [2:0][3:0][31:0]    bank_wdata;
+
+  always_comb begin
+    for (int b = 0; b < 3; b++) begin
+      for (int s = 0; s < P; s++)
+        rd_bank[b][s] = pcr_pkg::bank_of(rd_idx[b][s]);
+
+      for (int k = 0; k < 4; k++) begin
+        bank_ren[b][k]   = 1'b0;
+        bank_wen[b][k]   = 1'b0;
+        bank_addr[b][k]  = '0;
+        bank_wdata[b][k] = '0;
+        for (int s = 0; s < P; s++) begin
+          logic rd_hit;
+          logic wr_hit;
+          rd_hit           = rd_en[b][s] & (rd_bank[b][s] == 2'(k));
+          wr_hit           = wr_en[b][s] & (pcr_pkg::bank_of(wr_idx[b][s]) == 2'(k));
+          bank_ren[b][k]   = bank_ren[b][k] | rd_hit;
+          bank_wen[b][k]   = bank_wen[b][k] | wr_hit;
+          bank_addr[b][k]  = bank_addr[b][k]
+                           | ({8{rd_hit}} & pcr_pkg::addr_of(rd_idx[b][s]))
+                           | ({8{wr_hit}} & pcr_pkg::addr_of(wr_idx[b][s]));
+          bank_wdata[b][k] = bank_wdata[b][k] | ({32{wr_hit}} & wr_data[b][s]);
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Banks and read return
+  // ---------------------------------------------------------------------------
+
+  logic [2:0][P-1:0][31:0]  out_q;
+  logic [2:0][P-1:0]        return_q [3];
+  logic [2:0][P-1:0][1:0]   return_bank_q [3];
+
+  always_ff @(posedge gclk or negedge rst_n)
+    if (!rst_n) begin
+      for (int i = 0; i < 3; i++) begin
+        return_q[i]      <= '0;
+        return_bank_q[i] <= '0;
+      end
+    end else begin
+      return_q[0]      <= rd_en;
+      return_bank_q[0] <= rd_bank;
+      for (int i = 1; i < 3; i++) begin
+        return_q[i]      <= return_q[i-1];
+        return_bank_q[i] <= return_bank_q[i-1];
+      end
+    end
+
+  for (genvar b = 0; b < 3; b++) begin : g_buf
+    logic [3:0][31:0] rdata;
+
+    for (genvar k = 0; k < 4; k++) begin : g_bank
+      pcr_sram_bank u_bank (
+        .clk       (gclk),
+        .clk_mem   (clk_mem),
+        .rst_n     (rst_n),
+        .test_mode (test_mode),
+        .req_ren   (bank_ren[b][k]),
+        .req_wen   (bank_wen[b][k]),
+        .req_addr  (bank_addr[b][k]),
+        .req_wdata (bank_wdata[b][k]),
+        .rdata     (rdata[k]),
+        .bist_en   (bist_en[b]),
+        .bist_men  (bist_men[b]),
+        .bist_ren  (bist_ren[b]),
+        .bist_wen  (bist_wen[b]),
+        .bist_data (bist_data[b]),
+        .bist_addr (bist_addr[b]),
+        .bist_error(bist_error[b][k])
+      );
+    end
+
+    // One output register per slot, behind its own gate so that it loads
+    // only on the cycle its read returns.
+    for (genvar s = 0; s < P; s++) begin : g_slot
+      logic        out_clk;
+      logic [31:0] data_q;
+
+      pcr_clock_gate u_out_gate (
+        .clk    (gclk),
+        .en     (return_q[2][b][s]),
+        .test_en(test_mode),
+        .gclk   (out_clk)
+      );
+
+      always_ff @(posedge out_clk or negedge rst_n)
+        if (!rst_n)
+          data_q <= '0;
+        else
+          data_q <= rdata[return_bank_q[2][b][s]];
+
+      assign out_q[b][s] = data_q;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Client read data
+  // ---------------------------------------------------------------------------
+
+  logic [2:0] fft_from_q [pcr_pkg::RD_LAT];
+
+  always_ff @(posedge gclk or negedge rst_n)
+    if (!rst_n) begin
+      for (int i = 0; i < pcr_pkg::RD_LAT; i++)
+        fft_from_q[i] <= '0;
+    end else begin
+      for (int b = 0; b < 3; b++)
+        fft_from_q[0][b] <= (|fft_rd_en) & (fft_rd_buf == 2'(b));
+      for (int i = 1; i < pcr_pkg::RD_LAT; i++)
+        fft_from_q[i] <= fft_from_q[i-1];
+    end
+
+  always_comb begin
+    for (int s = 0; s < P; s++) begin
+      fft_rd_data[s] = '0;
+      for (int b = 0; b < 3; b++)
+        fft_rd_data[s] = fft_rd_data[s] | (out_q[b][s] & {32{fft_from_q[pcr_pkg::RD_LAT-1][b]}});
+    end
+  end
+
+  assign xp_rd_data_a = out_q[0][0];
+  assign xp_rd_data_b = out_q[1][0];
+  assign pk_rd_data   = out_q[1][0];
+  assign rf_rd_data   = out_q[2][0];
+
+  // ---------------------------------------------------------------------------
+  // Busy
+  // ---------------------------------------------------------------------------
+
+  logic            active;
+  logic [TAIL-2:0] active_q;
+
+  assign active = (|rd_en) | (|wr_en) | (|bist_en) | (|bist_men);
+
+  always_ff @(posedge gclk or negedge rst_n)
+    if (!rst_n) begin
+      active_q <= '0;
+      busy_q   <= 1'b0;
+    end else begin
+      active_q <= {active_q[TAIL-3:0], active};
+      busy_q   <= active | (|active_q);
+    end
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+
+  logic [2:0][7:0] users;
+
+  always_comb begin
+    for (int b = 0; b < 3; b++) begin
+      users[b][0] = (|fft_rd_en) & (fft_rd_buf == 2'(b));
+      users[b][1] = (|fft_wr_en) & (fft_wr_buf == 2'(b));
+      users[b][2] = win_wr_en & (b != 2);
+      users[b][3] = xp_rd_en & (b != 2);
+      users[b][4] = xp_wr_en & (b == 2);
+      users[b][5] = pk_rd_en & (b == 1);
+      users[b][6] = rf_rd_en & (b == 2);
+      users[b][7] = bist_en[b] | bist_men[b];
+    end
+  end
+
+  logic request_q;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      request_q <= 1'b0;
+    else
+      request_q <= (|rd_en) | (|wr_en);
+
+  always @(posedge clk)
+    if (rst_n) begin
+      for (int b = 0; b < 3; b++) begin
+        assert ($countones(users[b]) <= 1)
+          else $error("buffer %0d has more than one client (%b)", b, users[b]);
+        for (int s = 0; s < P; s++)
+          for (int t = s + 1; t < P; t++) begin
+            assert (!(rd_en[b][s] && rd_en[b][t] && rd_bank[b][s] == rd_bank[b][t]))
+              else $error("buffer %0d read slots %0d and %0d on one bank", b, s, t);
+            assert (!(wr_en[b][s] && wr_en[b][t]
+                      && pcr_pkg::bank_of(wr_idx[b][s]) == pcr_pkg::bank_of(wr_idx[b][t])))
+              else $error("buffer %0d write slots %0d and %0d on one bank", b, s, t);
+          end
+      end
+      for (int s = 0; s < P; s++) begin
+        assert (fft_rd_en[s] || fft_rd_idx[s] == '0)
+          else $error("idle FFT read slot %0d with a nonzero index", s);
+        assert (fft_wr_en[s] || (fft_wr_idx[s] == '0 && fft_wr_data[s] == '0))
+          else $error("idle FFT write slot %0d with a nonzero index or data", s);
+      end
+      assert (!(|fft_rd_en) || fft_rd_buf != 2'd3)
+        else $error("FFT read of buffer 3");
+      assert (!(|fft_wr_en) || fft_wr_buf != 2'd3)
+        else $error("FFT write of buffer 3");
+      assert (win_wr_en || (win_wr_idx == '0 && win_wr_data_a == '0 && win_wr_data_b == '0))
+        else $error("idle window port with a nonzero index or data");
+      assert (xp_rd_en || xp_rd_idx == '0)
+        else $error("idle cross-power read port with a nonzero index");
+      assert (xp_wr_en || (xp_wr_idx == '0 && xp_wr_data == '0))
+        else $error("idle cross-power write port with a nonzero index or data");
+      assert (pk_rd_en || pk_rd_idx == '0)
+        else $error("idle peak read port with a nonzero index");
+      assert (rf_rd_en || rf_rd_idx == '0)
+        else $error("idle re-estimator read port with a nonzero index");
+      assert (!((|rd_en) || (|wr_en)) || clk_en || busy_q)
+        else $error("request while the bank clock is stopped");
+      assert (!request_q || sram_en || test_mode)
+        else $error("request without sram_en on the following cycle");
+    end
+
+endmodule

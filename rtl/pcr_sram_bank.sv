@@ -1,0 +1,197 @@
+// =============================================================================
+// pcr_sram_bank.sv    256x32 SRAM macro with registers and BIST compare
+// =============================================================================
+
+module pcr_sram_bank (
+  input  logic        clk,
+  input  logic        clk_mem,
+  input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        req_ren,
+  input  logic        req_wen,
+  input  logic [7:0]  req_addr,
+  input  logic [31:0] req_wdata,
+  output logic [31:0] rdata,
+  input  logic        bist_en,
+  input  logic        bist_men,
+  input  logic        bist_ren,
+  input  logic        bist_wen,
+  input  logic        bist_data,
+  input  logic [7:0]  bist_addr,
+  output logic        bist_error
+);
+
+  // ---------------------------------------------------------------------------
+  // Macro input registers
+  // ---------------------------------------------------------------------------
+
+  logic        men_q;
+  logic        ren_q;
+  logic        wen_q;
+  logic [7:0]  addr_q;
+  logic [31:0] din_q;
+
+  logic        bist_en_q;
+  logic        bist_men_q;
+  logic        bist_ren_q;
+  logic        bist_wen_q;
+  logic        bist_data_q;
+  logic [7:0]  bist_addr_q;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      men_q       <= 1'b0;
+      ren_q       <= 1'b0;
+      wen_q       <= 1'b0;
+      addr_q      <= '0;
+      din_q       <= '0;
+      bist_en_q   <= 1'b0;
+      bist_men_q  <= 1'b0;
+      bist_ren_q  <= 1'b0;
+      bist_wen_q  <= 1'b0;
+      bist_data_q <= 1'b0;
+      bist_addr_q <= '0;
+    end else begin
+      men_q       <= req_ren | req_wen;
+      ren_q       <= req_ren;
+      wen_q       <= req_wen;
+      addr_q      <= req_addr;
+      din_q       <= req_wdata;
+      bist_en_q   <= bist_en;
+      bist_men_q  <= bist_men;
+      bist_ren_q  <= bist_ren;
+      bist_wen_q  <= bist_wen;
+      bist_data_q <= bist_data;
+      bist_addr_q <= bist_addr;
+    end
+
+  // The enables are masked after their flops because scan shift loads
+  // arbitrary values into them, and the macro must stay idle in test mode.
+  logic macro_men;
+  logic macro_bist_men;
+
+  assign macro_men      = men_q & ~test_mode;
+  assign macro_bist_men = bist_men_q & ~test_mode;
+
+  // ---------------------------------------------------------------------------
+  // Macro
+  // ---------------------------------------------------------------------------
+
+  logic [31:0] macro_dout;
+
+  RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
+    .A_CLK       (clk_mem),
+    .A_MEN       (macro_men),
+    .A_WEN       (wen_q),
+    .A_REN       (ren_q),
+    .A_ADDR      (addr_q),
+    .A_DIN       (din_q),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_dout),
+    .A_BM        ({32{1'b1}}),
+    .A_BIST_CLK  (clk_mem),
+    .A_BIST_EN   (bist_en_q),
+    .A_BIST_MEN  (macro_bist_men),
+    .A_BIST_WEN  (bist_wen_q),
+    .A_BIST_REN  (bist_ren_q),
+    .A_BIST_ADDR (bist_addr_q),
+    .A_BIST_DIN  ({32{bist_data_q}}),
+    .A_BIST_BM   ({32{1'b1}})
+  );
+
+  // ---------------------------------------------------------------------------
+  // Read capture
+  // ---------------------------------------------------------------------------
+
+  logic macro_read;
+  logic read_q;
+  logic clk_capture;
+
+  assign macro_read = bist_en_q ? (macro_bist_men & bist_ren_q) : (macro_men & ren_q);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      read_q <= 1'b0;
+    else
+      read_q <= macro_read;
+
+  pcr_clock_gate u_capture_gate (
+    .clk     (clk),
+    .en      (read_q),
+    .test_en (test_mode),
+    .gclk    (clk_capture)
+  );
+
+  // A_DOUT meets this register with no logic in front, because the macro
+  // access time leaves about 2 ns of the cycle.
+  always_ff @(posedge clk_capture or negedge rst_n)
+    if (!rst_n)
+      rdata <= '0;
+    else
+      rdata <= macro_dout;
+
+  // ---------------------------------------------------------------------------
+  // BIST compare
+  // ---------------------------------------------------------------------------
+
+  logic bist_read_q;
+  logic bist_expect_q;
+  logic check_q;
+  logic check_expect_q;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      bist_read_q    <= 1'b0;
+      bist_expect_q  <= 1'b0;
+      check_q        <= 1'b0;
+      check_expect_q <= 1'b0;
+      bist_error     <= 1'b0;
+    end else begin
+      bist_read_q    <= bist_en_q & macro_bist_men & bist_ren_q;
+      bist_expect_q  <= bist_data_q;
+      check_q        <= bist_read_q;
+      check_expect_q <= bist_expect_q;
+      bist_error     <= check_q & (rdata != {32{check_expect_q}});
+    end
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+
+  logic access;
+  logic access_d1;
+  logic bist_en_d1;
+  logic bist_en_d2;
+
+  assign access = macro_men | macro_bist_men;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      access_d1  <= 1'b0;
+      bist_en_d1 <= 1'b0;
+      bist_en_d2 <= 1'b0;
+    end else begin
+      access_d1  <= access;
+      bist_en_d1 <= bist_en_q;
+      bist_en_d2 <= bist_en_d1;
+    end
+
+  always @(posedge clk)
+    if (rst_n) begin
+      assert (!macro_men || ren_q || wen_q)
+        else $error("A_MEN without A_REN or A_WEN");
+      assert (!macro_bist_men || bist_ren_q || bist_wen_q)
+        else $error("A_BIST_MEN without A_BIST_REN or A_BIST_WEN");
+      assert (!macro_men || !bist_en_q)
+        else $error("A_MEN while A_BIST_EN is high");
+      assert (!macro_bist_men || bist_en_q)
+        else $error("A_BIST_MEN while A_BIST_EN is low");
+      assert (!access || (bist_en_q == bist_en_d1 && bist_en_d1 == bist_en_d2))
+        else $error("access in or after the cycle of an A_BIST_EN change");
+      assert (!access_d1 || bist_en_q == bist_en_d1)
+        else $error("access in the cycle before an A_BIST_EN change");
+      assert (!test_mode || !access)
+        else $error("macro enabled in test mode");
+    end
+
+endmodule
