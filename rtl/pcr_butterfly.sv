@@ -16,7 +16,6 @@ module pcr_butterfly (
   input  logic        out_load,
   output logic [31:0] top,
   output logic [31:0] bot,
-  output logic        sat,
 
   input  logic        mul_ext,
   input  logic [16:0] mul_x_re,
@@ -121,16 +120,8 @@ module pcr_butterfly (
     end
 
   // ---------------------------------------------------------------------------
-  // Output rounding and saturation
+  // Output rounding
   // ---------------------------------------------------------------------------
-
-  function automatic logic [16:0] saturate(input logic signed [19:0] value);
-    if (value > 20'sd32767)
-      return {1'b1, 16'h7fff};
-    if (value < -20'sd32768)
-      return {1'b1, 16'h8000};
-    return {1'b0, value[15:0]};
-  endfunction
 
   localparam logic signed [35:0] HALF = 36'sd32768;
 
@@ -144,10 +135,6 @@ module pcr_butterfly (
   logic signed [35:0] top_sum_im;
   logic signed [35:0] bot_sum_re;
   logic signed [35:0] bot_sum_im;
-  logic        [16:0] top_re;
-  logic        [16:0] top_im;
-  logic        [16:0] bot_re;
-  logic        [16:0] bot_im;
 
   // The forward bottom reuses the inverse bottom adder with a zero base and
   // the product added instead of subtracted.
@@ -162,25 +149,36 @@ module pcr_butterfly (
     top_sum_im = scaled_im + product_im + HALF;
     bot_sum_re = scaled_re + (inverse ? -product_re : product_re) + HALF;
     bot_sum_im = scaled_im + (inverse ? -product_im : product_im) + HALF;
-    top_re     = saturate(top_sum_re[35:16]);
-    top_im     = saturate(top_sum_im[35:16]);
-    bot_re     = saturate(bot_sum_re[35:16]);
-    bot_im     = saturate(bot_sum_im[35:16]);
   end
 
+  // Results are cut to 16 bits without a clamp, because no stage can grow a
+  // point beyond the largest input magnitude plus one rounding step.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       top <= '0;
       bot <= '0;
-      sat <= 1'b0;
     end else if (out_load) begin
-      top <= inverse ? {top_re[15:0], top_im[15:0]} : held_q[2];
-      bot <= {bot_re[15:0], bot_im[15:0]};
-      sat <= bot_re[16] | bot_im[16] | (inverse & (top_re[16] | top_im[16]));
+      top <= inverse ? {top_sum_re[31:16], top_sum_im[31:16]} : held_q[2];
+      bot <= {bot_sum_re[31:16], bot_sum_im[31:16]};
     end else begin
       top <= '0;
       bot <= '0;
-      sat <= 1'b0;
+    end
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+
+  function automatic logic fits16(input logic signed [35:0] sum);
+    return sum[35:31] == {5{sum[31]}};
+  endfunction
+
+  always @(posedge clk)
+    if (rst_n && out_load) begin
+      assert (fits16(bot_sum_re) && fits16(bot_sum_im))
+        else $error("butterfly bottom output does not fit in 16 bits");
+      assert (!inverse || (fits16(top_sum_re) && fits16(top_sum_im)))
+        else $error("butterfly top output does not fit in 16 bits");
     end
 
 endmodule

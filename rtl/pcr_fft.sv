@@ -146,8 +146,6 @@ module pcr_fft #(
   // Butterflies
   // ---------------------------------------------------------------------------
 
-  logic [BUTTERFLIES-1:0] fly_sat;
-
   for (genvar f = 0; f < BUTTERFLIES; f++) begin : g_fly
     logic [15:0] w_re;
     logic [15:0] w_im;
@@ -174,7 +172,6 @@ module pcr_fft #(
       .out_load(valid_q[PRODUCT_AT]),
       .top     (fft_wr_data[2 * f]),
       .bot     (fft_wr_data[2 * f + 1]),
-      .sat     (fly_sat[f]),
       .mul_ext (f == 0 ? mul_ext : 1'b0),
       .mul_x_re(f == 0 ? mul_x_re : 17'd0),
       .mul_x_im(f == 0 ? mul_x_im : 17'd0),
@@ -192,7 +189,7 @@ module pcr_fft #(
   end
 
   // ---------------------------------------------------------------------------
-  // Done, saturation and busy
+  // Done and busy
   // ---------------------------------------------------------------------------
 
   logic mul_ext_q;
@@ -201,18 +198,16 @@ module pcr_fft #(
   always_ff @(posedge gclk or negedge rst_n)
     if (!rst_n) begin
       done       <= 1'b0;
-      sat        <= 1'b0;
       mul_ext_q  <= 1'b0;
       mul_ext_qq <= 1'b0;
     end else begin
       done       <= wr_last;
-      sat        <= |fly_sat;
       mul_ext_q  <= mul_ext;
       mul_ext_qq <= mul_ext_q;
     end
 
-  // The gate stays open one cycle past the last write so that done, sat and
-  // the write registers return to zero, and MUL_LAT cycles past the last
+  // The gate stays open one cycle past the last write so that done and the
+  // write registers return to zero, and MUL_LAT cycles past the last
   // external operand so that the product leaves and the pipeline clears.
   always_ff @(posedge gclk or negedge rst_n)
     if (!rst_n)
@@ -221,6 +216,10 @@ module pcr_fft #(
       busy_q <= start | running | rd_valid | (|valid_q) | wr_valid | mul_ext | mul_ext_q | mul_ext_qq;
 
   assign busy = busy_q;
+
+  // No butterfly output can leave its 16-bit range, so there is no
+  // saturation to report.
+  assign sat = 1'b0;
 
   // ---------------------------------------------------------------------------
   // Assertions

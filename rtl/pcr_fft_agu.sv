@@ -75,9 +75,9 @@ module pcr_fft_agu #(
   // Index functions
   // ---------------------------------------------------------------------------
 
-  // Count bits fill every index bit except the span bit (and at four points
-  // also the pair bit, which the count never reaches because its top bit
-  // lands there as zero).
+  // The count fills every index bit except the span bit. At four points the
+  // count is one bit shorter, so the pair bit (9, or 8 when the span bit is 9)
+  // receives a zero.
   function automatic logic [9:0] base_of(input logic [COUNT_BITS-1:0] count);
     logic [9:0] spread;
     spread  = 10'(count);

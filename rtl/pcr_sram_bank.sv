@@ -139,6 +139,8 @@ module pcr_sram_bank (
   logic check_q;
   logic check_expect_q;
 
+  // Every requested BIST read is compared, whether or not the macro was
+  // enabled, so a dead enable path shows as a failure instead of a pass.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       bist_read_q    <= 1'b0;
@@ -147,7 +149,7 @@ module pcr_sram_bank (
       check_expect_q <= 1'b0;
       bist_error     <= 1'b0;
     end else begin
-      bist_read_q    <= bist_en_q & macro_bist_men & bist_ren_q;
+      bist_read_q    <= bist_en_q & bist_men_q & bist_ren_q;
       bist_expect_q  <= bist_data_q;
       check_q        <= bist_read_q;
       check_expect_q <= bist_expect_q;

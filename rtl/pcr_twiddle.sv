@@ -13,27 +13,30 @@ module pcr_twiddle (
   // W[e] = exp(-j 2 pi e / 32)
   // ---------------------------------------------------------------------------
 
-  localparam logic signed [15:0] COSINE [16] = '{
-     16'sd32767,  16'sd32137,  16'sd30273,  16'sd27245,
-     16'sd23170,  16'sd18204,  16'sd12539,  16'sd6393,
-     16'sd0,     -16'sd6393,  -16'sd12539, -16'sd18204,
-    -16'sd23170, -16'sd27245, -16'sd30273, -16'sd32137
-  };
-
-  localparam logic signed [15:0] MINUS_SINE [16] = '{
-     16'sd0,     -16'sd6393,  -16'sd12539, -16'sd18204,
-    -16'sd23170, -16'sd27245, -16'sd30273, -16'sd32137,
-    -16'sd32767, -16'sd32137, -16'sd30273, -16'sd27245,
-    -16'sd23170, -16'sd18204, -16'sd12539, -16'sd6393
-  };
-
-  // ---------------------------------------------------------------------------
-  // Lookup
-  // ---------------------------------------------------------------------------
+  logic [15:0] sine;
 
   always_comb begin
-    w_re = COSINE[exponent];
-    w_im = conjugate ? -MINUS_SINE[exponent] : MINUS_SINE[exponent];
+    case (exponent)
+      4'd0:    {w_re, sine} = {16'sd32767,   16'sd0};
+      4'd1:    {w_re, sine} = {16'sd32137,  -16'sd6393};
+      4'd2:    {w_re, sine} = {16'sd30273,  -16'sd12539};
+      4'd3:    {w_re, sine} = {16'sd27245,  -16'sd18204};
+      4'd4:    {w_re, sine} = {16'sd23170,  -16'sd23170};
+      4'd5:    {w_re, sine} = {16'sd18204,  -16'sd27245};
+      4'd6:    {w_re, sine} = {16'sd12539,  -16'sd30273};
+      4'd7:    {w_re, sine} = {16'sd6393,   -16'sd32137};
+      4'd8:    {w_re, sine} = {16'sd0,      -16'sd32767};
+      4'd9:    {w_re, sine} = {-16'sd6393,  -16'sd32137};
+      4'd10:   {w_re, sine} = {-16'sd12539, -16'sd30273};
+      4'd11:   {w_re, sine} = {-16'sd18204, -16'sd27245};
+      4'd12:   {w_re, sine} = {-16'sd23170, -16'sd23170};
+      4'd13:   {w_re, sine} = {-16'sd27245, -16'sd18204};
+      4'd14:   {w_re, sine} = {-16'sd30273, -16'sd12539};
+      default: {w_re, sine} = {-16'sd32137, -16'sd6393};
+    endcase
   end
+
+  // conjugate for the inverse
+  assign w_im = conjugate ? 16'(-sine) : sine;
 
 endmodule

@@ -101,7 +101,7 @@ module tb_pcr_fft_agu;
       if (rd_valid) begin
         int m;
         int n;
-        m = span_position(stage, inverse);
+        m = span_position(int'(stage), inverse);
         n = (m != 9) ? 9 : 8;
         read_cycles++;
         issued.push_back(rd_idx);
@@ -109,15 +109,15 @@ module tb_pcr_fft_agu;
         for (int f = 0; f < BUTTERFLIES; f++) begin
           int top;
           int bottom;
-          top    = rd_idx[2 * f];
-          bottom = rd_idx[2 * f + 1];
-          if (top & (1 << m))
+          top    = int'(rd_idx[2 * f]);
+          bottom = int'(rd_idx[2 * f + 1]);
+          if ((top & (1 << m)) != 0)
             fail($sformatf("top idx %0d has span bit %0d set", top, m));
           if (bottom != (top | (1 << m)))
             fail($sformatf("pair (%0d, %0d) does not differ in bit %0d", top, bottom, m));
-          if (rd_exponent[f] != expected_exponent(stage, inverse, top))
+          if (rd_exponent[f] != expected_exponent(int'(stage), inverse, top))
             fail($sformatf("idx %0d exponent %0d, expected %0d",
-                           top, rd_exponent[f], expected_exponent(stage, inverse, top)));
+                           top, rd_exponent[f], expected_exponent(int'(stage), inverse, top)));
         end
         if (FFT_POINTS == 4) begin
           if (rd_idx[2] != (rd_idx[0] ^ (10'd1 << n)) || rd_idx[3] != (rd_idx[1] ^ (10'd1 << n)))

@@ -30,9 +30,9 @@ TOP     := tb_pcr_fft
 VERILATOR_FLAGS := --binary --timing --assert -j 4 --timescale 1ns/1ps \
                    +define+FUNCTIONAL -Wno-SPECIFYIGN -Wno-fatal
 
-.PHONY: all vectors points2 points4 clean
+.PHONY: all vectors points2 points4 bad clean
 
-all: points2 points4
+all: points2 points4 bad
 
 vectors:
 	python3 gen_vectors.py $(SEED) $(BUILD)/vectors
@@ -44,6 +44,16 @@ points2 points4: points%: vectors $(TB_SRC) $(RTL_SRC)
 	  --top-module $(TOP) $(RTL_SRC) $(TB_SRC) $(KIT_SRC) > $(BUILD)/verilator_p$*.log 2>&1
 	$(BUILD)/p$*/V$(TOP) +vectors=$(BUILD)/vectors | tee $(BUILD)/sim_p$*.log
 	grep -q "^PASS" $(BUILD)/sim_p$*.log
+
+# Points outside the number range must stop the run on the truncation
+# assertion of the butterfly, and a second client on the buffer that the
+# engine reads must stop it on the bank interface assertion.
+bad: points2
+	python3 gen_vectors.py $(SEED) $(BUILD)/overrange overrange
+	! $(BUILD)/p2/V$(TOP) +vectors=$(BUILD)/overrange > $(BUILD)/bad.log 2>&1
+	grep "does not fit in 16 bits" $(BUILD)/bad.log
+	! $(BUILD)/p2/V$(TOP) +vectors=$(BUILD)/vectors +bad_clients > $(BUILD)/bad_clients.log 2>&1
+	grep "has more than one client" $(BUILD)/bad_clients.log
 
 clean:
 	rm -rf $(BUILD)

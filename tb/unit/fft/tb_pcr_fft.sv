@@ -150,13 +150,13 @@ module tb_pcr_fft;
   // Cycle monitor
   // ---------------------------------------------------------------------------
 
-  typedef struct {
+  typedef struct packed {
     int due;
     int idx;
     int port;
   } read_t;
 
-  typedef struct {
+  typedef struct packed {
     int          due;
     logic [33:0] p_re;
     logic [33:0] p_im;
@@ -267,6 +267,7 @@ module tb_pcr_fft;
   endtask
 
   string vectors;
+  bit    bad_clients;
 
   task automatic load_window(input string name_a, input string name_b);
     logic [31:0] data_a [1024];
@@ -367,6 +368,16 @@ module tb_pcr_fft;
     stage      <= '0;
     rd_buf     <= '0;
     wr_buf     <= '0;
+
+    // A second client on the buffer that the engine reads must stop the run.
+    if (bad_clients) begin
+      repeat (4) step();
+      xp_rd_en  <= 1'b1;
+      xp_rd_idx <= 10'd5;
+      step();
+      xp_rd_en  <= 1'b0;
+      xp_rd_idx <= '0;
+    end
     for (int i = 0; i < 2048 && done_cycle < 0; i++)
       step();
     banks_clk_en <= 1'b0;
@@ -441,7 +452,6 @@ module tb_pcr_fft;
     int    number;
     int    rb;
     int    wb;
-    int    sat_expected;
     string load_a;
     string load_b;
     string load_2;
@@ -451,6 +461,7 @@ module tb_pcr_fft;
 
     if (!$value$plusargs("vectors=%s", vectors))
       vectors = ".";
+    bad_clients = $test$plusargs("bad_clients");
     plan = $fopen({vectors, "/plan.txt"}, "r");
     if (plan == 0) begin
       $display("FAIL: no plan.txt in %s", vectors);
@@ -463,8 +474,8 @@ module tb_pcr_fft;
     sram_en <= 1'b1;
     step();
 
-    while ($fscanf(plan, "%d %d %d %d %d %s %s %s %s\n",
-                   inv, number, rb, wb, sat_expected, load_a, load_b, load_2, expect_name) == 9) begin
+    while ($fscanf(plan, "%d %d %d %d %s %s %s %s\n",
+                   inv, number, rb, wb, load_a, load_b, load_2, expect_name) == 8) begin
       if (load_a != "-") begin
         load_window(load_a, load_b);
         read_buffer(0);
@@ -479,7 +490,7 @@ module tb_pcr_fft;
 
       run_stage(inv, number, rb, wb);
       read_buffer(wb);
-      errors = compare(wb, expect_name);
+      errors = expect_name == "-" ? 0 : compare(wb, expect_name);
       length = done_cycle - start_cycle;
       if (done_cycle < 0) begin
         $display("  error: no done within 2048 cycles");
@@ -489,19 +500,19 @@ module tb_pcr_fft;
         $display("  error: start to done %0d cycles", length);
         errors++;
       end
-      if ((sat_count > 0) != (sat_expected != 0)) begin
-        $display("  error: %0d saturating cycles, model saturation %0d", sat_count, sat_expected);
+      if (sat_count > 0) begin
+        $display("  error: sat raised in %0d cycles", sat_count);
         errors++;
       end
       if (busy) begin
         $display("  error: engine busy after the stage");
         errors++;
       end
-      $display("%s stage %0d: reads %0d..%0d, writes %0d..%0d, done %0d, sat cycles %0d",
+      $display("%s stage %0d: reads %0d..%0d, writes %0d..%0d, done %0d",
                inv ? "inverse" : "forward", number, first_read - start_cycle,
                last_read - start_cycle, first_write - start_cycle,
-               last_write - start_cycle, length, sat_count);
-      record(expect_name, errors);
+               last_write - start_cycle, length);
+      record(expect_name == "-" ? "unchecked stage" : expect_name, errors);
     end
     $fclose(plan);
 
