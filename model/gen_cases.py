@@ -80,6 +80,7 @@ CASES = (
     ('large_shift',       116, (  9.65, -10.20),  0.0, {}),
     ('texture_sub_6',     113, (  5.55,  -6.20),  0.0, {'smooth': 1.4}),
     ('texture_sub_7',     114, ( -3.05,   0.95),  0.0, {'smooth': 0.8}),
+    ('texture_fit_y', 847607914, ( -2.16,  -1.44),  0.0, {'smooth': 2.3926, 'contrast': 341.05, 'mean': 812.27}),
 )
 
 CONSTANT_PIXEL = 2500

@@ -19,7 +19,7 @@ module toyon_pcr_tb;
   localparam int          BIST_CYCLES     = 7680;
   localparam int          BIST_SLACK      = 720;
   localparam int          CASES_MAX       = 64;
-  localparam int          CASES_NEEDED    = 16;
+  localparam int          CASES_NEEDED    = 17;
   localparam int          WATCHDOG_CYCLES = 240000;
   localparam int          BUS_TIMEOUT     = 64;
   localparam int          ERRORS_MAX      = 10;
@@ -81,6 +81,7 @@ module toyon_pcr_tb;
   localparam int          CASE_LARGE_SHIFT  = 13;
   localparam int          CASE_TEXTURE_6    = 14;
   localparam int          CASE_TEXTURE_7    = 15;
+  localparam int          CASE_FIT_Y        = 16;
   localparam int          CASE_JUNK         = -1;
 
   // ===========================================================================
@@ -1119,7 +1120,7 @@ module toyon_pcr_tb;
   localparam int BACK2BACK_PAIRS = 3;
 
   task automatic run_back2back();
-    int     cases [BACK2BACK_PAIRS] = '{CASE_TEXTURE_4, CASE_NOISY_1, CASE_TEXTURE_3};
+    int     cases [BACK2BACK_PAIRS] = '{CASE_TEXTURE_4, CASE_NOISY_1, CASE_FIT_Y};
     longint ends  [BACK2BACK_PAIRS];
     longint period;
     longint worst = 0;
