@@ -1,0 +1,103 @@
+# =============================================================================
+# toyon_pcr_scan_capture.sdc at-speed scan capture constraints
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Clocks
+# -----------------------------------------------------------------------------
+
+# s_axi_aclk is clk divided by two outside the block, with rising edges on
+# those of clk, so both start at zero and the paths between them are timed.
+create_clock -name clk        -period 7.299  [get_ports clk]
+create_clock -name s_axi_aclk -period 14.598 [get_ports s_axi_aclk]
+
+set_clock_uncertainty -setup 0.219 [get_clocks clk]
+set_clock_uncertainty -setup 0.438 [get_clocks s_axi_aclk]
+set_clock_uncertainty -hold  0.05  [get_clocks {clk s_axi_aclk}]
+
+# -----------------------------------------------------------------------------
+# Mode
+# -----------------------------------------------------------------------------
+
+# Capture keeps the gates open and the resets bypassed, with every flop on
+# its functional input.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# The tester holds both resets inactive during capture, so reset paths are
+# timed in shift mode only.
+set_case_analysis 1 [get_ports {rst_n s_axi_aresetn}]
+
+# -----------------------------------------------------------------------------
+# Drivers and loads
+# -----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+
+set_load 0.010 [all_outputs]
+set_load 0.020 [get_ports {res_valid res_data[*]}]
+
+set_max_fanout 8 [current_design]
+
+# -----------------------------------------------------------------------------
+# Port budgets
+# -----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set bus_clock  [at_mean_arrival s_axi_aclk]
+
+# Pixel stream
+set pixel_in  [get_ports {px_valid px_data[*] px_last}]
+set pixel_out [get_ports px_ready]
+set_input_delay  {*}$core_clock -max 2.9  $pixel_in
+set_input_delay  {*}$core_clock -min 0.0  $pixel_in
+set_output_delay {*}$core_clock -max 2.9  $pixel_out
+set_output_delay {*}$core_clock -min 0.0  $pixel_out
+
+# Result stream
+set result_out [get_ports {res_valid res_data[*]}]
+set_output_delay {*}$core_clock -max 3.65 $result_out
+set_output_delay {*}$core_clock -min 0.0  $result_out
+
+# AXI4-Lite and interrupt
+set bus_in  [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*]
+                        s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
+set bus_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready
+                        s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*] irq}]
+set_input_delay  {*}$bus_clock -max 6.6  $bus_in
+set_input_delay  {*}$bus_clock -min 0.0  $bus_in
+set_output_delay {*}$bus_clock -max 6.6  $bus_out
+set_output_delay {*}$bus_clock -min 0.0  $bus_out
+
+# Test and BIST pins on clk
+set core_test_in  [get_ports {test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+                              scan_in[4] scan_in[5] scan_in[6] scan_in[7] bist_start}]
+set core_test_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
+                              scan_out[5] scan_out[6] scan_out[7] bist_done bist_fail}]
+set_input_delay  {*}$core_clock -max 2.9  $core_test_in
+set_input_delay  {*}$core_clock -min 0.0  $core_test_in
+set_output_delay {*}$core_clock -max 3.65 $core_test_out
+set_output_delay {*}$core_clock -min 0.0  $core_test_out
+
+# Scan chain 8 on s_axi_aclk
+set_input_delay  {*}$bus_clock -max 2.9  [get_ports scan_in[8]]
+set_input_delay  {*}$bus_clock -min 0.0  [get_ports scan_in[8]]
+set_output_delay {*}$bus_clock -max 3.65 [get_ports scan_out[8]]
+set_output_delay {*}$bus_clock -min 0.0  [get_ports scan_out[8]]
+
+# -----------------------------------------------------------------------------
+# Resets
+# -----------------------------------------------------------------------------
+
+# Both resets are held inactive by case analysis, so their synchronizers
+# need no bound in this mode.
+
+# -----------------------------------------------------------------------------
+# On-chip variation
+# -----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay

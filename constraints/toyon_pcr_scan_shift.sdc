@@ -1,0 +1,114 @@
+# =============================================================================
+# toyon_pcr_scan_shift.sdc   scan shift mode constraints
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Clocks
+# -----------------------------------------------------------------------------
+
+# The tester shifts every chain at 25 MHz, so both clocks take 40 ns here.
+create_clock -name clk        -period 40.0   [get_ports clk]
+create_clock -name s_axi_aclk -period 40.0   [get_ports s_axi_aclk]
+
+set_clock_uncertainty -setup 1.2   [get_clocks clk]
+set_clock_uncertainty -setup 1.2   [get_clocks s_axi_aclk]
+set_clock_uncertainty -hold  0.05  [get_clocks {clk s_axi_aclk}]
+
+# -----------------------------------------------------------------------------
+# Mode
+# -----------------------------------------------------------------------------
+
+# Shift opens every clock gate, bypasses the reset synchronizers and selects
+# the scan input of every flop.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# -----------------------------------------------------------------------------
+# Drivers and loads
+# -----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+
+set_load 0.010 [all_outputs]
+set_load 0.020 [get_ports {res_valid res_data[*]}]
+
+set_max_fanout 8 [current_design]
+
+# -----------------------------------------------------------------------------
+# Port budgets
+# -----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set bus_clock  [at_mean_arrival s_axi_aclk]
+
+# Pixel stream
+set pixel_in  [get_ports {px_valid px_data[*] px_last}]
+set pixel_out [get_ports px_ready]
+set_input_delay  {*}$core_clock -max 10.0 $pixel_in
+set_input_delay  {*}$core_clock -min 0.0  $pixel_in
+set_output_delay {*}$core_clock -max 10.0 $pixel_out
+set_output_delay {*}$core_clock -min 0.0  $pixel_out
+
+# Result stream
+set result_out [get_ports {res_valid res_data[*]}]
+set_output_delay {*}$core_clock -max 10.0 $result_out
+set_output_delay {*}$core_clock -min 0.0  $result_out
+
+# AXI4-Lite and interrupt
+set bus_in  [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*]
+                        s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
+set bus_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready
+                        s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*] irq}]
+set_input_delay  {*}$bus_clock -max 10.0 $bus_in
+set_input_delay  {*}$bus_clock -min 0.0  $bus_in
+set_output_delay {*}$bus_clock -max 10.0 $bus_out
+set_output_delay {*}$bus_clock -min 0.0  $bus_out
+
+# Test and BIST pins on clk
+set core_test_in  [get_ports {test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+                              scan_in[4] scan_in[5] scan_in[6] scan_in[7] bist_start}]
+set core_test_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
+                              scan_out[5] scan_out[6] scan_out[7] bist_done bist_fail}]
+set_input_delay  {*}$core_clock -max 10.0 $core_test_in
+set_input_delay  {*}$core_clock -min 0.0  $core_test_in
+set_output_delay {*}$core_clock -max 10.0 $core_test_out
+set_output_delay {*}$core_clock -min 0.0  $core_test_out
+
+# Scan chain 8 on s_axi_aclk
+set_input_delay  {*}$bus_clock -max 10.0 [get_ports scan_in[8]]
+set_input_delay  {*}$bus_clock -min 0.0  [get_ports scan_in[8]]
+set_output_delay {*}$bus_clock -max 10.0 [get_ports scan_out[8]]
+set_output_delay {*}$bus_clock -min 0.0  [get_ports scan_out[8]]
+
+# -----------------------------------------------------------------------------
+# Resets
+# -----------------------------------------------------------------------------
+
+# The tester drives both resets on the shift clock.
+set_input_delay  {*}$core_clock -max 10.0 [get_ports rst_n]
+set_input_delay  {*}$core_clock -min 0.0  [get_ports rst_n]
+set_input_delay  {*}$bus_clock  -max 10.0 [get_ports s_axi_aresetn]
+set_input_delay  {*}$bus_clock  -min 0.0  [get_ports s_axi_aresetn]
+
+set core_reset_sync [get_pins -hierarchical u_sync_core*meta*/D]
+    set bus_reset_sync  [get_pins -hierarchical u_sync_bus*meta*/D]
+
+    # rst_n is asynchronous to clk, so its path to the first synchronizer stage is
+    # bounded to one core period with no hold check.
+    set_max_delay 7.299 -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_sync
+    set_false_path -hold -from [get_ports rst_n] -to $core_reset_sync
+
+    # s_axi_aresetn is asynchronous to s_axi_aclk and gets the same bound of one
+    # core period to its first synchronizer stage, with no hold check.
+    set_max_delay 7.299 -ignore_clock_latency -from [get_ports s_axi_aresetn] -to $bus_reset_sync
+    set_false_path -hold -from [get_ports s_axi_aresetn] -to $bus_reset_sync
+
+    # -----------------------------------------------------------------------------
+# On-chip variation
+# -----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay

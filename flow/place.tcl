@@ -1,0 +1,40 @@
+# =============================================================================
+# place.tcl    port buffers, electrical repair and legal placement
+# =============================================================================
+
+set stage_input 3_1_global_place.odb
+source flow/load.tcl
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Electrical repair
+# -----------------------------------------------------------------------------
+
+buffer_ports -inputs -outputs
+
+repair_tie_fanout -separation 0 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 0 sg13g2_tielo/L_LO
+
+repair_design -slew_margin 20 -cap_margin 20
+
+# -----------------------------------------------------------------------------
+# Setup repair and legal placement
+# -----------------------------------------------------------------------------
+
+detailed_placement
+
+# Setup is repaired with 0.1 ns to spare, which legalization and mirroring
+# would otherwise take back from the multiplier stages.
+repair_timing -setup -setup_margin 0.1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_design_area
+report_tns
+report_wns
+
+write_db $flow_build/3_4_place.odb
