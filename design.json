@@ -80,7 +80,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/toyon_pcr_func.sdc"
+      "constraints/toyon_pcr_flow.sdc"
     ]
   },
   "goal": {

@@ -11,7 +11,7 @@ related_clocks = [["clk", "s_axi_aclk"]]
 
 [files]
 synth = "build/flow/1_synth.v"
-odb   = "build/flow/final.odb"
+odb   = "build/flow/3_4_place.odb"
 gds   = "build/flow/final.gds"
 
 # =============================================================================
@@ -72,6 +72,20 @@ reason = "in test mode the resets come straight from their ports for scan contro
 # =============================================================================
 
 [power]
+mode     = "func"
 workload = "test=workload"
 from_ns  = "load_start_ns"
 to_ns    = "load_end_ns"
+
+# Five taps per rail on TopMetal1 at the north edge, at x = (2i + 1) W / 10
+sources.VDD = [["TopMetal1", 202.20, 1223.5], ["TopMetal1", 636.62, 1223.5], ["TopMetal1", 1071.04, 1223.5], ["TopMetal1", 1505.46, 1223.5], ["TopMetal1", 1939.88, 1223.5]]
+sources.VSS = [["TopMetal1", 232.20, 1223.5], ["TopMetal1", 666.62, 1223.5], ["TopMetal1", 1101.04, 1223.5], ["TopMetal1", 1535.46, 1223.5], ["TopMetal1", 1969.88, 1223.5]]
+
+# =============================================================================
+# Structure
+# =============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[8]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "every writable field lies in bits 5:0, so the upper data bits and byte strobes 1 to 3 have nothing to write"

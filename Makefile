@@ -1,0 +1,57 @@
+# =============================================================================
+# Makefile    build, test and sign-off entry points
+# =============================================================================
+
+SHELL   := /bin/bash
+BUILD   ?= build
+THREADS ?= 8
+PYTHON  ?= python3
+
+export TMPDIR ?= /tmp
+
+.PHONY: all model cases unit bench ci signoff clean
+
+all: place
+
+# =============================================================================
+# Model and generated cases
+# =============================================================================
+
+model:
+	$(PYTHON) -m unittest discover -s model -p 'test_*.py'
+
+cases:
+	$(PYTHON) model/gen_cases.py
+	git diff --exit-code -- tests/cases
+
+# =============================================================================
+# Unit benches
+# =============================================================================
+
+UNIT_TESTS := $(sort $(dir $(wildcard tb/unit/*/Makefile)))
+
+unit:
+	@for test in $(UNIT_TESTS); do echo "== $$test"; $(MAKE) -C $$test all || exit 1; done
+
+# =============================================================================
+# Sign-off command
+# =============================================================================
+
+bench:
+	signoff run signoff/toyon_pcr.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/bench
+
+signoff:
+	signoff run signoff/toyon_pcr.toml -j $(THREADS) --out $(BUILD)/signoff/full
+
+# =============================================================================
+# Continuous integration
+# =============================================================================
+
+ci: model cases unit bench place early check-floorplan
+
+FLOW_THREADS ?= $(THREADS)
+
+-include flow/flow.mk
+
+clean:
+	rm -rf $(BUILD)/*
