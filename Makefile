@@ -47,7 +47,7 @@ signoff:
 # Continuous integration
 # =============================================================================
 
-ci: model cases unit bench place early check-floorplan
+ci: model cases unit bench place place-report early check-floorplan
 
 FLOW_THREADS ?= $(THREADS)
 

@@ -19,7 +19,7 @@ Id   Sev Failing case                             Fix                           
 R1   S   Back-to-back pairs: the next pair was    px_ready rises only when the re-estimator  test=back2back (every record against the
          taken after the peak fit and its         has at most 1,024 cycles of buffer 2       model, tile period); bank conflict
          forward transform wrote buffer 2 while   reads left; the next forward transform     assertions in pcr_banks; the sequencer's
-         the re-estimator still read it           waits for buf_free, asserted never to wait  no-wait assertion
+         the re-estimator still read it           waits for buf_free, asserted never to wait no-wait assertion
 R2   S   Two pairs in flight shared one latency   Sequence number latched per pair at its    test=back2back checks sequence numbers
          and one sequence counter                 last beat; two deadline counters in        and the latency of every record
                                                   pcr_result
@@ -78,4 +78,28 @@ C3   S   Re-estimating both axes needs 1,984      Half-plane read order, two cyc
 C4   M   A stuck-at fault on a macro's functional Not built yet: an observation path from    open, listed in signoff/pending
          inputs is seen neither by BIST nor by    the macro input nets to a scan flop
          scan
+==== === ======================================== ========================================== ==========================================
+
+Changes found during design
+===========================
+
+The cases below were found by the reference model and by the benches after
+the plan was fixed. The first changes the architecture and was worked
+through against the schedule and the area again before the RTL followed it.
+
+==== === ======================================== ========================================== ==========================================
+Id   Sev Failing case                             Fix                                        Covered by
+==== === ======================================== ========================================== ==========================================
+D1   S   Products of adjacent bins pulled every   Products of bins four apart, unwrapped     model accuracy tests; unit bench of
+         estimate toward zero (slope 0.72 to      with the current estimate; same read       pcr_refine; records of every bench run
+         0.86), so the re-estimator was worse     order, 1,024 cycles a pass                 (runs/02_re_estimator_spacing.rst)
+         than the fit
+D2   M   No datapath value can saturate, so the   Truncation with an assertion on every      assertions in the unit benches and the
+         planned clamps and SAT flag were dead    16-bit result; flag bit 4 reserved         bench; model raises on any overflow
+         logic
+D3   M   A BIST compare gated by the masked macro Compare every requested BIST read          test=bist_idle; mutant draw
+         enable let a bank whose BIST enable path
+         was dead pass
+D4   M   Two framing errors one cycle apart could px_ready low for one cycle after a short   test=framing
+         be counted as one                        pair
 ==== === ======================================== ========================================== ==========================================

@@ -94,7 +94,8 @@ no px_last on the 1,024th beat              pair processed, its record has FRAME
                                             next beat with px_last, with px_ready high
 =========================================== ==============================================
 
-A late ``px_last`` and a missing ``px_last`` are therefore the same case.
+A late ``px_last`` and a missing ``px_last`` are therefore the same case. After a short pair ``px_ready`` is low for one cycle, so two framing errors
+are always counted apart.
 
 Result stream
 =============
@@ -130,7 +131,8 @@ Bit   Name     Set when
 2     LIMIT    the integer peak lies at -16 on an axis, the end of the range
 3     FIT      the parabola on an axis had no maximum (the fraction is then 0)
 5     WEAK     a re-estimation pass kept too few products on an axis
-4, 7:6         always 0 (no datapath value can leave its range)
+4              always 0 (no datapath value can leave its range)
+7:6            always 0
 ===== ======== ==================================================================
 
 Registers

@@ -40,10 +40,10 @@ except the bus registers.
 Module          Function                                      Memories and multipliers
 =============== ============================================= ==================================
 pcr_window      two-beat skid register, framing, Hann window  three multipliers (16x16, 12x16 x2)
-pcr_fft         stage control, twiddles, butterfly           one complex multiplier (shared)
+pcr_fft         stage control, twiddles, butterfly            one complex multiplier (shared)
 pcr_fft_agu     butterfly indices and twiddle exponents
 pcr_butterfly   radix-2 butterfly, forward and inverse
-pcr_cmul        17x16 complex multiplier, three-cycle latency four real multipliers
+pcr_cmul        17x16 complex multiplier, latency 3           four real multipliers
 pcr_twiddle     16-entry twiddle table
 pcr_banks       bank mapping, request merge, read return      twelve SRAM wrappers
 pcr_sram_bank   one SRAM with its registers and BIST compare  one macro
@@ -332,17 +332,29 @@ The phases of one pair at ``FFT_POINTS`` = 2 are listed below. Every step
 starts when the step before it reports done, and every step has a fixed
 length, so the latency of a record is one constant.
 
-================== ================== ================ ======================
-Phase              Reads              Writes           Cycles
-================== ================== ================ ======================
-input and window   port               buffers 0, 1     1,024 at source rate
-forward A (10)     0 and 2 in turn    2 and 0 in turn  10 x (512 + drain)
-forward B (10)     1 and 2 in turn    2 and 1 in turn  10 x (512 + drain)
-cross-power        0 and 1            2                1,024 + pipeline
-inverse (10)       2, then 0 and 1    0, then 1 and 0  10 x (512 + drain)
-peak fit           1                  none             neighbour reads, divides
-re-estimate (2)    2                  none             2 x (1,024 + angles)
-================== ================== ================ ======================
+================== ================== ================ ================ ===============
+Phase              Reads              Writes           Start (cycles)   Length (cycles)
+================== ================== ================ ================ ===============
+input and window   port               buffers 0, 1     before 0         1,024 or more
+window drain                                           0                6
+forward A (10)     0 and 2 in turn    2 and 0 in turn  7                10 x 523
+forward B (10)     1 and 2 in turn    2 and 1 in turn  5,237            10 x 523
+cross-power        0 and 1            2                10,467           1,051
+inverse (10)       2, then 0 and 1    0, then 1 and 0  11,518           10 x 523
+peak fit           1                  none             16,748           21
+re-estimate pass 1 2                  none             16,769           1,072
+re-estimate pass 2 2                  none             17,841           about 1,070
+record ready                                           18,911
+record released                                        18,960 (LATENCY)
+================== ================== ================ ================ ===============
+
+Start times count from the cycle in which the last beat of the pair is taken.
+A forward or inverse stage issues 512 butterflies and drains its pipeline in
+ten more cycles (read latency 4, multiplier latency 3, output register,
+handshake). The record is ready 18,911 cycles after the last beat and is
+released at LATENCY = 18,960, which leaves 49 cycles of margin and is under
+the bound of 19,500. An assertion in pcr_result checks that every record is
+ready before its deadline.
 
 Forward stage s of tile A reads buffer 0 when s is even and buffer 2 when it
 is odd, and writes the other, so tile A's spectrum ends in buffer 0 and tile
@@ -357,7 +369,9 @@ The next pair may enter from the first cycle of the second re-estimation
 pass, because that pass reads only buffer 2 and the window writes only
 buffers 0 and 1. The pair needs at least 1,024 cycles to arrive, and the
 pass ends within 1,024 cycles plus its pipeline, so the next forward
-transform never has to wait for buffer 2 or the multiplier. An assertion in
+transform never has to wait for buffer 2 or the multiplier. With a source
+that never pauses the next pair is written 4 cycles after the re-estimator
+releases buffer 2, and the back-to-back tile period is 18,867 cycles. An assertion in
 the sequencer checks this. The record of each pair waits in pcr_result until
 its own deadline, and two records can be pending at once.
 
@@ -506,6 +520,13 @@ cells after the tree and repair, the core is about 2.58 mm\ :sup:`2`, roughly
 2,150 x 1,200 um. The ring of macros below needs a core at least 1,830 um
 wide (four macros and the south pin gaps) and 1,000 um tall.
 
+The first synthesis gave 553,800 um\ :sup:`2` of cells without ABC buffers
+and scan replacement adds 70,000 um\ :sup:`2`. With 15% more for the clock
+tree and repair, cells and macros need 1.31 mm\ :sup:`2`, so 52% utilization
+and an aspect of 1.8 give a core of 2131.68 x 1183.14 um on the placement
+grid and a die of 2172.00 x 1228.50 um. The placed design uses 50.2% of the
+core.
+
 Macros
 ------
 
@@ -530,10 +551,13 @@ reset and test pins are on the south edge in the gaps of the south row.
 Power grid
 ----------
 
-Signals route on Metal1 to Metal5. The grid has Metal1 rails, horizontal
-Metal5 straps that also cross every macro to reach its Metal4 ``VDD!``,
-``VDDARRAY!`` and ``VSS!`` pins, and vertical TopMetal1 straps over the full
-height. TopMetal2 belongs to the chip, whose trunk feeds each rail at five
+Signals route on Metal1 to Metal5. The grid has Metal1 rails, vertical
+TopMetal1 straps 8 um wide every 62.05 um per net over the full height, and
+horizontal Metal5 straps at a 30 um pitch across every macro to reach its
+Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins. Metal5 straps over the
+standard-cell rows are left out, because each blocked the via stacks from the
+rails to TopMetal1 within about 8 um of it, and they would also narrow the
+channels that the bank multiplexers cross. TopMetal2 belongs to the chip, whose trunk feeds each rail at five
 taps along the north edge, at x = (2i + 1) W / 10 with VDD 15 um west and VSS
 15 um east of that line. The static drop limit is 2% per rail at 1.25 times
 the power of the sustained run, which is 1.6% at that run's own power

@@ -1,0 +1,29 @@
+=============
+Run register
+=============
+
+.. sectnum::
+
+Runs
+====
+
+The table lists every run that reached a stage worth recording. Timing is
+at the slow corner (1.08 V, 125 C) in mode func with 5% OCV and 3% setup
+uncertainty, ideal clocks before the tree. Area is the standard-cell area
+without the macros (0.594 mm\ :sup:`2`).
+
+=== ================ ======== =========== ======== ========= ========= ========= ================= =========================
+No  Run              Commit   Stage       WNS (ns) TNS (ns)  Hold (ns) Overflow  DRC               Cell area (um2)
+=== ================ ======== =========== ======== ========= ========= ========= ================= =========================
+1   first synthesis  a51bc97  synthesis   n/a      n/a       n/a       n/a       n/a               590,000 (41,598 cells)
+2   placement        74d0f99  placement   +0.056   0.000     -0.555    not run   not run           673,173 (45,571 cells)
+=== ================ ======== =========== ======== ========= ========= ========= ================= =========================
+
+Records
+=======
+
+- ``01_first_synthesis.rst``: cell count per unit and the choice of
+  ``FFT_POINTS``.
+- ``02_re_estimator_spacing.rst``: why the re-estimator's products span four
+  bins.
+- ``03_placement.rst``: the first placed design on the macro ring.
