@@ -9,7 +9,7 @@ PYTHON  ?= python3
 
 export TMPDIR ?= /tmp
 
-.PHONY: all model cases unit bench ci signoff clean
+.PHONY: all model cases unit bench logic ci signoff clean
 
 all: place
 
@@ -40,6 +40,9 @@ unit:
 bench:
 	signoff run signoff/toyon_pcr.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/bench
 
+logic: $(BUILD)/flow/3_4_place.odb
+	signoff run signoff/toyon_pcr.toml --only size,structure,crossings,equiv,rtl,gatesim,placement,macros,grid -j $(THREADS) --out $(BUILD)/signoff/logic
+
 signoff:
 	signoff run signoff/toyon_pcr.toml -j $(THREADS) --out $(BUILD)/signoff/full
 
@@ -47,7 +50,7 @@ signoff:
 # Continuous integration
 # =============================================================================
 
-ci: model cases unit bench place place-report early check-floorplan
+ci: model cases unit bench place place-report early check-floorplan logic
 
 FLOW_THREADS ?= $(THREADS)
 

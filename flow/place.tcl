@@ -32,6 +32,27 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# -----------------------------------------------------------------------------
+# Supply connections
+# -----------------------------------------------------------------------------
+
+# Buffers from placement and repair join the grid only through the stored
+# connection rules, so apply them again and stop on any supply pin left open.
+global_connect
+
+set open_supplies 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type == "POWER" || $type == "GROUND") && [$iterm getNet] == "NULL"} {
+      incr open_supplies
+    }
+  }
+}
+if {$open_supplies > 0} {
+  error "$open_supplies supply pins are on no net"
+}
+
 estimate_parasitics -placement
 report_design_area
 report_tns

@@ -89,3 +89,8 @@ sources.VSS = [["TopMetal1", 232.20, 1223.5], ["TopMetal1", 666.62, 1223.5], ["T
 what   = "unread_input"
 names  = ["s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[8]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
 reason = "every writable field lies in bits 5:0, so the upper data bits and byte strobes 1 to 3 have nothing to write"
+
+[[allow]]
+what   = "constant_output"
+names  = ["res_data[6]", "res_data[7]", "s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "record flag bits 7:6 are reserved as 0, and the slave answers only OKAY (00) or SLVERR (10)"

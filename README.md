@@ -21,8 +21,9 @@ standard cells in the middle (run `place`, see below).
 
 The design is **not signed off**. RTL, model, testbench, constraints and the
 flow through placement are in place; clock tree, routing, GDS and the whole
-sign-off run are still open. The figures below come from commit `74d0f99`
-and later documentation commits, on the runs named in the table.
+sign-off run are still open. The timing and bench figures below come from commit `74d0f99`; the
+logic and grid checks from the commit that added `make logic`. Each row names
+its run.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -39,6 +40,8 @@ and later documentation commits, on the runs named in the table.
 | Utilization | 52% sets the outline | 50.2% after placement, core 2131.68 x 1183.14 um | `place` | met |
 | Cells | about 32,000 | 41,598 after ORFS synthesis with ABC buffers, 31,845 without | `synth` | see runs/ |
 | Coverage | 90% of lines and branches | passes | `bench` | met |
+| Gate-level bench (with BIST) | every run on the synthesized and placed netlists | passes | `logic` | met before the tree |
+| Equivalence, RTL match, structure, crossings | sign-off checks | pass on the placed netlist | `logic` | met before the tree |
 | Mutants | 26 of 30, 14 of 20 control | passes, seven survivors listed below | `bench` | met |
 
 ## Required tools
@@ -62,8 +65,10 @@ test pairs are up to date (`make cases`), runs every unit bench (`make unit`),
 runs `signoff run signoff/toyon_pcr.toml --only lock,design,bench,coverage,mutants`
 (`make bench`), builds synthesis, floorplan, scan replacement, power grid and
 placement (`make place`), runs `signoff --early` on the placed database
-(`make early`) and holds the placed design to the floorplan and scan rules
-(`make check-floorplan`). It takes about 25 minutes on 8 threads.
+(`make early`), holds the placed design to the floorplan and scan rules
+(`make check-floorplan`) and runs sign-off's size, structure, crossings,
+equivalence, RTL match, gate-level bench, placement, macro and grid checks on
+the placed database (`make logic`). It takes about 30 minutes on 8 threads.
 
 `make signoff` runs the whole sign-off command. It is expected to fail until
 the layout stages exist.
@@ -91,8 +96,10 @@ The items below are open. Each failing sign-off item stands in
 - Clock tree (with the planned 0.9 to 1.0 ns SRAM clock lead), routing,
   antenna repair, fill, GDS, DRC and LVS have not been built. Hold at the
   SRAM inputs is -0.555 ns before the tree.
-- Gate-level simulation, equivalence, crossings, power, IR drop and timing
-  with extracted parasitics have not been run.
+- Power, IR drop and timing with extracted parasitics have not been run.
+  Gate-level simulation, equivalence, the RTL match, structure and crossings
+  pass on the placed netlist (`make logic`), and must be run again on the
+  routed one.
 - Own scripts not written yet: scan shift simulation through every chain,
   four-state reset simulation, clock gating share, SRAM enable count on the
   netlist, idle and half-load power, clock slew, SRAM clock lead, TopMetal2
