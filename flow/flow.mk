@@ -83,3 +83,19 @@ early: $(FLOW_BUILD)/3_4_place.odb
 
 flow-picture: $(FLOW_BUILD)/3_4_place.odb
 	$(call FLOW_RUN,picture)
+
+# -----------------------------------------------------------------------------
+# Clock tree and global route (outside CI)
+# -----------------------------------------------------------------------------
+
+.PHONY: cts groute
+
+cts: $(FLOW_BUILD)/4_cts.odb
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_4_place.odb flow/cts.tcl flow/clock_tune.tcl $(STAGE_INPUTS)
+	$(call FLOW_RUN,cts)
+
+groute: $(FLOW_BUILD)/5_1_grt.odb
+
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_cts.odb flow/global_route.tcl flow/clock_tune.tcl $(STAGE_INPUTS)
+	$(call FLOW_RUN,global_route)

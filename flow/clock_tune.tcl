@@ -1,0 +1,125 @@
+# =============================================================================
+# clock_tune.tcl    clock arrival measures and delay steps
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Arrivals in ns
+# -----------------------------------------------------------------------------
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc register_arrival {clock corner} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  return [expr {[dict get $means $corner] * 1e9}]
+}
+
+proc macro_arrival {macro corner} {
+  set times {}
+  foreach port {A_CLK A_BIST_CLK} {
+    set vertex [lindex [[sta::find_pin [$macro getName]/$port] vertices] 0]
+    lappend times [dict get [::clock_arrival::at_vertex $vertex rise] clk $corner]
+  }
+  return [expr {[tcl::mathfunc::max {*}$times] * 1e9}]
+}
+
+proc sram_macros {} {
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+  }
+  return $macros
+}
+
+# Lead of every SRAM clock pin on the mean register arrival of clk
+proc sram_leads {corner} {
+  set registers [register_arrival clk $corner]
+  set leads {}
+  foreach macro [sram_macros] {
+    dict set leads [$macro getName] [expr {$registers - [macro_arrival $macro $corner]}]
+  }
+  return $leads
+}
+
+proc report_sram_leads {corner} {
+  set leads [sram_leads $corner]
+  puts [format "SRAM clock lead at %s, register mean %.3f ns" $corner [register_arrival clk $corner]]
+  dict for {name lead} $leads {
+    puts [format "  %-48s %6.3f ns" $name $lead]
+  }
+  set values [dict values $leads]
+  puts [format "  %-48s %6.3f to %.3f ns" range [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# -----------------------------------------------------------------------------
+# Delay steps
+# -----------------------------------------------------------------------------
+
+# Mean lead of the SRAM clock pins less the target
+proc sram_lead_excess {target} {
+  set values [dict values [sram_leads slow]]
+  set mean [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
+  return [expr {$mean - $target}]
+}
+
+# Late arrival of clk over s_axi_aclk at the registers
+proc bus_clock_excess {} {
+  return [expr {[register_arrival clk slow] - [register_arrival s_axi_aclk slow]}]
+}
+
+# One cell ahead of the load pins, placed at the first of them; detailed
+# placement legalizes it later. The tool prefixes the name with the loads'
+# hierarchy and appends a number, so the new instance is returned.
+proc insert_clock_delay {pin_names cell name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pins {}
+  foreach pin_name $pin_names {
+    lappend pins [sta::find_pin $pin_name]
+  }
+  lassign [[$block findITerm [lindex $pin_names 0]] getAvgXY] found x y
+  set instance [insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name $name \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+  estimate_parasitics -placement
+  return [sta::sta_to_db_inst $instance]
+}
+
+# Cells go in ahead of the pins until the excess is within the tolerance,
+# largest step first. Steps start from estimates at the slow corner and are
+# learned as cells go in. A cell that overshoots is swapped for the smallest.
+proc tune_clock_delay {pin_names excess_command tolerance prefix} {
+  set steps [dict create sg13g2_dlygate4sd3_1 0.65 sg13g2_dlygate4sd1_1 0.35 \
+    sg13g2_buf_2 0.09 sg13g2_buf_1 0.07]
+  set excess [{*}$excess_command]
+  set count 0
+  while {$excess > $tolerance && $count < 40} {
+    set chosen ""
+    dict for {cell step} $steps {
+      if {$step <= $excess + $tolerance} {
+        set chosen $cell
+        break
+      }
+    }
+    # Below the smallest step, that cell still goes in where it brings the
+    # mean closer to the target.
+    if {$chosen eq ""} {
+      set smallest [lindex [lsort -real -stride 2 -index 1 $steps] 0]
+      if {[dict get $steps $smallest] >= 2 * $excess} break
+      set chosen $smallest
+    }
+    set instance [insert_clock_delay $pin_names $chosen ${prefix}_$count]
+    incr count
+    set after [{*}$excess_command]
+    dict set steps $chosen [expr {$excess - $after}]
+    if {$after < -$excess && $chosen ne "sg13g2_buf_1"} {
+      $instance swapMaster [[ord::get_db] findMaster sg13g2_buf_1]
+      estimate_parasitics -placement
+      set after [{*}$excess_command]
+    }
+    puts [format "%s: %s, excess %.3f ns" [$instance getName] [[$instance getMaster] getName] $after]
+    set excess $after
+    if {$excess < -$tolerance} break
+  }
+  return $excess
+}

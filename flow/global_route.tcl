@@ -1,0 +1,89 @@
+# =============================================================================
+# global_route.tcl    global routing, congestion and routed timing
+# =============================================================================
+
+# Port budgets count from the built tree's mean register arrival.
+set ::clock_tree_built 1
+set stage_input 4_cts.odb
+source flow/load.tcl
+source flow/clock_tune.tcl
+
+# The team's limit is four cores a job.
+set_thread_count [expr {min($::env(FLOW_THREADS), 4)}]
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# -----------------------------------------------------------------------------
+# Layers
+# -----------------------------------------------------------------------------
+
+set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
+
+# Metal2 is held back most, since crowding it slows detailed routing most.
+# Metal1 carries the rails and every cell pin, so little of it is left for
+# wires between cells.
+set_global_routing_layer_adjustment Metal1 0.80
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# -----------------------------------------------------------------------------
+# Global routing
+# -----------------------------------------------------------------------------
+
+set report_dir $flow_build/reports
+file mkdir $report_dir
+set congestion_report $report_dir/congestion.rpt
+
+global_route -congestion_iterations 30 -congestion_report_file $congestion_report -allow_congestion -verbose
+
+# -----------------------------------------------------------------------------
+# Congestion hot spots
+# -----------------------------------------------------------------------------
+
+# Overflowed cells of the routing grid are counted in tiles of 100 um. The
+# router writes the report only where some overflow is left.
+set hot_spots [dict create]
+if {[file exists $congestion_report]} {
+  set report [open $congestion_report]
+  while {[gets $report line] >= 0} {
+    if {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x y]} {
+      set key [format "%4d %4d" [expr {int($x / 100) * 100}] [expr {int($y / 100) * 100}]]
+      dict incr hot_spots $key
+    }
+  }
+  close $report
+}
+
+puts "CONGESTION hot spots, tile corner in um and overflowed grid cells: [dict size $hot_spots] tiles"
+foreach {key count} [lrange [lsort -stride 2 -index 1 -integer -decreasing $hot_spots] 0 39] {
+  puts "  $key $count"
+}
+
+# -----------------------------------------------------------------------------
+# Timing on routed estimates
+# -----------------------------------------------------------------------------
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+write_db $flow_build/5_1_grt.odb
+
+report_design_area
+report_clock_skew
+report_sram_leads slow
+report_sram_leads fast
+foreach corner {slow fast} {
+  puts [format "TIMING %s: setup wns %.3f tns %.3f, hold wns %.3f tns %.3f" $corner \
+    [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+    [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+}
+
+sta::redirect_file_begin $report_dir/global_route_timing.rpt
+report_checks -corner slow -path_delay max -group_path_count 10 -format end
+report_checks -corner slow -path_delay max -fields {slew cap fanout}
+report_checks -corner fast -path_delay min -group_path_count 10 -format end
+report_checks -corner fast -path_delay min
+sta::redirect_file_end
+
