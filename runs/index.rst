@@ -17,6 +17,7 @@ No  Run              Commit   Stage       WNS (ns) TNS (ns)  Hold (ns) Overflow 
 === ================ ======== =========== ======== ========= ========= ========= ================= =========================
 1   first synthesis  a51bc97  synthesis   n/a      n/a       n/a       n/a       n/a               590,000 (41,598 cells)
 2   placement        74d0f99  placement   +0.056   0.000     -0.555    not run   not run           673,173 (45,571 cells)
+3   tree trial       cd40af6  global rte  -0.370   -4.364    -0.029    none      not run           53% of the core
 === ================ ======== =========== ======== ========= ========= ========= ================= =========================
 
 Records
@@ -27,3 +28,5 @@ Records
 - ``02_re_estimator_spacing.rst``: why the re-estimator's products span four
   bins.
 - ``03_placement.rst``: the first placed design on the macro ring.
+- ``04_clock_tree_trial.rst``: the first clock tree with the SRAM lead, and
+  global route.
