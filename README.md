@@ -30,7 +30,7 @@ its run.
 | Tile period (back to back) | at most 20,480 cycles | 18,867 cycles | bench `test=back2back` | met (RTL) |
 | Latency, last pixel to record | at most 19,500, one constant | 18,960 in every record of every run | all bench runs | met (RTL) |
 | Setup, func, slow corner, placed | WNS at least -0.365 ns (5% of the period) at placement | +0.056 ns, TNS 0 (ideal clocks) | `place` | met at placement |
-| Setup and hold, all modes, slow and fast, signed off | no negative slack | not run | | open |
+| Setup and hold, all modes, slow and fast, signed off | no negative slack | setup -0.370 ns, hold -0.029 ns at global route (func) | `groute`, commit `cd40af6` | open |
 | Port budgets | px 2.9 ns, res 3.65 ns, AXI 6.6 ns | in the SDC of every mode; early sign-off passes | `early` | constraints only |
 | Static IR drop | at most 2% per rail at 1.25 x full load | not run | | open |
 | Idle power | at most 15% of full load | not run | | open |
@@ -93,9 +93,11 @@ the layout stages exist.
 The items below are open. Each failing sign-off item stands in
 `signoff/pending`.
 
-- Clock tree (with the planned 0.9 to 1.0 ns SRAM clock lead), routing,
-  antenna repair, fill, GDS, DRC and LVS have not been built. Hold at the
-  SRAM inputs is -0.555 ns before the tree.
+- The clock tree and global route stages exist (`make cts`, `make groute`,
+  outside CI) but do not close yet: the SRAM clock lead is 0.80 to 0.97 ns
+  against the planned 0.9 to 1.0 ns, and setup misses by 0.370 ns at global
+  route (runs/04_clock_tree_trial.rst). Detailed routing, antenna repair,
+  fill, GDS, DRC and LVS have not been built.
 - Power, IR drop and timing with extracted parasitics have not been run.
   Gate-level simulation, equivalence, the RTL match, structure and crossings
   pass on the placed netlist (`make logic`), and must be run again on the
