@@ -1041,7 +1041,7 @@ module toyon_pcr_tb;
   endtask
 
   // ===========================================================================
-  // BIST helpers
+  // BIST tasks
   // ===========================================================================
 
   task automatic wait_bist_done(input longint requested, input longint drained, input string name);

@@ -119,7 +119,7 @@ module tb_pcr_refine;
   assign mul_p_im = product_im_pipe[mul_stages - 1];
 
   // ---------------------------------------------------------------------------
-  // Contract order of one pass
+  // Read order of one pass
   // ---------------------------------------------------------------------------
 
   int read_order [PASS_READS];
