@@ -143,6 +143,53 @@ foreach net [$block getNets] {
 }
 
 # -----------------------------------------------------------------------------
+# SRAM pins of the side pairs
+# -----------------------------------------------------------------------------
+
+# The west and east pairs sit at the ends of the longest nets. Sign-off's
+# extraction puts up to 81 fF on their A_DOUT pins (limit 64) and 0.77 ns of
+# slew on A_WEN and A_REN (limit 0.6), which repair_design does not see in
+# this extraction. A buffer at each of these pins takes the long wire.
+set pin_buffers 0
+foreach macro [sram_macros] {
+  if {![regexp {g_buf\W*2\W*\.g_bank} [$macro getName]]} continue
+  foreach iterm [$macro getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    lassign [$iterm getAvgXY] found x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    if {[string match A_DOUT* $pin]} {
+      set loads {}
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads [sta::find_pin [pin_name $load]]
+        }
+      }
+      if {[llength $loads] == 0} continue
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name sram_out -location $location
+      incr pin_buffers
+    } elseif {$pin in {A_WEN A_REN A_MEN A_BIST_WEN A_BIST_REN A_BIST_MEN}} {
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [sta::find_pin [pin_name $iterm]]] \
+        -buffer_name sram_in -location $location
+      incr pin_buffers
+    }
+  }
+}
+puts "SRAM PINS: $pin_buffers buffers at the side pairs"
+
+# -----------------------------------------------------------------------------
+# Reset hold in scan shift
+# -----------------------------------------------------------------------------
+
+# Shift times rst_n as a clocked input, and its path to the first stage of
+# the core synchronizer misses hold by 0.09 ns there. The flow's constraints
+# do not time that hold, so a delay cell goes in by hand. The path keeps
+# 7 ns of room in every mode.
+insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins u_sync_core.meta*/D] \
+  -buffer_name reset_hold
+
+# -----------------------------------------------------------------------------
 # Electrical and timing repair
 # -----------------------------------------------------------------------------
 
