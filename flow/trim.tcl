@@ -143,40 +143,86 @@ foreach net [$block getNets] {
 }
 
 # -----------------------------------------------------------------------------
-# SRAM pins of the side pairs
+# SRAM pins at their limits
 # -----------------------------------------------------------------------------
 
 # The west and east pairs sit at the ends of the longest nets. Sign-off's
 # extraction puts up to 81 fF on their A_DOUT pins (limit 64) and 0.77 ns of
 # slew on A_WEN and A_REN (limit 0.6), which repair_design does not see in
 # this extraction. A buffer at each of these pins takes the long wire.
-set pin_buffers 0
+#
+# Any other macro pin whose extracted slew or load lies within 15% of the
+# macro view's limit takes the same buffer: 0.5952 ns on the inputs that
+# have a limit, 64 fF on A_DOUT. This extraction reads these pins within 1%
+# of sign-off's, and the margin covers the nets that the repairs below route
+# again. A_CLK and A_BIST_CLK belong to the tree; A_BIST_EN and A_DLY carry
+# the library's default limit of 1 ns and change only with the mode.
+#
+# Every pin is judged before the first buffer goes in, since a buffered net
+# keeps its old extracted wire in this session.
+set pin_margin  0.85
+set input_limit 0.5952
+set dout_limit  64e-15
+set slow_scene  [sta::find_scene slow]
+set side_pins   {}
+set margin_pins {}
 foreach macro [sram_macros] {
-  if {![regexp {g_buf\W*2\W*\.g_bank} [$macro getName]]} continue
+  set side [regexp {g_buf\W*2\W*\.g_bank} [$macro getName]]
   foreach iterm [$macro getITerms] {
     set pin [[$iterm getMTerm] getName]
     set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    lassign [$iterm getAvgXY] found x y
-    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {$pin in {A_CLK A_BIST_CLK A_BIST_EN A_DLY}} continue
+    if {$side && ([string match A_DOUT* $pin] || $pin in {A_WEN A_REN A_MEN A_BIST_WEN A_BIST_REN A_BIST_MEN})} {
+      lappend side_pins $iterm
+      continue
+    }
+    set sta_pin [sta::find_pin [pin_name $iterm]]
     if {[string match A_DOUT* $pin]} {
-      set loads {}
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal]} {
-          lappend loads [sta::find_pin [pin_name $load]]
-        }
+      set load [[get_nets -of_objects $sta_pin] capacitance $slow_scene max]
+      if {$load >= $pin_margin * $dout_limit} {
+        puts [format "SRAM PIN %s: load %.1f fF" [pin_name $iterm] [expr {$load * 1e15}]]
+        lappend margin_pins $iterm
       }
-      if {[llength $loads] == 0} continue
-      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name sram_out -location $location
-      incr pin_buffers
-    } elseif {$pin in {A_WEN A_REN A_MEN A_BIST_WEN A_BIST_REN A_BIST_MEN}} {
-      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [sta::find_pin [pin_name $iterm]]] \
-        -buffer_name sram_in -location $location
-      incr pin_buffers
+    } elseif {[$iterm isInputSignal]} {
+      set slew [get_property $sta_pin slew_max]
+      if {$slew >= $pin_margin * $input_limit} {
+        puts [format "SRAM PIN %s: slew %.3f ns" [pin_name $iterm] $slew]
+        lappend margin_pins $iterm
+      }
     }
   }
 }
+
+proc buffer_sram_pin {iterm dbu} {
+  lassign [$iterm getAvgXY] found x y
+  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+    set loads {}
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads [sta::find_pin [pin_name $load]]
+      }
+    }
+    if {[llength $loads] == 0} { return 0 }
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name sram_out -location $location
+  } else {
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [sta::find_pin [pin_name $iterm]]] \
+      -buffer_name sram_in -location $location
+  }
+  return 1
+}
+
+set pin_buffers 0
+foreach iterm $side_pins {
+  incr pin_buffers [buffer_sram_pin $iterm $dbu]
+}
 puts "SRAM PINS: $pin_buffers buffers at the side pairs"
+set margin_buffers 0
+foreach iterm $margin_pins {
+  incr margin_buffers [buffer_sram_pin $iterm $dbu]
+}
+puts "SRAM PINS: $margin_buffers buffers at pins near their limit"
 
 # -----------------------------------------------------------------------------
 # Reset hold in scan shift
