@@ -144,13 +144,13 @@ eco: $(FLOW_BUILD)/5_3_eco.odb
 # Extraction runs in a session of its own for each routed stage, because it
 # rewrites the router's patches in the database.
 $(FLOW_BUILD)/5_2_route.slow.spef: $(FLOW_BUILD)/5_2_route.odb $(DIGEST)/extract.sha
-	EXTRACT_STAGE=5_2_route $(call FLOW_RUN,extract,extract_route)
+	export EXTRACT_STAGE=5_2_route && $(call FLOW_RUN,extract,extract_route)
 
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_2_route.slow.spef $(DIGEST)/eco.sha
 	$(call FLOW_RUN,eco)
 
 $(FLOW_BUILD)/5_3_eco.slow.spef: $(FLOW_BUILD)/5_3_eco.odb $(DIGEST)/extract.sha
-	EXTRACT_STAGE=5_3_eco $(call FLOW_RUN,extract,extract_eco)
+	export EXTRACT_STAGE=5_3_eco && $(call FLOW_RUN,extract,extract_eco)
 
 $(FLOW_BUILD)/5_4_trim.odb: $(FLOW_BUILD)/5_3_eco.odb $(FLOW_BUILD)/5_3_eco.slow.spef $(DIGEST)/trim.sha
 	$(call FLOW_RUN,trim)
