@@ -43,15 +43,27 @@ bench:
 logic: $(BUILD)/flow/3_4_place.odb
 	signoff run signoff/toyon_pcr.toml -D layout=3_4_place --only size,structure,crossings,equiv,rtl,gatesim,placement,macros,grid -j $(THREADS) --out $(BUILD)/signoff/logic
 
-# The whole run rebuilds the layout to GDS, then runs the sign-off command and
-# the project's own checks. Every check runs, and any failure fails the target.
-OWN_CHECKS := scan-sim reset-sim clock-report check-topmetal2 views power-checks
+# The whole run rebuilds the layout to GDS, builds the hand-off views (which
+# the sign-off run compares with the committed ones in views/), then runs the
+# sign-off command and the project's own checks. Every check runs, and any
+# failure fails the target.
+OWN_CHECKS := views scan-sim reset-sim clock-report check-topmetal2 power-checks ir-map
 
 signoff: gds
 	status=0; \
+	$(MAKE) views || { echo "OWN CHECK FAILED: views"; status=1; }; \
 	signoff run signoff/toyon_pcr.toml -j $(THREADS) --out $(BUILD)/signoff/full || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) $$check || { echo "OWN CHECK FAILED: $$check"; status=1; }; done; \
+	for check in $(filter-out views,$(OWN_CHECKS)); do $(MAKE) $$check || { echo "OWN CHECK FAILED: $$check"; status=1; }; done; \
 	exit $$status
+
+# Static IR drop map from the sign-off run's node voltages (typical corner,
+# 1.20 V). The committed doc/ir_map.png is made with IR_MAP=doc/ir_map.png.
+IR_MAP ?= $(BUILD)/signoff/ir_map.png
+
+.PHONY: ir-map
+
+ir-map:
+	$(PYTHON) scripts/ir_map.py $(BUILD)/signoff/full/ir/VDD.voltage.csv $(BUILD)/signoff/full/ir/VSS.voltage.csv 1.20 $(IR_MAP)
 
 own-checks:
 	status=0; \

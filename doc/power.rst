@@ -63,8 +63,9 @@ Results
 
 The table below gives the figures on the final netlist with the typical
 SPEF of the flow's extraction (``build/flow/6_final_typ.spef``), from the
-layout of commit ``5cee28c``. The SRAM power rests on the typical Liberty
-model of the macro.
+layout built by the scripts of commit ``f45570b`` (run 8 in
+``runs/index.rst``). The SRAM power rests on the typical Liberty model of
+the macro.
 
 +-------------------------------+-----------------+----------------+
 | Figure                        | Specification   | Measured       |
@@ -74,7 +75,7 @@ model of the macro.
 | Enables without access        | 0               | 0 of 717,696   |
 |                               |                 | macro edges    |
 +-------------------------------+-----------------+----------------+
-| Full load, total / cells      |                 | 45.4 / 41.4 mW |
+| Full load, total / cells      |                 | 45.4 / 41.5 mW |
 +-------------------------------+-----------------+----------------+
 | Idle, cells                   | at most 15%     | 3.65 mW, 8.8%  |
 +-------------------------------+-----------------+----------------+
@@ -89,6 +90,22 @@ domain. The 149 ungated flip-flops are the ones that the architecture leaves
 on the free-running clocks: the input skid register and beat counter, the
 sequencer's idle detection, the reset synchronizers and the bus handshake
 registers.
+
+Static IR drop
+==============
+
+Sign-off's static analysis of run 8 (full load, typical corner, the ten
+TopMetal1 taps on the north edge as sources) gives a worst drop of 7.05 mV
+(0.587%) on VDD and 6.98 mV (0.581%) on VSS, against 1.6% at full load.
+``make ir-map`` draws the worst drop of each 8 x 8 um tile from the run's
+node voltages into a picture (``scripts/ir_map.py``); the committed one is
+``doc/ir_map.png``, VDD above and VSS below, on one scale from no drop (dark
+blue) to 7.05 mV (red). The drop is lowest near the outer taps at the
+north-west and north-east corners, where no macro lies between the taps and
+the rows, and highest in the middle of the logic and towards the south
+macros, the furthest from the taps.
+
+.. image:: ir_map.png
 
 Simulation notes
 ================

@@ -609,6 +609,11 @@ Utilization            53.2% of the core with the routed cells and macros
 Standard-cell area     0.748 mm\ :sup:`2` routed, 47,823 placed cells
 ====================== ==================================================
 
+The area figures were measured at the freeze (run 6 in ``runs/index.rst``).
+The signed-off layout (run 8) holds the same outline with 0.750
+mm\ :sup:`2` of standard cells in 47,997 placed cells, 53.3% of the core,
+after the trim stage's buffers at the SRAM pins.
+
 Verification
 ============
 

@@ -9,9 +9,10 @@ Runs
 
 The table lists every run that reached a stage worth recording. Timing is
 at the slow corner (1.08 V, 125 C) in mode func with 5% OCV and 3% setup
-uncertainty, ideal clocks before the tree. Runs 5 and 6 are whole sign-off
+uncertainty, ideal clocks before the tree. Runs 5 to 8 are whole sign-off
 runs with extracted parasitics; their hold figure is the worst over every
-mode and corner (scan shift at the fast corner). Area is the standard-cell area
+mode and corner (scan shift at the fast corner). Run 8 is the first to
+end in SIGNOFF PASS. Area is the standard-cell area
 without the macros (0.594 mm\ :sup:`2`).
 
 === ================ ======== =========== ======== ========= ========= ========= ================= =========================
@@ -24,6 +25,9 @@ No  Run              Commit   Stage       WNS (ns) TNS (ns)  Hold (ns) Overflow 
 5   route before     5cee28c  ECO         -0.028   -0.042    +0.033    none      0 (drc, router)   747,444 (47,801 cells)
     trim (sign-off)
 6   after trim       5cee28c  sign-off    +0.036   0.000     -0.086    none      0 (drc, router)   747,758 (47,823 cells)
+7   side-pair pins,  bcfffb7  sign-off    +0.049   0.000     +0.020    none      0 (drc, router)   about 750,000  
+    reset hold
+8   pins near limit  f45570b  sign-off    +0.036   0.000     +0.017    none      0 (drc, router)   750,296 (47,997 cells)
 === ================ ======== =========== ======== ========= ========= ========= ================= =========================
 
 Records
@@ -40,3 +44,7 @@ Records
   and the bus clock delay.
 - ``06_route_and_signoff.rst``: detailed route, the ECO and trim stages on
   extracted parasitics, and the whole sign-off runs.
+- ``07_sram_pins_and_signoff.rst``: buffers at the SRAM pins near their
+  limits and a delay on the reset synchronizer input in the trim stage, the
+  first whole run that passes, the strict antenna reading, and the
+  extraction fault of a clean build.

@@ -61,6 +61,31 @@ check-topmetal2:
 	exit $${PIPESTATUS[0]}
 
 # -----------------------------------------------------------------------------
+# Strict antenna reading
+# -----------------------------------------------------------------------------
+
+# The kit's antenna deck with no credit for a diffusion of 0.16 um2 or less
+# and no diode flag, so that a driver that only a higher metal joins protects
+# nothing. This is a stricter reading than the kit's rule and than sign-off's
+# antenna check, run on the GDS as a probe (about 15 minutes on one thread).
+# The edits are counted, so that a changed deck cannot pass as the strict one.
+ANTENNA_BUILD ?= $(VIEWS_BUILD)/antenna
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+.PHONY: antenna-strict
+
+antenna-strict:
+	mkdir -p $(ANTENNA_BUILD)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	    -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" \
+	    $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_BUILD)/antenna_strict.drc
+	test $$(diff $(ANTENNA_DECKS)/antenna.drc $(ANTENNA_BUILD)/antenna_strict.drc | grep -c '^>') -eq 4
+	klayout -b -r $(ANTENNA_BUILD)/antenna_strict.drc -rd input=$(VIEWS_GDS) -rd topcell=toyon_pcr \
+	    -rd report=$(ANTENNA_BUILD)/antenna_strict.lyrdb -rd threads=1 > $(ANTENNA_BUILD)/antenna_strict.log 2>&1
+	python3 scripts/antenna_report.py $(ANTENNA_BUILD)/antenna_strict.lyrdb | tee $(ANTENNA_BUILD)/antenna_strict.rpt; \
+	exit $${PIPESTATUS[0]}
+
+# -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
 
@@ -73,6 +98,17 @@ views:
 
 check-views:
 	$(VIEW_CHECK)
+
+# The committed hand-off views in views/ are copied from a build by this
+# target; the sign-off run's 'rebuilt' check compares them with each new
+# build.
+COMMITTED_VIEWS := toyon_pcr.lef toyon_pcr_slow.lib toyon_pcr_typ.lib toyon_pcr_fast.lib
+
+.PHONY: views-commit
+
+views-commit:
+	mkdir -p views
+	for view in $(COMMITTED_VIEWS); do cp $(VIEWS_BUILD)/$$view views/$$view; done
 
 # -----------------------------------------------------------------------------
 # Bad inputs for the checks above

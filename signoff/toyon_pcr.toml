@@ -26,6 +26,18 @@ gds   = "build/flow/final.gds"
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 # =============================================================================
+# Committed hand-off views (make views-commit), equal to each new build
+# =============================================================================
+
+[[rebuilt]]
+committed = "views/toyon_pcr.lef"
+built     = "build/views/toyon_pcr.lef"
+
+[[rebuilt]]
+committed = "views/toyon_pcr_*.lib"
+built     = "build/views/toyon_pcr_*.lib"
+
+# =============================================================================
 # Modes
 # =============================================================================
 

@@ -21,41 +21,43 @@ made by `make layout-picture` from the final GDS.
 
 ## Status
 
-The design is **not signed off**. The whole flow runs from RTL to GDS
-(`make signoff`), and the whole sign-off run in all four modes at the slow,
-typical and fast corners with extracted parasitics passes every check but
-two: hold in scan shift on one reset path, and the load and slew limits of
-some SRAM pins. Both are listed in `signoff/pending` and under open items
-below. The figures come from the layout built by the scripts of commit
-`5cee28c` and the whole sign-off run
-recorded in `runs/signoff.csv`; runs/06_route_and_signoff.rst tells the
-story. The design is flat, so there is no hierarchy to time flat.
+The whole sign-off run ends in **SIGNOFF PASS** (30 checks passed, none
+open; `frozen`, `levels`, `faults` and `record` had nothing to judge). It
+ran in all four modes at the slow, typical and fast corners with extracted
+parasitics on the layout built by the scripts of commit `f45570b` (run 8 in
+`runs/index.rst`, recorded in `runs/signoff.csv`), and every own check
+passes on that layout. The design is flat, so there is no hierarchy to time
+flat. One target of the project's own stays open in `signoff/pending`:
+SRAM input observation in scan (design review C4). The weaknesses found so
+far, among them one gate pair that a stricter reading of the antenna rule
+flags, are listed under open items.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Tile period (back to back) | at most 20,480 cycles | 18,867 cycles | bench `test=back2back`, RTL and final netlist | met |
 | Latency, last pixel to record | at most 19,500, one constant | 18,960 in every record of every run | bench, RTL and final netlist | met |
-| Setup, every mode, slow corner | no negative slack | +0.036 ns (func, capture, BIST), +23.8 ns (shift) | sign-off, extracted | met |
-| Hold, every mode, slow and fast | no negative slack | +0.033 ns in func, capture, BIST; -0.086 ns in shift (one reset path) | sign-off, extracted | open |
-| Port budgets | px 2.9 ns, res 3.65 ns, AXI 6.6 ns | in the SDC of every mode; port skew 0.187 ns | sign-off `sdc`, `clocks` | met |
-| Slew, load, fanout | Liberty and SDC limits | SRAM A_DOUT up to 81 fF (64), A_WEN/A_REN up to 0.766 ns (0.595) | sign-off `electrical` | open |
-| SRAM clock lead | 0.9 to 1.0 ns at the slow corner, every macro | 0.914 to 0.974 ns | `make clock-report` | met |
-| Bus and core trees at the crossings | within 0.3 ns | 0.183 ns (slow), -0.094 ns (fast) | `make clock-report` | met |
-| Static IR drop | at most 2% per rail at 1.25 x full load (1.6% at full load) | 0.59% (7.0 mV) at 45.1 mW | sign-off `ir` | met |
-| Idle power | at most 15% of full load (standard cells) | 8.8% (3.65 of 41.44 mW) | `make load-power`, typical corner | met |
-| Half-load power | at most 60% of full load | 55.1% (22.82 of 41.44 mW) | `make load-power` | met |
-| Flops behind clock gates | at least 90% | 96.9% (4,675 of 4,824) | `make gating-share` | met |
-| SRAM enable only with read or write | no enable without access over the sustained run | 0 | `make sram-enables`, final netlist | met |
-| DRC, LVS, antenna, routing | no marker | clean | sign-off | met |
-| Scan shift through every chain | nine chains shift | 578 x 7, 572, 206 flops; pass | `make scan-sim`, final netlist | met |
-| Four-state reset | no control output unknown after reset | pass, RTL and final netlist | `make reset-sim` | met |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no TopMetal2 in the block | `make check-topmetal2` | met |
-| Utilization | 52% sets the outline | 53.2% routed, core 2131.68 x 1183.14 um | sign-off `placement` | met |
-| Cells | about 32,000 | 41,586 after synthesis with ABC buffers, 47,823 placed after the tree and repair | sign-off `size`, `placement` | see runs/ |
-| Coverage, mutants, gate-level bench, equivalence, crossings | sign-off checks | pass | sign-off | met |
+| Setup, every mode, slow corner | no negative slack | +0.036 ns (func, capture, BIST), +23.8 ns (shift) | sign-off, extracted, run 8 | met |
+| Hold, every mode, slow and fast | no negative slack | +0.033 ns (func, capture, BIST, fast); +0.017 ns (shift, fast, `rst_n` to the core synchronizer) | sign-off, extracted, run 8 | met |
+| Port budgets | px 2.9 ns, res 3.65 ns, AXI 6.6 ns | in the SDC of every mode; port skew 0.186 ns | sign-off `sdc`, `clocks`, run 8 | met |
+| Slew, load, fanout | Liberty and SDC limits | worst SRAM input slew 0.542 ns (0.5952), worst `A_DOUT` load 60.2 fF (64), fanout 8 (8) | sign-off `electrical`, run 8 | met |
+| SRAM clock lead | 0.9 to 1.0 ns at the slow corner, every macro | 0.912 to 0.973 ns (0.415 to 0.444 ns at fast) | `make clock-report`, run 8 | met |
+| Bus and core trees at the crossings | within 0.3 ns | 0.183 ns (slow), -0.094 ns (fast) | `make clock-report`, run 8 | met |
+| Static IR drop | at most 2% per rail at 1.25 x full load (1.6% at full load) | 0.59% (7.05 mV VDD, 6.98 mV VSS) at 45.1 mW; map in `doc/ir_map.png` | sign-off `ir`, run 8 | met |
+| Idle power | at most 15% of full load (standard cells) | 8.8% (3.65 of 41.45 mW) | `make load-power`, typical corner, run 8 | met |
+| Half-load power | at most 60% of full load | 55.1% (22.83 of 41.45 mW) | `make load-power`, run 8 | met |
+| Flops behind clock gates | at least 90% | 96.9% (4,675 of 4,824) | `make gating-share`, run 8 | met |
+| SRAM enable only with read or write | no enable without access over the sustained run | 0 of 717,696 macro clock edges | `make sram-enables`, final netlist, run 8 | met |
+| DRC, LVS, antenna, routing | no marker | clean (0 router violations, 0 DRC markers, LVS match) | sign-off, run 8 | met |
+| Scan shift through every chain | nine chains shift | 578 x 7, 572, 206 flops; pass | `make scan-sim`, final netlist, run 8 | met |
+| Four-state reset | no control output unknown after reset | pass, RTL and final netlist | `make reset-sim`, run 8 | met |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no TopMetal2 in the block | `make check-topmetal2`, run 8 | met |
+| Utilization | 52% sets the outline | 53.3% routed, core 2131.68 x 1183.14 um | sign-off `placement`, run 8 | met |
+| Cells | about 32,000 | 39,246 logic cells and 41,586 with ABC buffers after synthesis, 47,997 placed after the tree and repair | sign-off `size`, `placement`, run 8 | see runs/ |
+| Coverage, mutants, gate-level bench, equivalence, crossings | sign-off checks | pass (lines 99.3%, branches 97.3%, mutants 86.7% and 85.0% in control) | sign-off, run 8 | met |
+| Hand-off views | LEF and Liberty per corner equal to the layout | committed in `views/`, equal to the rebuilt ones | sign-off `rebuilt`, `make views`, run 8 | met |
 
 Power at full load is 45.1 mW at the typical corner (sign-off `power`,
-workload `test=workload`), 4.0 mW of it in the macros.
+workload `test=workload`, run 8), 4.0 mW of it in the macros.
 
 ## Required tools
 
@@ -85,10 +87,16 @@ the placed database (`make logic`). It takes about 30 minutes on 8 threads.
 
 `make signoff` rebuilds the layout from a clean checkout to GDS (synthesis,
 floorplan, scan, grid, placement, tree, global and detailed route, the ECO
-and trim stages on extracted parasitics, final views and GDS), runs the
-whole sign-off command and then the project's own checks (`scan-sim`,
-`reset-sim`, `clock-report`, `check-topmetal2`, `views`, `power-checks`). It
-fails if any of them fails. The layout stages take about three hours on
+and trim stages on extracted parasitics, final views and GDS), builds the
+hand-off views (`make views`: LEF, Liberty for each corner in a session of
+its own, netlists, SDC), runs the whole sign-off command, which compares
+the committed views in `views/` with the new ones, and then the project's
+own checks (`scan-sim`, `reset-sim`, `clock-report`, `check-topmetal2`,
+`power-checks`) and the IR drop map (`ir-map`). It fails if any of them
+fails. After a layout change, `make views-commit` copies the new LEF and
+Liberty views into `views/`. `make antenna-strict` runs the stricter reading
+of the kit's antenna deck on the GDS (about 15 minutes; not part of
+`make signoff`, see open items). The layout stages take about three hours on
 eight threads, the sign-off run about 45 minutes and the own checks about
 20 minutes. Stages follow the content of their scripts, not their dates.
 
@@ -102,33 +110,22 @@ eight threads, the sign-off run about 45 minutes and the own checks about
 | `tests/cases/` | generated tile pairs and expected records |
 | `constraints/` | one SDC per mode and the flow's SDC |
 | `flow/` | ORFS synthesis settings and the project's OpenROAD stages |
-| `scripts/` | own checks: floorplan and scan rules, scan shift, reset, clock report, TopMetal2, views, power |
+| `scripts/` | own checks: floorplan and scan rules, scan shift, reset, clock report, TopMetal2, views, power, IR drop map |
+| `views/` | committed hand-off views: LEF and Liberty at slow, typical and fast (made by `make views-commit`) |
 | `signoff/` | sign-off configuration, locked limits, pending items |
-| `doc/` | specification, interface, power and gating, design review record |
+| `doc/` | specification, interface, power and gating, design review record, layout and IR drop pictures |
 | `runs/` | table of runs and records of the runs that decided something |
 
 ## Open items
 
-The items below are open. Each failing sign-off item stands in
-`signoff/pending`.
+Nothing fails in the sign-off run. The items below are open or are
+weaknesses; the project's own open targets stand in `signoff/pending`.
 
-- Hold in scan shift misses by 0.086 ns (fast corner) on the path from
-  `rst_n` to the first stage of the core reset synchronizer. Shift bypasses
-  the synchronizers, so the shift SDC times the resets as clocked inputs,
-  but the flow's SDC still carries the functional false hold path on it, so
-  no stage repairs it. The fix is a hold buffer on that path in the trim
-  stage, or a flow SDC that times that hold.
-- Some SRAM pins of the west and east pairs break the macro's Liberty limits
-  at the slow corner: `A_DOUT` loads up to 81 fF against 64 fF and
-  `A_WEN`/`A_REN` slews up to 0.766 ns against 0.595 ns. The trim stage's
-  `repair_design` left these nets unchanged, and the cause is not found yet.
 - The ECO stage's trim buffers moved a macro by 0.10 to 0.12 ns, not the
   0.08 ns it assumes, and the trim stage corrected the overshoot by sizing.
   The own clock report is the judge of the lead at each macro.
 - The power grid has Metal5 straps only over the macros; the static drop is
   0.59% against the 1.6% limit at full load.
-- The hand-off Liberty and LEF views (`make views`) pass their own port
-  check; they are not committed, and no `[[rebuilt]]` entry holds them yet.
 - `px_valid` passes about 3.7 ns of logic before the skid register, although
   the plan registers the pixel port straight at the boundary. It was the
   worst setup path of the first whole run (-0.028 ns) and needed the trim
@@ -139,7 +136,23 @@ The items below are open. Each failing sign-off item stands in
   four bins instead of adjacent bins, because adjacent bins are biased by the
   window.
 - No observation path covers the SRAMs' functional input pins in scan
-  (design review C4).
+  (design review C4). It needs an RTL change after the freeze and is not
+  built.
+- `make antenna-strict` (the kit's antenna deck made stricter as sign-off's
+  guidance describes: no credit for a diffusion of 0.16 um2 or less) fails
+  on the final GDS: it flags one gate pair inside the macro `g_buf[0].g_bank[3]` on the final GDS, at a cumulative
+  ratio of 224 against 200 (the same guidance says up to 220 may stand). Sign-off's
+  antenna check and the kit's own deck pass it. The net is not identified for certain: the highest cumulative
+  ratio that OpenROAD reads on that macro's nets is 223.9, on `A_DOUT[24]`,
+  which it passes on the macro output's diffusion. The layout of run 7 had
+  two more such gate pairs on side-pair macros (207 and 216), which run 8's
+  pin buffers removed. No stage adds a diode for this reading yet.
+- Hold in scan shift at the fast corner is +0.017 ns on `rst_n` to the
+  first core synchronizer stage, held by one delay cell that the trim stage
+  inserts; the flow's own SDC leaves that hold untimed.
+- The trim stage's `repair_design` did not act on SRAM pins over their
+  Liberty limits, although its extraction read them within 1% of
+  sign-off's; the stage buffers such pins itself (runs/07).
 - Mutant survivors: a bit of the bank address mask in `pcr_banks` (the
   address generator never issues the pattern that shows it), the FFT and
   bank gate-hold flops `busy_q` (the sequencer's enables already cover their
