@@ -110,3 +110,17 @@ reason = "every writable field lies in bits 5:0, so the upper data bits and byte
 what   = "constant_output"
 names  = ["res_data[6]", "res_data[7]", "s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "record flag bits 7:6 are reserved as 0, and the slave answers only OKAY (00) or SLVERR (10)"
+
+# =============================================================================
+# Outline fixed at RTL freeze (doc/specification.rst, RTL freeze)
+# =============================================================================
+
+[[goal]]
+figure = "die_width_um"
+min    = 2172.0
+max    = 2172.0
+
+[[goal]]
+figure = "die_height_um"
+min    = 1228.5
+max    = 1228.5
