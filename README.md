@@ -67,6 +67,8 @@ else:
 - `signoff` (the project's sign-off command; only SIGNOFF PASS is signed off)
 - OpenROAD, OpenSTA, Yosys with `read_slang`, OpenROAD-flow-scripts in
   `$FLOW_HOME`, the IHP SG13G2 PDK in `$PDK_ROOT`
+- KLayout (GDS streaming, DRC decks, pictures; `$PYTHON_EXE` with its
+  Python module)
 - Verilator 5, Icarus Verilog 13, Python 3 with NumPy, GNU make
 
 ## Commands
