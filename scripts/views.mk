@@ -80,8 +80,8 @@ antenna-strict:
 	    -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" \
 	    $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_BUILD)/antenna_strict.drc
 	test $$(diff $(ANTENNA_DECKS)/antenna.drc $(ANTENNA_BUILD)/antenna_strict.drc | grep -c '^>') -eq 4
-	klayout -b -r $(ANTENNA_BUILD)/antenna_strict.drc -rd input=$(VIEWS_GDS) -rd topcell=toyon_pcr \
-	    -rd report=$(ANTENNA_BUILD)/antenna_strict.lyrdb -rd threads=1 > $(ANTENNA_BUILD)/antenna_strict.log 2>&1
+	klayout -b -r $(ANTENNA_BUILD)/antenna_strict.drc -rd input=$(abspath $(VIEWS_GDS)) -rd topcell=toyon_pcr \
+	    -rd report=$(abspath $(ANTENNA_BUILD))/antenna_strict.lyrdb -rd threads=1 > $(ANTENNA_BUILD)/antenna_strict.log 2>&1
 	python3 scripts/antenna_report.py $(ANTENNA_BUILD)/antenna_strict.lyrdb | tee $(ANTENNA_BUILD)/antenna_strict.rpt; \
 	exit $${PIPESTATUS[0]}
 
