@@ -119,11 +119,28 @@ GDS of runs 7 and 8 (``make antenna-strict``, 15 minutes on one thread):
    run 8: 2 gates flagged (the pair inside g_buf[0].g_bank[3]; ratio 224.1)
 
 The pin buffers of run 8 removed the two pairs on the side macros. The
-remaining pair lies inside the macro's outline, 32 um above its pin row,
-and OpenROAD's antenna check reads no net of that macro over its rule; its
-highest cumulative ratio there is 223.9 on ``A_DOUT[24]``, which it passes
-on the macro output's diffusion. Sign-off's antenna check and the kit's own
-deck pass the layout. The finding is listed in the README.
+remaining pair is the input gate of ``A_ADDR[0]`` of ``g_buf[0].g_bank[3]``,
+found by tracing the net from the flagged gate through a clip of the GDS
+around the macro with KLayout's netlist extractor
+(``$PYTHON_EXE scripts/antenna_trace.py build/flow/final.gds 1704.6 1119.6``):
+
+.. code-block:: text
+
+   m1: area 0.88 um2, outside macro 0.70 um2, bbox (1532.98,1070.34;1704.63,1118.985)
+   m2: area 9.78 um2, outside macro 0.77 um2, bbox (1533.015,1072.11;1707.18,1118.985)
+   m3: area 35.64 um2, outside macro 35.64 um2, bbox (1531.055,1072.575;1707.025,1084.125)
+   m4: area 2.33 um2, outside macro 2.33 um2, bbox (1531.1,1072.535;1531.3,1084.165)
+   gate area 0.20085 um2
+   diffusion area 0.7086 um2, bbox (1532.9,1070.34;1533.29,1072.95)
+
+The Metal3 wire runs 176 um along the macro's pin row, and its driver
+joins it only through a short Metal4 jog, so no diffusion protects the
+gate until Metal4. OpenROAD's antenna check reads 175 on Metal3 and 190
+cumulative on that net (``A_ADDR[0]``), without the 9 um2 of the macro's
+inner Metal2, and passes it; sign-off's antenna check and the kit's own
+deck pass the layout. A diode or a buffer at such pins in the trim stage
+would take it; that is not built yet, and the finding is listed in the
+README.
 
 A build fault found on the way
 ==============================

@@ -142,13 +142,17 @@ weaknesses; the project's own open targets stand in `signoff/pending`.
   built.
 - `make antenna-strict` (the kit's antenna deck made stricter as sign-off's
   guidance describes: no credit for a diffusion of 0.16 um2 or less) fails
-  on the final GDS: it flags one gate pair inside the macro `g_buf[0].g_bank[3]` on the final GDS, at a cumulative
-  ratio of 224 against 200 (the same guidance says up to 220 may stand). Sign-off's
-  antenna check and the kit's own deck pass it. The net is not identified for certain: the highest cumulative
-  ratio that OpenROAD reads on that macro's nets is 223.9, on `A_DOUT[24]`,
-  which it passes on the macro output's diffusion. The layout of run 7 had
-  two more such gate pairs on side-pair macros (207 and 216), which run 8's
-  pin buffers removed. No stage adds a diode for this reading yet.
+  on the final GDS: it flags the input gate pair of `A_ADDR[0]` inside the
+  macro `g_buf[0].g_bank[3]` at a cumulative ratio of 224 against 200 (the
+  same guidance says up to 220 may stand). The net runs 176 um on Metal3
+  (35.6 um2) along the macro's pin row from a driver that joins it only
+  through a Metal4 jog, and the macro's own Metal2 on that pin adds 9 um2.
+  OpenROAD reads 190 on the net, without the macro's inner metal, and
+  sign-off's antenna check and the kit's own deck pass it. The layout of
+  run 7 had two more such gate pairs on side-pair macros (207 and 216),
+  which run 8's pin buffers removed. The fix, a diode or a buffer at such
+  pins in the trim stage, is not built yet. `scripts/antenna_trace.py`
+  traces a flagged gate's net in the GDS (runs/07).
 - Hold in scan shift at the fast corner is +0.017 ns on `rst_n` to the
   first core synchronizer stage, held by one delay cell that the trim stage
   inserts; the flow's own SDC leaves that hold untimed.
