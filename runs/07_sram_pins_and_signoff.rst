@@ -152,3 +152,17 @@ the session; earlier extractions had been started by hand. The rule now
 exports it for the whole recipe line (commit ``03af5ff``). The routed
 database of that clean build was byte for byte the one of the working
 build, so the stages repeat exactly at their fixed thread counts.
+
+The clean build then went on at commit ``214f7d8`` through the ECO, trim
+and final stages, whose databases and DEF also equal the working build's,
+and ``make signoff`` ran the views, the whole sign-off run and the own
+checks on it:
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS toyon_pcr: 30 passed; not applicable: lock, frozen, levels, faults
+
+``lock`` has nothing to compare in a checkout outside the project's working
+folder; the working build's run passed it.

@@ -26,7 +26,11 @@ open; `frozen`, `levels`, `faults` and `record` had nothing to judge). It
 ran in all four modes at the slow, typical and fast corners with extracted
 parasitics on the layout built by the scripts of commit `f45570b` (run 8 in
 `runs/index.rst`, recorded in `runs/signoff.csv`), and every own check
-passes on that layout. The design is flat, so there is no hierarchy to time
+passes on that layout. `make signoff` from a clean checkout of commit
+`214f7d8` rebuilt the same layout (routed, ECO, trim and final databases
+byte for byte equal) and ended in SIGNOFF PASS with the `record` check
+holding every figure to `runs/signoff.csv` and the `rebuilt` check holding
+the committed views. The design is flat, so there is no hierarchy to time
 flat. One target of the project's own stays open in `signoff/pending`:
 SRAM input observation in scan (design review C4). The weaknesses found so
 far, among them one gate pair that a stricter reading of the antenna rule
