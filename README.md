@@ -102,9 +102,10 @@ own checks (`scan-sim`, `reset-sim`, `clock-report`, `check-topmetal2`,
 fails. After a layout change, `make views-commit` copies the new LEF and
 Liberty views into `views/`. `make antenna-strict` runs the stricter reading
 of the kit's antenna deck on the GDS (about 15 minutes; not part of
-`make signoff`, see open items). The layout stages take about three hours on
-eight threads, the sign-off run about 45 minutes and the own checks about
-20 minutes. Stages follow the content of their scripts, not their dates.
+`make signoff`, see open items). In the clean build of `214f7d8` the
+layout stages took about two and a quarter hours on eight threads (half of
+it in detailed routing), and the views, the sign-off run and the own
+checks 75 minutes. Stages follow the content of their scripts, not their dates.
 
 ## Layout of the repository
 
