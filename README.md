@@ -103,9 +103,9 @@ fails. After a layout change, `make views-commit` copies the new LEF and
 Liberty views into `views/`. `make antenna-strict` runs the stricter reading
 of the kit's antenna deck on the GDS (about 15 minutes; not part of
 `make signoff`, see open items). In the clean build of `214f7d8` the
-layout stages took about two and a quarter hours on eight threads (half of
-it in detailed routing), and the views, the sign-off run and the own
-checks 75 minutes. Stages follow the content of their scripts, not their dates.
+layout stages took about two hours on eight threads (52 minutes of it in
+detailed routing, 23 in the trim stage, 21 in the ECO stage), and the views,
+the sign-off run and the own checks 75 minutes. Stages follow the content of their scripts, not their dates.
 
 ## Layout of the repository
 
