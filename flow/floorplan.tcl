@@ -15,14 +15,20 @@ source flow/pins.tcl
 remove_buffers
 
 # -----------------------------------------------------------------------------
-# Outline from the synthesized area
+# Outline
 # -----------------------------------------------------------------------------
 
-set target_utilization 0.52
-set aspect_ratio       1.8
-set repair_growth      1.15
-set margin_x           20.16
-set margin_y           22.68
+# The outline was fixed at RTL freeze from the synthesized area at 52%
+# utilization and an aspect of 1.8 (specification, Floorplan). It stays fixed
+# when the netlist changes, and the estimate below only reports what the
+# current netlist would fill.
+set die_width    2172.00
+set die_height   1228.50
+set margin_x     20.16
+set margin_y     22.68
+set core_width   [expr {$die_width - 2 * $margin_x}]
+set core_height  [expr {$die_height - 2 * $margin_y}]
+set repair_growth 1.15
 
 set cell_area  0.0
 set scan_extra 0.0
@@ -49,31 +55,11 @@ set macro_master [[lindex $macros 0] getMaster]
 set macro_width  [expr {[$macro_master getWidth] / double($dbu)}]
 set macro_height [expr {[$macro_master getHeight] / double($dbu)}]
 set macro_area   [expr {[llength $macros] * $macro_width * $macro_height}]
-
-set placed_area [expr {($cell_area + $scan_extra) * $repair_growth + $macro_area}]
-set core_area   [expr {$placed_area / $target_utilization}]
-
-# The south row must also leave room for every south pin at the pin pitch,
-# plus a macro halo on each side of each of its five gaps.
-set south_count 0
-foreach bterm [$block getBTerms] {
-  if {![string match px_* [$bterm getName]] && ![string match res_* [$bterm getName]]} {
-    incr south_count
-  }
-}
-set south_width [expr {4 * $macro_width + 5 * 2 * $macro_halo + $south_count * $pin_pitch}]
-set width       [expr {max(sqrt($core_area * $aspect_ratio), $south_width)}]
-
-# Die width is kept to a multiple of 2.4 um, so that the tap lines at tenths of
-# the width and the core edges fall on the 0.48 um site grid. The margins are
-# whole site widths and whole rows.
-set die_width   [expr {2.4 * ceil(($width + 2 * $margin_x) / 2.4)}]
-set core_width  [expr {$die_width - 2 * $margin_x}]
-set core_height [expr {3.78 * round($core_area / $core_width / 3.78)}]
-set die_height  [expr {$core_height + 2 * $margin_y}]
+set placed_area  [expr {($cell_area + $scan_extra) * $repair_growth + $macro_area}]
 
 puts [format "FLOORPLAN cells %.0f um2, scan %.0f um2, macros %.0f um2" $cell_area $scan_extra $macro_area]
-puts [format "FLOORPLAN core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
+puts [format "FLOORPLAN core %.2f x %.2f um, die %.2f x %.2f um, estimated utilization %.1f%%" \
+  $core_width $core_height $die_width $die_height [expr {100.0 * $placed_area / ($core_width * $core_height)}]]
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \

@@ -107,3 +107,12 @@ max    = 19500
 figure = "latency_spread_cycles"
 value  = "bench_max_latency_cycles - bench_min_latency_cycles"
 max    = 0
+
+# =============================================================================
+# Outline
+# =============================================================================
+
+# Fixed at RTL freeze from 52% utilization at 1.8:1 (2172.00 x 1228.50 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 2668310
