@@ -1,11 +1,14 @@
 # =============================================================================
-# views.tcl    abstract, netlists and constraints for hand-off
+# views.tcl    abstract and netlists for hand-off
 # =============================================================================
-
-source flow/views_corner.tcl
 
 set view_dir $::env(VIEW_DIR)
 file mkdir $view_dir
+
+set_thread_count $::env(VIEW_THREADS)
+
+if {![file readable $::env(VIEW_ODB)]} { error "missing input $::env(VIEW_ODB)" }
+read_db $::env(VIEW_ODB)
 
 # -----------------------------------------------------------------------------
 # Abstract
@@ -21,9 +24,3 @@ write_abstract_lef -bloat_occupied_layers $view_dir/toyon_pcr.lef
 
 write_verilog $view_dir/toyon_pcr.v
 write_verilog -include_pwr_gnd $view_dir/toyon_pcr_pg.v
-
-# -----------------------------------------------------------------------------
-# Constraints
-# -----------------------------------------------------------------------------
-
-write_sdc -no_timestamp -digits 4 $view_dir/toyon_pcr.sdc

@@ -17,7 +17,8 @@ set source_sdc [open $::env(VIEW_SDC)]
 set constraints [read $source_sdc]
 close $source_sdc
 set removed [regsub -all -line {^[ \t]*set_driving_cell[ \t].*$} $constraints "" constraints]
-set model_sdc $view_dir/toyon_pcr_model_$corner.sdc
+file mkdir $view_dir/work
+set model_sdc $view_dir/work/toyon_pcr_model_$corner.sdc
 set copy [open $model_sdc w]
 puts -nonewline $copy $constraints
 close $copy

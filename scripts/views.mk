@@ -1,5 +1,5 @@
 # =============================================================================
-# views.mk    hand-off views, clock report and TopMetal2 check
+# views.mk    hand-off views, clock report, TopMetal2 check, pin table
 # =============================================================================
 
 VIEWS_BUILD     ?= $(BUILD)/views
@@ -15,28 +15,23 @@ OPENROAD       ?= openroad
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 VIEWS_CASES    := $(VIEWS_BUILD)/cases
 
-# One OpenROAD session for one corner: corner, database, build folder, log
-# name, report, script
-VIEW_SESSION = mkdir -p $(3)/logs && \
-               VIEW_CORNER=$(1) VIEW_ODB=$(2) VIEW_SDC=$(VIEWS_SDC) VIEW_SPEF=$(VIEWS_SPEF_$(1)) \
-               VIEW_THREADS=$(VIEWS_THREADS) VIEW_DIR=$(3) VIEW_OUT=$(3)/$(5) \
-               /usr/bin/time -f '$(4) $(1): %e s, %M kB' -o $(3)/logs/$(4)_$(1).time \
-               $(OPENROAD) -no_init -no_splash -exit -threads $(VIEWS_THREADS) \
-               -log $(3)/logs/$(4)_$(1).log $(6) >/dev/null || \
-               { grep -h "^Error\|ERROR" $(3)/logs/$(4)_$(1).log | tail -n 5; false; }
+VIEW_CORNERS := slow typ fast
+VIEW_MODES   := func scan_shift scan_capture bist
 
-VIEW_RUN = $(call VIEW_SESSION,$(1),$(VIEWS_ODB),$(VIEWS_BUILD),$(2),$(3),$(4))
+# One OpenROAD session: log name, folder, settings, script
+VIEW_SESSION = mkdir -p $(2)/logs && \
+               $(3) VIEW_DIR=$(2) VIEW_THREADS=$(VIEWS_THREADS) \
+               /usr/bin/time -f '$(1): %e s, %M kB' -o $(2)/logs/$(1).time \
+               $(OPENROAD) -no_init -no_splash -exit -threads $(VIEWS_THREADS) \
+               -log $(2)/logs/$(1).log $(4) >/dev/null || \
+               { grep -h "^Error\|ERROR" $(2)/logs/$(1).log | tail -n 5; false; }
+
+# Settings of a timed session: corner, database, parasitics, constraints, report
+TIMED = VIEW_CORNER=$(1) VIEW_ODB=$(2) VIEW_SPEF=$(3) VIEW_SDC=$(4) VIEW_OUT=$(5)
 
 CLOCK_REPORT = status=0; \
-               $(call VIEW_SESSION,slow,$(1),$(2),clock_report,clock_slow.rpt,scripts/clock_report.tcl) || status=1; \
-               $(call VIEW_SESSION,fast,$(1),$(2),clock_report,clock_fast.rpt,scripts/clock_report.tcl) || status=1
-
-VIEW_FILES = rtl=rtl/toyon_pcr.sv netlist=$(VIEWS_BUILD)/toyon_pcr.v netlist_pg=$(VIEWS_BUILD)/toyon_pcr_pg.v \
-             lef=$(1) liberty=slow:$(VIEWS_BUILD)/toyon_pcr_slow.lib,typ:$(VIEWS_BUILD)/toyon_pcr_typ.lib,fast:$(2)
-
-VIEW_CHECK = python3 scripts/check_views.py \
-             $(call VIEW_FILES,$(VIEWS_BUILD)/toyon_pcr.lef,$(VIEWS_BUILD)/toyon_pcr_fast.lib) | \
-             tee $(VIEWS_BUILD)/views_check.rpt; exit $${PIPESTATUS[0]}
+               $(call VIEW_SESSION,clock_report_slow,$(2),$(call TIMED,slow,$(1),$(VIEWS_SPEF_slow),$(VIEWS_SDC),$(2)/clock_slow.rpt),scripts/clock_report.tcl) || status=1; \
+               $(call VIEW_SESSION,clock_report_fast,$(2),$(call TIMED,fast,$(1),$(VIEWS_SPEF_fast),$(VIEWS_SDC),$(2)/clock_fast.rpt),scripts/clock_report.tcl) || status=1
 
 .PHONY: clock-report check-topmetal2 views check-views
 .PHONY: clock-report-cases check-topmetal2-cases views-cases
@@ -89,11 +84,46 @@ antenna-strict:
 # Hand-off views
 # -----------------------------------------------------------------------------
 
+# Everything that chip integration takes comes from the final database into
+# this one folder. The SPEF is extracted again from the final database with
+# the flow's rules and corner factors, and the timing models are written on
+# it, so the two agree.
+HANDOFF_VIEWS := toyon_pcr.gds toyon_pcr.lef toyon_pcr.v toyon_pcr_pg.v \
+                 $(foreach corner,$(VIEW_CORNERS),toyon_pcr_$(corner).lib toyon_pcr_$(corner).spef) \
+                 $(foreach mode,$(VIEW_MODES),toyon_pcr_$(mode).sdc)
+
+LIBERTY_VIEW = $(call VIEW_SESSION,views_liberty_$(1),$(VIEWS_BUILD),$(call TIMED,$(1),$(VIEWS_ODB),$(VIEWS_BUILD)/toyon_pcr_$(1).spef,$(VIEWS_SDC)),flow/views_liberty.tcl)
+SDC_VIEW     = $(call VIEW_SESSION,views_sdc_$(1),$(VIEWS_BUILD),$(call TIMED,slow,$(VIEWS_ODB),$(VIEWS_BUILD)/toyon_pcr_slow.spef,constraints/toyon_pcr_$(1).sdc) VIEW_MODE=$(1),flow/views_sdc.tcl)
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+view_list = $(subst $(space),$(comma),$(foreach name,$(1),$(name):$(VIEWS_BUILD)/toyon_pcr_$(name).$(2)))
+
+# Arguments of the check, one for each kind of view. A bad case replaces
+# whole arguments by key: $(call view_args,lef=OTHER.lef).
+VIEW_ARGS = rtl=rtl/toyon_pcr.sv gds=$(VIEWS_BUILD)/toyon_pcr.gds lef=$(VIEWS_BUILD)/toyon_pcr.lef \
+            netlist=$(VIEWS_BUILD)/toyon_pcr.v netlist_pg=$(VIEWS_BUILD)/toyon_pcr_pg.v \
+            liberty=$(call view_list,$(VIEW_CORNERS),lib) spef=$(call view_list,$(VIEW_CORNERS),spef) \
+            sdc=$(call view_list,$(VIEW_MODES),sdc)
+view_args = $(foreach argument,$(VIEW_ARGS),$(or $(filter $(firstword $(subst =, ,$(argument)))=%,$(1)),$(argument)))
+
+VIEW_CHECK = python3 scripts/check_views.py $(VIEW_ARGS) | tee $(VIEWS_BUILD)/views_check.rpt; \
+             exit $${PIPESTATUS[0]}
+
 views:
-	$(call VIEW_RUN,slow,views,views.rpt,flow/views.tcl)
-	$(call VIEW_RUN,slow,views_liberty,liberty_slow.rpt,flow/views_liberty.tcl)
-	$(call VIEW_RUN,typ,views_liberty,liberty_typ.rpt,flow/views_liberty.tcl)
-	$(call VIEW_RUN,fast,views_liberty,liberty_fast.rpt,flow/views_liberty.tcl)
+	mkdir -p $(VIEWS_BUILD)
+	rm -f $(addprefix $(VIEWS_BUILD)/,$(HANDOFF_VIEWS) views_check.rpt)
+	cp $(VIEWS_GDS) $(VIEWS_BUILD)/toyon_pcr.gds
+	$(call VIEW_SESSION,views,$(VIEWS_BUILD),VIEW_ODB=$(VIEWS_ODB),flow/views.tcl)
+	$(call VIEW_SESSION,views_spef,$(VIEWS_BUILD),VIEW_ODB=$(VIEWS_ODB),flow/views_spef.tcl)
+	$(call LIBERTY_VIEW,slow)
+	$(call LIBERTY_VIEW,typ)
+	$(call LIBERTY_VIEW,fast)
+	$(call SDC_VIEW,func)
+	$(call SDC_VIEW,scan_shift)
+	$(call SDC_VIEW,scan_capture)
+	$(call SDC_VIEW,bist)
 	$(VIEW_CHECK)
 
 check-views:
@@ -109,6 +139,25 @@ COMMITTED_VIEWS := toyon_pcr.lef toyon_pcr_slow.lib toyon_pcr_typ.lib toyon_pcr_
 views-commit:
 	mkdir -p views
 	for view in $(COMMITTED_VIEWS); do cp $(VIEWS_BUILD)/$$view views/$$view; done
+
+# -----------------------------------------------------------------------------
+# Pin and tap tables of the integration notes
+# -----------------------------------------------------------------------------
+
+# The committed table comes from the committed LEF and the IR outputs of the
+# whole sign-off run that it belongs to, whose number must be given, for
+# example SIGNOFF_RUN=8.
+PIN_TABLE_LEF ?= views/toyon_pcr.lef
+PIN_TABLE_IR  ?= $(BUILD)/signoff/full/ir
+
+.PHONY: pin-table
+
+pin-table:
+	@test -n "$(SIGNOFF_RUN)" || { echo "pin-table: name the sign-off run of the IR outputs, SIGNOFF_RUN=N"; false; }
+	python3 scripts/pin_table.py --run $(SIGNOFF_RUN) $(PIN_TABLE_LEF) \
+	  $(PIN_TABLE_IR)/VDD.current.csv $(PIN_TABLE_IR)/VSS.current.csv > doc/pin_table.rst.new || \
+	  { rm -f doc/pin_table.rst.new; false; }
+	mv doc/pin_table.rst.new doc/pin_table.rst
 
 # -----------------------------------------------------------------------------
 # Bad inputs for the checks above
@@ -141,17 +190,29 @@ clock-report-cases:
 	done; \
 	exit $$result
 
+# Each damaged copy stands in for one view, and the check must reject it
+# with its own verdict line, not by a crash.
+VIEW_CASES := no_irq slow_as_fast empty_gds renamed_port typ_as_fast
+
+VIEW_CASE_no_irq       = lef=$(VIEWS_CASES)/no_irq.lef
+VIEW_CASE_slow_as_fast = liberty=$(subst :$(VIEWS_BUILD)/toyon_pcr_fast.lib,:$(VIEWS_CASES)/slow_as_fast.lib,$(call view_list,$(VIEW_CORNERS),lib))
+VIEW_CASE_empty_gds    = gds=$(VIEWS_CASES)/empty.gds
+VIEW_CASE_renamed_port = sdc=$(subst :$(VIEWS_BUILD)/toyon_pcr_func.sdc,:$(VIEWS_CASES)/renamed_port.sdc,$(call view_list,$(VIEW_MODES),sdc))
+VIEW_CASE_typ_as_fast  = spef=$(subst :$(VIEWS_BUILD)/toyon_pcr_fast.spef,:$(VIEWS_CASES)/typ_as_fast.spef,$(call view_list,$(VIEW_CORNERS),spef))
+
+VIEW_BAD_CASE = if python3 scripts/check_views.py $(call view_args,$(VIEW_CASE_$(1))) > $(VIEWS_CASES)/$(1).rpt; \
+                  then echo "$(1): passed, expected a failure"; status=1; \
+                elif grep -q "^VIEWS FAIL" $(VIEWS_CASES)/$(1).rpt; \
+                  then echo "$(1): failed as expected"; grep "^FAIL" $(VIEWS_CASES)/$(1).rpt; \
+                else echo "$(1): stopped without a verdict"; tail -n 3 $(VIEWS_CASES)/$(1).rpt; status=1; fi;
+
 views-cases:
 	mkdir -p $(VIEWS_CASES)
 	sed '/^  PIN irq$$/,/^  END irq$$/d' $(VIEWS_BUILD)/toyon_pcr.lef > $(VIEWS_CASES)/no_irq.lef
 	cp $(VIEWS_BUILD)/toyon_pcr_slow.lib $(VIEWS_CASES)/slow_as_fast.lib
+	: > $(VIEWS_CASES)/empty.gds
+	sed 's/{px_last}/{px_end}/' $(VIEWS_BUILD)/toyon_pcr_func.sdc > $(VIEWS_CASES)/renamed_port.sdc
+	ln -sf $(abspath $(VIEWS_BUILD)/toyon_pcr_typ.spef) $(VIEWS_CASES)/typ_as_fast.spef
 	@status=0; \
-	if python3 scripts/check_views.py $(call VIEW_FILES,$(VIEWS_CASES)/no_irq.lef,$(VIEWS_BUILD)/toyon_pcr_fast.lib) \
-	     > $(VIEWS_CASES)/no_irq.rpt; \
-	  then echo "no_irq.lef: passed, expected a failure"; status=1; \
-	  else echo "no_irq.lef: failed as expected"; grep "^FAIL" $(VIEWS_CASES)/no_irq.rpt; fi; \
-	if python3 scripts/check_views.py $(call VIEW_FILES,$(VIEWS_BUILD)/toyon_pcr.lef,$(VIEWS_CASES)/slow_as_fast.lib) \
-	     > $(VIEWS_CASES)/slow_as_fast.rpt; \
-	  then echo "slow_as_fast.lib: passed, expected a failure"; status=1; \
-	  else echo "slow_as_fast.lib: failed as expected"; grep "^FAIL" $(VIEWS_CASES)/slow_as_fast.rpt; fi; \
+	$(foreach case,$(VIEW_CASES),$(call VIEW_BAD_CASE,$(case))) \
 	exit $$status

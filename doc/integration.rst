@@ -1,0 +1,372 @@
+==============================
+toyon-PCR integration notes
+==============================
+
+.. sectnum::
+
+Block
+=====
+
+toyon-PCR is one flat hard block, ``toyon_pcr``, in IHP SG13G2. It takes
+tile pairs on a 24-bit pixel stream from the tile cutter on its west side,
+returns one 64-bit record per pair to the line resampler on its east side,
+and is controlled over an AXI4-Lite slave on its south side. It runs on a
+137 MHz core clock and a bus clock of half that rate. Function, registers
+and the behaviour at every port are given in the specification
+(toyon-PCR phase-correlation engine) and the interface description
+(toyon-PCR interface). This document gives what the chip needs to place,
+supply, clock, time and test the block.
+
+Every figure below comes from run 8 of the run register, the layout that
+ends in SIGNOFF PASS, and names that run. The figures will change with the
+next signed-off layout.
+
+Hand-off views
+--------------
+
+``make views`` builds every view from the final database of the layout into
+one folder (``build/views``) and checks them against each other and the
+RTL: the same ports, directions and widths in the LEF, the three Liberty
+files, both netlists, the SPEF files and the port references of every SDC,
+and the same top cell ``toyon_pcr`` in all of them and in the GDS. The LEF
+and the Liberty files are also kept in the repository (``views/``) and
+compared with each new build by the sign-off run. The folder holds the
+files below.
+
+=============================== =====================================================
+File                            Content
+=============================== =====================================================
+toyon_pcr.gds                   layout with filler cells, a copy of the final GDS
+toyon_pcr.lef                   abstract with pins, supply taps and obstructions
+toyon_pcr_slow.lib              port timing model, 1.08 V, 125 C
+toyon_pcr_typ.lib               port timing model, 1.20 V, 25 C
+toyon_pcr_fast.lib              port timing model, 1.32 V, -40 C
+toyon_pcr.v                     flat netlist without supply pins
+toyon_pcr_pg.v                  flat netlist with ``VDD`` and ``VSS``
+toyon_pcr_slow.spef             parasitics, resistance and capacitance times 1.11
+toyon_pcr_typ.spef              parasitics, nominal
+toyon_pcr_fast.spef             parasitics, resistance and capacitance times 0.89
+toyon_pcr_func.sdc              functional mode
+toyon_pcr_scan_shift.sdc        scan shift mode
+toyon_pcr_scan_capture.sdc      at-speed scan capture mode
+toyon_pcr_bist.sdc              at-speed memory BIST mode
+=============================== =====================================================
+
+Each timing model is written in an OpenROAD session of its own with only
+its corner loaded, on the functional constraints without input drivers and
+on the SPEF of its corner. The SRAM model of the fast corner is the kit's
+-55 C view, the only fast one it has. The SPEF files are extracted from
+the final database with the kit's nominal extraction rules, as the flow's
+final stage extracts them. Sign-off extracts the same database with the
+same rules but scales only the capacitance, by 1.12 and 0.88, so the
+sign-off figures below differ slightly from timing on these files.
+
+The SDC files are written from the final database after each mode's
+constraints are read. Port budgets in them are referred to the clock pin of
+the register nearest the mean clock arrival (section `Port budgets`_),
+which is named as in the netlists, so they read without the sign-off
+helper that the source constraints use.
+
+Outline and origin
+==================
+
+The block is a rectangle of 2172.00 x 1228.50 um (2.668 mm\ :sup:`2`) in
+run 8. Its origin is the lower left corner of the outline, with no offset
+in the LEF (``ORIGIN`` absent, ``FOREIGN toyon_pcr 0 0``) or in the GDS,
+whose top cell spans (0, 0) to (2172, 1228.5). The core is 2131.68 x
+1183.14 um, starting at (20.16, 22.68) um. The outline was fixed at RTL
+freeze and is derived in the specification (section Floorplan).
+
+The block is placed in R0, so that the pixel pins face the tile cutter on
+the west, the result pins face the resampler on the east and the supply
+taps lie under the chip's trunk on the north side.
+
+Pins
+====
+
+.. include:: pin_table.rst
+   :start-after: .. signal pins
+   :end-before: .. supply taps
+
+``make pin-table SIGNOFF_RUN=8`` regenerates these tables and the tap table
+of section `Supply taps`_ from the committed LEF and the IR outputs of that
+sign-off run. Every signal pin is a rectangle at the edge, so the chip
+connects to it on the same layer from outside the outline.
+
+Abstract and routing over the block
+===================================
+
+The LEF blocks Metal1 to Metal5 and TopMetal1 over the whole outline, so
+the chip may route over the block only on TopMetal2. The block draws no
+TopMetal2 (``make check-topmetal2`` on the final GDS of run 8 reads 0
+shapes). The chip's own TopMetal2 over the block, power trunk included,
+must therefore keep the kit's rule TM2.bR by itself: 5 um between two
+TopMetal2 lines where one of them is wider than 5 um and they run side by
+side for more than 50 um.
+
+The GDS holds the filler cells of every row but no density fill on any
+layer, and the sign-off DRC of run 8 did not check density. The chip's fill
+step must cover the block's outline.
+
+Power
+=====
+
+Power was measured on the final netlist of run 8 with the activity of the
+testbench's three loads (toyon-PCR power and gating, section Loads) at the
+typical corner (1.20 V, 25 C) with the typical SPEF. Full load is one tile
+pair in every 20,480-cycle slot, half load one pair in two slots, and idle
+no tile and no bus access. The table gives ``make load-power`` for run 8.
+
+=========== ============ =========== ============ ==============================
+Load        Total (mW)   SRAM (mW)   Cells (mW)   Cells against full load
+=========== ============ =========== ============ ==============================
+Full        45.40        3.95        41.45        100%
+Half        23.47        0.64        22.83        55.1% (at most 60%)
+Idle        3.65         0.003       3.65         8.8% (at most 15%)
+=========== ============ =========== ============ ==============================
+
+Sign-off's own power check of run 8 gives 45.11 mW for the full load, and
+its IR analysis draws that power, 37.59 mA per rail at 1.20 V. The SRAM
+figures rest on the kit's typical Liberty model of the macro. Power in
+memory BIST has not been measured (section `Memory BIST`_).
+
+Supply taps and static IR drop
+==============================
+
+Supply taps
+-----------
+
+The block has one supply, ``VDD`` and ``VSS`` at 1.20 V nominal, with the
+SRAM array supply joined to ``VDD`` inside. Inside the block the grid runs
+on TopMetal1 straps 8 um wide and Metal5 straps over the macros
+(specification, section Power grid). The chip feeds it through the ten
+TopMetal1 pins below, which its TopMetal2 trunk must reach with TopVia2.
+
+.. include:: pin_table.rst
+   :start-after: .. supply taps
+
+Tap 3 of each rail, at the middle of the north edge, carries almost a third
+of the current, because the datapath lies mid-outline below it. The chip's
+vias and trunk must carry each tap's current at 1.25 times full load.
+
+Share of the IR drop limit
+--------------------------
+
+The limit is a static drop of 2% of the supply per rail at 1.25 times the
+power of the full load (24 mV at 1.20 V), for the block and the chip
+together, since their drops add. Sign-off's static analysis of run 8 held
+the five taps of each rail at the ideal supply, so its worst drop is the
+block's share alone. Static drop scales with current, so the share at
+1.25 times full load is 1.25 times the drop at full load. The table gives
+both and what is left for the chip.
+
+====== ================ ================= ================== ==========================
+Rail   Full load        1.25 x full load  Left for the chip  Chip resistance allowed
+====== ================ ================= ================== ==========================
+VDD    7.05 mV (0.59%)  8.81 mV (0.73%)   15.19 mV (1.27%)   0.32 ohm at 46.99 mA
+VSS    6.98 mV (0.58%)  8.73 mV (0.73%)   15.27 mV (1.27%)   0.32 ohm at 46.98 mA
+====== ================ ================= ================== ==========================
+
+The chip's share covers everything from its supply pads to the worst of
+the five taps of a rail, TopMetal2 trunk and TopVia2 included. The last
+column gives it as one series resistance carrying the rail's whole current
+at 1.25 times full load. A difference between the taps of one rail moves
+current between them and adds to the block's drop, so the chip should
+keep the taps of a rail within a few millivolts of each other. The map of the block's drop is in toyon-PCR
+power and gating, section Static IR drop.
+
+Clocks
+======
+
+The block has two clock inputs. ``s_axi_aclk`` is ``clk`` divided by two
+outside the block, with its rising edges on rising edges of ``clk``
+(specification, section Clocks). The block's timing assumes no skew
+between the two ports: both clocks are defined at their ports with no
+source latency, and the paths between the domains are timed with the
+rising edges aligned there. A skew between the ports moves the slack of
+those paths by the same amount, up for one direction and down for the
+other. The worst slack of any path in run 8 is +0.036 ns for setup (slow
+corner) and +0.033 ns for hold (fast corner), and it bounds the crossing
+paths too. A skew of up to 33 ps between the ports is therefore safe, and
+a larger one must be checked by timing the crossings flat with the netlist
+and SPEF. The table gives the clocks as the constraints define them.
+
+=========== ============ =========== ==================================
+Clock       Period (ns)  High (ns)   Source
+=========== ============ =========== ==================================
+clk         7.299        3.650       chip clock, 137 MHz
+s_axi_aclk  14.598       7.299       clk divided by two, edge aligned
+=========== ============ =========== ==================================
+
+The insertion delay of each clock, from its port to the clock sinks, is
+read from the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
+the Liberty views that ``make views`` builds from the final database of run
+8. Both clocks are active on the rising edge. The minimum of ``clk`` is the
+arrival at the earliest SRAM clock pin, since the macros lead the registers
+by design (specification, section SRAM clock lead). The last column gives
+the mean arrival at the registers from sign-off's clock check of run 8,
+from which the port budgets count.
+
+=========== ======== ================ ================ ======================
+Clock       Corner   Minimum (ns)     Maximum (ns)     Register mean (ns)
+=========== ======== ================ ================ ======================
+clk         slow     1.810            2.956            3.047
+clk         typ      1.172            1.890            1.950
+clk         fast     0.796            1.325            1.334
+s_axi_aclk  slow     3.065            3.221            3.214
+s_axi_aclk  typ      1.917            2.018            2.009
+s_axi_aclk  fast     1.296            1.359            1.355
+=========== ======== ================ ================ ======================
+
+The model's maximum is not the latest register arrival, which for ``clk``
+is 3.237 ns at the slow corner in run 8 (``make clock-report``). It is the
+latency that the chip's timer applies to the port paths of the model, not
+the spread of the tree. The clock tree keeps every clock pin slew within
+0.15 ns at the typical corner (worst 0.090 ns in run 8), and the arrivals
+at the port registers spread by at most 0.186 ns around the mean (``clk``,
+slow corner, run 8).
+
+Resets
+======
+
+Both resets are asynchronous and active low. Each passes a two-flop
+synchronizer of its own domain, so its effect starts and ends on a clock
+edge about two cycles after the port changes. Both clocks must run while
+either reset is asserted. The resets may be asserted and released alone,
+together, or in either order, and the effect of each alone is given in the
+interface description (section Resets). Their minimum lengths are listed
+below.
+
+============== =========== ===================================
+Port           Domain      Minimum length
+============== =========== ===================================
+rst_n          clk         16 clk cycles (116.8 ns)
+s_axi_aresetn  s_axi_aclk  8 s_axi_aclk cycles (116.8 ns)
+============== =========== ===================================
+
+No port takes a transfer while the logic behind it is in reset. In the
+functional and BIST modes the constraints bound each reset's path from its
+port to the first synchronizer stage to one core period and check no hold
+there, so the chip's reset source needs no timing relation to the clocks.
+In test mode the resets bypass the synchronizers and are timed as clocked
+inputs (section `Scan`_).
+
+Port budgets
+============
+
+Input and output delays count from the mean clock arrival at the registers
+(section `Clocks`_), and every minimum delay is 0. The budgets are the
+specification's (section Port budgets), and the table lists them by mode
+as the SDC files of section `Hand-off views`_ give them.
+
+============================================= =========== ===== ========== ============ ==========
+Ports                                         Clock       Dir   func, bist scan_capture scan_shift
+============================================= =========== ===== ========== ============ ==========
+px_valid, px_data, px_last                    clk         in    2.9 ns     2.9 ns       10 ns
+px_ready                                      clk         out   2.9 ns     2.9 ns       10 ns
+res_valid, res_data                           clk         out   3.65 ns    3.65 ns      10 ns
+s_axi_* inputs                                s_axi_aclk  in    6.6 ns     6.6 ns       10 ns
+s_axi_* outputs, irq                          s_axi_aclk  out   6.6 ns     6.6 ns       10 ns
+test_mode, scan_en, scan_in[7:0], bist_start  clk         in    2.9 ns     2.9 ns       10 ns
+scan_out[7:0], bist_done, bist_fail           clk         out   3.65 ns    3.65 ns      10 ns
+scan_in[8]                                    s_axi_aclk  in    2.9 ns     2.9 ns       10 ns
+scan_out[8]                                   s_axi_aclk  out   3.65 ns    3.65 ns      10 ns
+rst_n                                         clk         in    0 ns       held at 1    10 ns
+s_axi_aresetn                                 s_axi_aclk  in    0 ns       held at 1    10 ns
+============================================= =========== ===== ========== ============ ==========
+
+Every input is timed behind a ``sg13g2_buf_4`` as its driver, and every
+output with a load of 10 fF (20 fF on ``res_valid`` and ``res_data``). The
+clock periods are 7.299 and 14.598 ns in every mode but scan shift, where
+both clocks run at 40 ns. Setup uncertainty is 3% of each period and hold
+uncertainty 50 ps, with 5% on-chip variation on cells and wires.
+
+Pixel and result ports go straight into and out of flip-flops, except
+``px_valid``, which passes about 3.7 ns of logic before its skid register
+(section `Known limitations`_).
+
+Scan
+====
+
+Every flip-flop of the block is a scan flip-flop on one of nine chains. No
+chain changes clock, so the chains need no lockup latch. The chain lengths
+below were read from the final netlist of run 8 by ``make scan-sim``, which
+shifted through every chain.
+
+======= =========== ============ =========== ==========
+Chain   Input       Output       Clock       Flip-flops
+======= =========== ============ =========== ==========
+0 to 6  scan_in[n]  scan_out[n]  clk         578 each
+7       scan_in[7]  scan_out[7]  clk         572
+8       scan_in[8]  scan_out[8]  s_axi_aclk  206
+======= =========== ============ =========== ==========
+
+The 4,824 flip-flops shift at 25 MHz on both clocks, so one load or unload
+of the longest chain takes 578 cycles (23.1 us). Capture runs at speed on
+the functional periods. The test pins are held as below.
+
+============== =========== ========= ================================================
+Mode           test_mode   scan_en   Held
+============== =========== ========= ================================================
+Operation      0           0         static
+Scan shift     1           1         resets driven on the shift clock by the tester
+Scan capture   1           0         both resets held at 1
+============== =========== ========= ================================================
+
+``test_mode`` is static for the whole test. In test mode every clock gate is
+open, each reset comes straight from its port and no SRAM is enabled
+(specification, section Scan). ``scan_en`` is held by case analysis in
+every mode, so no mode times its own paths. It must change only between
+clock pulses, with at least one shift period (40 ns) before the next edge.
+
+Memory BIST
+===========
+
+The memory BIST tests all twelve SRAMs with March C-, the four banks of a
+buffer in parallel and the three buffers in series (specification, section
+Memory BIST). It runs in the functional mode of the pins (``test_mode`` and
+``scan_en`` at 0) at the functional clock rates. It is started by a rising
+edge on ``bist_start`` or by a write of 1 to BIST_START in the CMD register
+(interface description, section Registers). A request that meets pairs in
+flight waits for them (interface description, section Requests that meet),
+and ``px_ready`` stays low from the request until the test ends, except
+that a pair already partly received is completed.
+
+``bist_done`` rises when the test ends and stays high until the next BIST
+or a core reset, with ``bist_fail`` valid while it is high. In the
+gate-level bench of run 8 on the final netlist (``test=bist_idle``),
+``bist_done`` rose 7,699 cycles after a register request and 7,702 cycles
+after a pin request, about 56.2 us at 137 MHz. After BIST the buffers hold
+no valid data and the block is idle.
+
+BIST keeps at most four macros active in a cycle, as in functional
+operation, which is how the specification keeps its current within the
+full-load case. Its power has not been measured in any run, so no figure
+against full load can be given.
+
+Known limitations
+=================
+
+The open items of the README that concern the chip are listed below, as
+they stand for run 8.
+
+- No scan path observes the functional input pins of the SRAMs (design
+  review record, finding C4), so stuck-at faults there are not covered by
+  scan.
+- A stricter reading of the kit's antenna deck (``make antenna-strict``)
+  flags the input gate pair of ``A_ADDR[0]`` inside macro
+  ``g_buf[0].g_bank[3]`` at a cumulative ratio of 224 against 200. The
+  kit's own deck and sign-off's antenna check pass the layout.
+- ``px_valid`` passes about 3.7 ns of logic before the skid register,
+  although the specification registers the pixel port at the boundary. It
+  met the 2.9 ns input budget only after the trim stage's repair, so the
+  chip must keep that budget exactly.
+- In scan shift at the fast corner, the hold slack from ``rst_n`` to the
+  first stage of the core synchronizer is +0.017 ns, held by one delay
+  cell. Like every input, ``rst_n`` must not change before the mean
+  register clock arrival that follows the shift clock edge at the port.
+- The grid has Metal5 straps only over the macros. The static drop is
+  still 0.59% at full load.
+- The re-estimator halves the error of the parabola fit for shifts under
+  one pixel but is 4 to 30% worse than the fit for integer shifts and
+  shifts of several pixels (specification, section Accuracy).
