@@ -31,7 +31,7 @@ extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $flow_build/6_final_typ.spef
 adjust_rc -res_factor 1.11 -cc_factor 1.11 -gndc_factor 1.11
 write_spef $flow_build/6_final_slow.spef
-adjust_rc -res_factor [expr {0.89 / 1.11}] -cc_factor [expr {0.89 / 1.11}] -gndc_factor [expr {0.89 / 1.11}]
+adjust_rc -res_factor 0.89 -cc_factor 0.89 -gndc_factor 0.89
 write_spef $flow_build/6_final_fast.spef
 
 # -----------------------------------------------------------------------------
