@@ -4,6 +4,7 @@
     "rtl/pcr_pkg.sv",
     "rtl/pcr_clock_gate.sv",
     "rtl/pcr_sync.sv",
+    "rtl/pcr_sram_parity.sv",
     "rtl/pcr_sram_bank.sv",
     "rtl/pcr_banks.sv",
     "rtl/pcr_twiddle.sv",

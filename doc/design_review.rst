@@ -40,8 +40,9 @@ R8   S   Unit estimates ignored multipliers and   Cross-power and adjacent produ
          the logic came to about 50,000 cells     butterfly's multiplier; CORDIC             runs/
                                                   normalization without multipliers
 R9   M   Nine chains on eight port pairs          scan_in[8:0], scan_out[8:0]                scan shift simulation of all nine chains
-R10  M   In test_mode the macros were enabled by  Wrapper holds A_MEN and A_BIST_MEN low in  assertion in pcr_sram_bank; scan shift
-         random scan data                         test_mode                                  simulation
+R10  M   In test_mode the macros were enabled by  The macro branch's clock gate is held      unit bench of pcr_sram_bank (writes in
+         random scan data                         closed in test_mode (first a mask on       test mode are blocked); scan shift
+                                                  A_MEN and A_BIST_MEN, replaced after O3)   simulation
 R11  M   BIST reads on A_BIST_CLK had no Liberty  A_BIST_CLK and A_CLK share one net         sign-off timing in mode bist
          arc to A_DOUT
 R12  M   Bus and core trees differed by 1.2 ns    Trees balanced at the crossing registers   hold in sign-off; own skew report
@@ -75,10 +76,48 @@ C2   S   A short pair during the second           An early px_last discards the 
 C3   S   Re-estimating both axes needs 1,984      Half-plane read order, two cycles a point, model and unit bench of pcr_refine;
          products a pass, twice the schedule      one x and one y product a point, 976       latency in every bench run
                                                   products in 1,024 cycles
-C4   M   A stuck-at fault on a macro's functional Not built yet: an observation path from    open, listed in signoff/pending
-         inputs is seen neither by BIST nor by    the macro input nets to a scan flop
-         scan
+C4   M   A stuck-at fault on a macro's functional A parity register per macro over its 56    ``make sram-observe`` on the final
+         inputs is seen neither by BIST nor by    driven input nets, read by scan; built     netlist; review of the change below
+         scan                                     after the freeze and reviewed as O1 to O4
 ==== === ======================================== ========================================== ==========================================
+
+Review of the SRAM pin observation
+==================================
+
+The observation of the SRAM input pins (C4) changes the architecture after
+the RTL freeze, so its change plan was reviewed in the same way as the plan,
+against the requirements and the specification, with the run 8 netlist at
+hand. The plan was a parity register in each wrapper over the nets at the
+macro pins, with the enables masked in test mode as before.
+
+==== === ======================================== ========================================== ==========================================
+Id   Sev Failing case                             Fix                                        Covered by
+==== === ======================================== ========================================== ==========================================
+O1   S   In run 8, 284 of the 516 functional      The trim stage's pin buffers take the tap  ``make sram-observe``, which requires a
+         pins are driven by a cell that a layout  with the pin, and the stage then moves     tap on the net of every driven pin
+         stage inserted, so a tap on the wrapper  every tap left behind a buffer onto the    without tracing through buffers; the
+         flop's net misses a stuck-at on the      pin's net and stops if a pin has none      trim stage's tap count
+         buffer's output (A_WEN of
+         g_buf[2].g_bank[0] behind sram_in13966)
+O2   M   Nine planted faults on pins driven       Structural check of all 672 pin nets;      ``make sram-observe`` and its failing
+         straight from a flop pass while most     faults planted on the pin nets at both     case on a netlist with the path cut
+         pins are unobserved; one load per fault  polarities, buffered pins among them
+         leaves half the stuck values unexcited
+O3   M   A_MEN stuck at 0 is never excited,       The macro clock gate is held closed in     ``make sram-observe`` (enable faults);
+         since test mode holds the net low, and   test mode and the enable masks are gone,   unit bench of pcr_sram_bank; scan shift
+         the bank then never reads or writes      so every pin net takes both values in      simulation
+                                                  capture. Forcing A_BIST_EN high in test
+                                                  mode was not taken, since a stuck-at 1
+                                                  on A_BIST_EN would then go unseen
+O4   M   The cost was understated (about 10,300   The new area and cell figures are          specification, RTL freeze; runs/
+         square um and 672 taps), and the         recorded against the freeze with their
+         frozen area figures change               reason, and the layout is rebuilt from
+                                                  the RTL, not patched as an ECO
+==== === ======================================== ========================================== ==========================================
+
+The review also proposed a March pass through the functional port, which
+would also cover opens inside the macro's pin branch. It needs a multiplexer
+ahead of every wrapper flop on the address launch path, so it was not taken.
 
 Changes found during design
 ===========================

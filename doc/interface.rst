@@ -248,5 +248,6 @@ Test pins
 =========
 
 ``test_mode`` and ``scan_en`` are 0 in operation. In scan mode (``test_mode``
-= 1) every clock gate is open, the resets come straight from their ports and
-no SRAM is enabled. ``scan_in`` and ``scan_out`` are the nine chain ends.
+= 1) every clock gate is open but the one of the SRAM clocks, which is
+closed, the resets come straight from their ports and no SRAM is operated.
+``scan_in`` and ``scan_out`` are the nine chain ends.

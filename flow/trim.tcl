@@ -194,6 +194,20 @@ foreach macro [sram_macros] {
   }
 }
 
+# Each macro's input nets also feed its pin parity tree (u_parity), which
+# scan reads. A buffer at a pin takes the pin's tap with it, so that the net
+# that reaches the pin, and the buffer, stay observed.
+proc parity_taps {iterm net} {
+  set prefix "[regsub {u_macro$} [[$iterm getInst] getName] u_parity]/"
+  set taps {}
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && [string first $prefix [[$load getInst] getName]] == 0} {
+      lappend taps $load
+    }
+  }
+  return $taps
+}
+
 proc buffer_sram_pin {iterm dbu} {
   lassign [$iterm getAvgXY] found x y
   set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
@@ -207,8 +221,11 @@ proc buffer_sram_pin {iterm dbu} {
     if {[llength $loads] == 0} { return 0 }
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name sram_out -location $location
   } else {
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [sta::find_pin [pin_name $iterm]]] \
-      -buffer_name sram_in -location $location
+    set loads [list [sta::find_pin [pin_name $iterm]]]
+    foreach tap [parity_taps $iterm [$iterm getNet]] {
+      lappend loads [sta::find_pin [pin_name $tap]]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name sram_in -location $location
   }
   return 1
 }
@@ -225,17 +242,6 @@ foreach iterm $margin_pins {
 puts "SRAM PINS: $margin_buffers buffers at pins near their limit"
 
 # -----------------------------------------------------------------------------
-# Reset hold in scan shift
-# -----------------------------------------------------------------------------
-
-# Shift times rst_n as a clocked input, and its path to the first stage of
-# the core synchronizer misses hold by 0.09 ns there. The flow's constraints
-# do not time that hold, so a delay cell goes in by hand. The path keeps
-# 7 ns of room in every mode.
-insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins u_sync_core.meta*/D] \
-  -buffer_name reset_hold
-
-# -----------------------------------------------------------------------------
 # Electrical and timing repair
 # -----------------------------------------------------------------------------
 
@@ -246,6 +252,52 @@ insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins u_sync_core
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.08
 repair_timing -hold -hold_margin 0.03
+
+# -----------------------------------------------------------------------------
+# Parity taps
+# -----------------------------------------------------------------------------
+
+# A repair before this stage may have put a buffer between a macro pin and
+# its tap. Such a tap is moved onto the pin's net, which carries the same
+# value, since only buffers lie between them. Any pin left without its tap
+# stops the stage.
+set buffer_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+                    sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set moved_taps 0
+set missing_taps {}
+foreach macro [sram_macros] {
+  foreach iterm [$macro getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[string match A_BM* $pin] || [string match A_BIST_BM* $pin] || $pin in {A_CLK A_BIST_CLK A_DLY}} continue
+    if {[llength [parity_taps $iterm $net]] > 0} continue
+    set upstream $net
+    set found {}
+    while {[llength $found] == 0} {
+      set driver NULL
+      foreach other [$upstream getITerms] {
+        if {[$other isOutputSignal]} { set driver [$other getInst] }
+      }
+      if {$driver eq "NULL" || [[$driver getMaster] getName] ni $buffer_masters} break
+      set upstream [[$driver findITerm A] getNet]
+      set found [parity_taps $iterm $upstream]
+    }
+    if {[llength $found] == 0} {
+      lappend missing_taps [pin_name $iterm]
+      continue
+    }
+    foreach tap $found {
+      $tap disconnect
+      $tap connect $net
+      incr moved_taps
+    }
+  }
+}
+puts "PARITY TAPS: $moved_taps moved onto their pin nets"
+if {[llength $missing_taps] > 0} {
+  error "PARITY TAPS: no tap for [llength $missing_taps] macro pins: [lrange $missing_taps 0 9]"
+}
 
 # -----------------------------------------------------------------------------
 # Routing of the changed nets

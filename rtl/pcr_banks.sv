@@ -74,11 +74,12 @@ module pcr_banks #(
   );
 
   // The macro branch is gated from the raw clock, so that the macros see one
-  // gate fewer than their input registers.
+  // gate fewer than their input registers. Unlike every other gate it is held
+  // closed in test mode, so scan shift and capture never operate a macro.
   pcr_clock_gate u_mem_gate (
     .clk    (clk_raw),
-    .en     (sram_en),
-    .test_en(test_mode),
+    .en     (sram_en & ~test_mode),
+    .test_en(1'b0),
     .gclk   (clk_mem)
   );
 

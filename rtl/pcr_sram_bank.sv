@@ -65,13 +65,14 @@ module pcr_sram_bank (
       bist_addr_q <= bist_addr;
     end
 
-  // The enables are masked after their flops because scan shift loads
-  // arbitrary values into them, and the macro must stay idle in test mode.
+  // Scan loads arbitrary values into the enables. The macro clock is stopped
+  // in test mode instead of masking them, so that every pin net takes both
+  // values in scan capture and its parity tap sees a stuck-at either way.
   logic macro_men;
   logic macro_bist_men;
 
-  assign macro_men      = men_q & ~test_mode;
-  assign macro_bist_men = bist_men_q & ~test_mode;
+  assign macro_men      = men_q;
+  assign macro_bist_men = bist_men_q;
 
   // ---------------------------------------------------------------------------
   // Macro
@@ -97,6 +98,24 @@ module pcr_sram_bank (
     .A_BIST_ADDR (bist_addr_q),
     .A_BIST_DIN  ({32{bist_data_q}}),
     .A_BIST_BM   ({32{1'b1}})
+  );
+
+  // ---------------------------------------------------------------------------
+  // Pin observation
+  // ---------------------------------------------------------------------------
+
+  // The taps are the nets that drive the macro pins, so the layout must keep
+  // every tap on the net that reaches its pin, behind any pin buffer.
+  logic parity_q;
+
+  pcr_sram_parity #(
+    .WIDTH (56)
+  ) u_parity (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .pins     ({macro_men, wen_q, ren_q, addr_q, din_q,
+                bist_en_q, macro_bist_men, bist_wen_q, bist_ren_q, bist_addr_q, bist_data_q}),
+    .parity_q (parity_q)
   );
 
   // ---------------------------------------------------------------------------
@@ -165,7 +184,8 @@ module pcr_sram_bank (
   logic bist_en_d1;
   logic bist_en_d2;
 
-  assign access = macro_men | macro_bist_men;
+  // The macro clock is stopped in test mode, where scan loads any enable.
+  assign access = (macro_men | macro_bist_men) & ~test_mode;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -179,7 +199,7 @@ module pcr_sram_bank (
     end
 
   always @(posedge clk)
-    if (rst_n) begin
+    if (rst_n && !test_mode) begin
       assert (!macro_men || ren_q || wen_q)
         else $error("A_MEN without A_REN or A_WEN");
       assert (!macro_bist_men || bist_ren_q || bist_wen_q)
@@ -192,8 +212,6 @@ module pcr_sram_bank (
         else $error("access in or after the cycle of an A_BIST_EN change");
       assert (!access_d1 || bist_en_q == bist_en_d1)
         else $error("access in the cycle before an A_BIST_EN change");
-      assert (!test_mode || !access)
-        else $error("macro enabled in test mode");
     end
 
 endmodule

@@ -16,6 +16,7 @@ KIT_SRC := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 
 RTL_SRC := $(RTL)/pcr_pkg.sv \
            $(RTL)/pcr_clock_gate.sv \
+           $(RTL)/pcr_sram_parity.sv \
            $(RTL)/pcr_sram_bank.sv \
            $(RTL)/pcr_twiddle.sv \
            $(RTL)/pcr_cmul.sv \

@@ -17,6 +17,7 @@ KIT_SRC := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
            $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
 
 RTL_SRC := $(ROOT)/rtl/pcr_clock_gate.sv \
+           $(ROOT)/rtl/pcr_sram_parity.sv \
            $(ROOT)/rtl/pcr_sram_bank.sv
 
 TB_SRC  := tb_pcr_sram_bank.sv

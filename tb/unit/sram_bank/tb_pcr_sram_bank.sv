@@ -29,9 +29,10 @@ module tb_pcr_sram_bank;
 
   always #3.65 clk = ~clk;
 
+  // macro branch gate as in pcr_banks, closed in test mode
   pcr_clock_gate u_mem_gate (
     .clk     (clk),
-    .en      (1'b1),
+    .en      (~test_mode),
     .test_en (1'b0),
     .gclk    (clk_mem)
   );
