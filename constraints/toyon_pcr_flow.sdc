@@ -85,8 +85,8 @@ set_false_path -from [get_ports test_mode]
 # Resets
 # -----------------------------------------------------------------------------
 
-# Both resets are asynchronous, so they are referred to the clock edge itself
-# and the bound to their synchronizers below is what holds them.
+# Both resets are asynchronous in function, so they are referred to the clock
+# edge itself and the bound to their synchronizers below is what holds them.
 set_input_delay  {*}$core_clock -max 0.0  [get_ports rst_n]
 set_input_delay  {*}$core_clock -min 0.0  [get_ports rst_n]
 set_input_delay  {*}$bus_clock  -max 0.0  [get_ports s_axi_aresetn]
@@ -95,15 +95,12 @@ set_input_delay  {*}$bus_clock  -min 0.0  [get_ports s_axi_aresetn]
 set core_reset_sync [get_pins -hierarchical u_sync_core*meta*/D]
 set bus_reset_sync  [get_pins -hierarchical u_sync_bus*meta*/D]
 
-# rst_n is asynchronous to clk, so its path to the first synchronizer stage is
-# bounded to one core period with no hold check.
+# Each reset's path to its first synchronizer stage is bounded to one core
+# period. Its hold is kept, although function does not need it, because scan
+# shift drives both resets on the shift clock with no minimum input delay and
+# times that hold, so the repair stages must meet it.
 set_max_delay 7.299 -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_sync
-set_false_path -hold -from [get_ports rst_n] -to $core_reset_sync
-
-# s_axi_aresetn is asynchronous to s_axi_aclk and gets the same bound of one
-# core period to its first synchronizer stage, with no hold check.
 set_max_delay 7.299 -ignore_clock_latency -from [get_ports s_axi_aresetn] -to $bus_reset_sync
-set_false_path -hold -from [get_ports s_axi_aresetn] -to $bus_reset_sync
 
 # -----------------------------------------------------------------------------
 # On-chip variation

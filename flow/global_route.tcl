@@ -30,6 +30,44 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
 # -----------------------------------------------------------------------------
+# Diodes at the SRAM inputs
+# -----------------------------------------------------------------------------
+
+# The macro's antenna view counts none of its own Metal2 behind a pin, and
+# the kit's deck credits a driver that only a higher metal joins, so a long
+# pin-row wire can break the antenna rule while both checks pass. With the
+# 0.20 um2 input gate and a 0.2 um wire, a run of about 150 um on one layer
+# reaches the ratio of 200. Every macro input whose nearest driver lies over
+# 75 um away gets a diode beside its pin, before the router sees the net.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_reach  75.0
+set diodes 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set reach 1e9
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        lassign [$other getAvgXY] found x y
+        set reach [expr {min($reach, (abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu))}]
+      }
+    }
+    if {$reach <= $diode_reach} continue
+    set diode [odb::dbInst_create $block $diode_master "sram_diode_$diodes"]
+    $diode setLocation $pin_x $pin_y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr diodes
+  }
+}
+puts "DIODES: $diodes at SRAM inputs over $diode_reach um from their driver"
+detailed_placement
+global_connect
+
+# -----------------------------------------------------------------------------
 # Global routing
 # -----------------------------------------------------------------------------
 
