@@ -398,7 +398,7 @@ interface, and are registered again beside the macro. ``A_DOUT`` goes
 straight into a capture register with no logic in front of it. The read data
 reaches the client four cycles after the request (RD_LAT = 4). ``A_MEN`` is
 asserted only with ``A_REN`` or ``A_WEN``, and an assertion in pcr_sram_bank
-checks this on every cycle.
+checks this on every cycle outside test mode.
 
 SRAM clock lead
 ---------------
@@ -488,8 +488,34 @@ Scan
 Every flip-flop is replaced by a scan flip-flop. The chains are eight on
 ``clk`` (``scan_in[7:0]``) and one on ``s_axi_aclk`` (``scan_in[8]``), so no
 chain changes clock and no lockup latch is needed. In ``test_mode`` every
-clock gate is forced open by its test pin, each reset comes straight from its
-port, and every SRAM wrapper holds ``A_MEN`` and ``A_BIST_MEN`` low.
+clock gate but one is forced open by its test pin, and each reset comes
+straight from its port. The exception is the gate of the macro clock branch
+(``u_banks/u_mem_gate``), which is held closed, so scan shift and capture
+never operate a macro whatever the enables hold.
+
+SRAM pin observation
+--------------------
+
+Each SRAM wrapper drives 56 nets into its macro: ``A_MEN``, ``A_WEN``,
+``A_REN``, ``A_ADDR[7:0]`` and ``A_DIN[31:0]`` on the functional port, and
+``A_BIST_EN``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``,
+``A_BIST_ADDR[7:0]`` and one net on all of ``A_BIST_DIN[31:0]`` on the BIST
+port. ``A_BM``, ``A_BIST_BM`` and ``A_DLY`` are tied high. BIST runs only
+through the BIST port, so a stuck-at on a functional pin net would pass
+BIST. A parity register in each wrapper (``u_parity``, kept as its own level
+of the netlist) loads the exclusive OR of the 56 nets and sits in a scan
+chain. In scan capture every one of these nets carries the value shifted
+into its wrapper register, so a stuck-at on any of them flips the captured
+parity whenever the loaded value is the opposite of the stuck value. The
+register has no functional reader, and the tree adds one gate input of load
+to each net and no logic to the SRAM read or write paths.
+
+The layout keeps each tap on the net that reaches its pin. The trim stage's
+pin buffers take the tap with the pin, and the same stage moves any tap that
+an earlier repair left behind a buffer onto the pin's net, and stops if a
+pin has none. ``make sram-observe`` checks every pin net of the final
+netlist and simulates planted stuck-at faults. A stuck-at inside the macro
+beyond its pin is a macro fault, which BIST covers only on the BIST port.
 
 Memory BIST
 -----------
