@@ -47,7 +47,7 @@ logic: $(BUILD)/flow/3_4_place.odb
 # the sign-off run compares with the committed ones in views/), then runs the
 # sign-off command and the project's own checks. Every check runs, and any
 # failure fails the target.
-OWN_CHECKS := views scan-sim reset-sim clock-report check-topmetal2 power-checks ir-map
+OWN_CHECKS := views scan-sim reset-sim bist-sim clock-report check-topmetal2 power-checks ir-map
 
 signoff: gds
 	status=0; \
@@ -82,6 +82,7 @@ FLOW_THREADS ?= $(THREADS)
 -include scripts/sim_checks.mk
 -include scripts/views.mk
 -include scripts/power_checks.mk
+-include scripts/bist_sim.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -22,8 +22,28 @@ gds   = "build/flow/final.gds"
 # Macros
 # =============================================================================
 
+# The model wraps the kit's behavioural core and plants a memory fault only
+# when a run names one, so every bench without fault plusargs sees the kit's
+# macro unchanged.
 [[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+name  = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/models/sram_faults.sv",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
+
+# =============================================================================
+# BIST with faulty memories
+# =============================================================================
+
+# Runs BIST through the registers with a fault in every macro: a stuck-at
+# cell, an address decoder fault and a coupling fault, each in a different
+# address order, which must be reported in BIST_FAIL, BIST_MAP and BIST_ADDR.
+[[extra_bench]]
+top      = "bist_tb"
+files    = ["tb/models/sram_fault_reference.sv", "tb/bist/bist_tb.sv"]
+plusargs = ["+orders=0 +sram_fault=stuck1 +sram_fault_macro=u_macro +sram_fault_word=77 +sram_fault_bit=5",
+            "+orders=1 +sram_fault=stuck0 +sram_fault_macro=u_macro +sram_fault_word=200 +sram_fault_bit=31",
+            "+orders=2 +sram_fault=alias +sram_fault_macro=u_macro +sram_fault_word=3 +sram_fault_other=2",
+            "+orders=01 +sram_fault=couple_fall1 +sram_fault_macro=u_macro +sram_fault_word=128 +sram_fault_bit=3 +sram_fault_other=129 +sram_fault_other_bit=3"]
 
 # =============================================================================
 # Committed hand-off views (make views-commit), equal to each new build
