@@ -43,6 +43,10 @@ bench:
 logic: $(BUILD)/flow/3_4_place.odb
 	signoff run signoff/toyon_pcr.toml -D layout=3_4_place --only size,structure,crossings,equiv,rtl,gatesim,placement,macros,grid -j $(THREADS) --out $(BUILD)/signoff/logic
 
+# SIGNOFF_FLAGS passes --record after a change that moves the figures, or
+# --release for the release bars.
+SIGNOFF_FLAGS ?=
+
 # The whole run rebuilds the layout to GDS, builds the hand-off views (which
 # the sign-off run compares with the committed ones in views/), then runs the
 # sign-off command and the project's own checks. Every check runs, and any
@@ -52,7 +56,7 @@ OWN_CHECKS := views scan-sim reset-sim bist-sim clock-report check-topmetal2 pow
 signoff: gds
 	status=0; \
 	$(MAKE) views || { echo "OWN CHECK FAILED: views"; status=1; }; \
-	signoff run signoff/toyon_pcr.toml -j $(THREADS) --out $(BUILD)/signoff/full || status=1; \
+	signoff run signoff/toyon_pcr.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	for check in $(filter-out views,$(OWN_CHECKS)); do $(MAKE) $$check || { echo "OWN CHECK FAILED: $$check"; status=1; }; done; \
 	exit $$status
 

@@ -73,36 +73,64 @@ module pcr_window (
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Port framing, ungated
+  // Port register, ungated
+  // ---------------------------------------------------------------------------
+
+  logic        ready_q;
+  logic        in_valid_q;
+  logic        in_last_q;
+  logic [23:0] in_data_q;
+
+  // Every beat taken at the port waits here for one cycle, in which the
+  // framing below judges it. The data and px_last load on ready alone, so no
+  // port input reaches these flops through more than an enable.
+  always_ff @(posedge clk_raw or negedge rst_n) begin
+    if (!rst_n) begin
+      in_valid_q <= 1'b0;
+      in_last_q  <= 1'b0;
+      in_data_q  <= '0;
+    end else begin
+      in_valid_q <= px_valid & ready_q;
+      if (ready_q) begin
+        in_last_q <= px_last;
+        in_data_q <= px_data;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Framing of the registered beat, ungated
   // ---------------------------------------------------------------------------
 
   logic [9:0] beat_q;
+  logic       beat_end_q;
   logic       receiving_q;
   logic       discard_q;
   logic       frame_pending_q;
-  logic       ready_q;
 
-  logic       accept;
   logic       beat_is_end;
   logic       take_short;
   logic       take_end;
   logic       push;
 
-  assign accept      = px_valid & ready_q;
-  assign beat_is_end = &beat_q;
-  assign take_short  = accept & ~discard_q & px_last & ~beat_is_end;
-  assign take_end    = accept & ~discard_q & beat_is_end;
-  assign push        = accept & ~discard_q & ~take_short;
+  // The 1,024th beat is flagged from a flop of its own, to keep the pair
+  // events clear of the beat counter's carry chain on their way east.
+  assign beat_is_end = beat_end_q;
+  assign take_short  = in_valid_q & ~discard_q & in_last_q & ~beat_is_end;
+  assign take_end    = in_valid_q & ~discard_q & beat_is_end;
+  assign push        = in_valid_q & ~discard_q & ~take_short;
 
   logic [9:0] beat_next;
   logic       receiving_next;
   logic       discard_next;
+  logic       frame_pending_next;
 
   always_comb begin
-    beat_next      = beat_q;
-    receiving_next = receiving_q;
-    discard_next   = discard_q;
-    if (accept && discard_q && px_last) begin
+    beat_next          = beat_q;
+    receiving_next     = receiving_q;
+    discard_next       = discard_q;
+    frame_pending_next = frame_pending_q;
+    if (in_valid_q && discard_q && in_last_q) begin
       discard_next = 1'b0;
     end
     if (take_short || take_end) begin
@@ -112,34 +140,38 @@ module pcr_window (
       beat_next      = beat_q + 10'd1;
       receiving_next = 1'b1;
     end
-    if (take_end && !px_last) begin
+    if (take_end && !in_last_q) begin
       discard_next = 1'b1;
+    end
+    if (take_end) begin
+      frame_pending_next = 1'b0;
+    end else if (take_short) begin
+      frame_pending_next = 1'b1;
     end
   end
 
   always_ff @(posedge clk_raw or negedge rst_n) begin
     if (!rst_n) begin
       beat_q          <= '0;
+      beat_end_q      <= 1'b0;
       receiving_q     <= 1'b0;
       discard_q       <= 1'b0;
       frame_pending_q <= 1'b0;
-      pair_last       <= 1'b0;
-      pair_frame      <= 1'b0;
-      frame_error     <= 1'b0;
     end else begin
-      beat_q      <= beat_next;
-      receiving_q <= receiving_next;
-      discard_q   <= discard_next;
-      pair_last   <= take_end;
-      pair_frame  <= take_end & (~px_last | frame_pending_q);
-      frame_error <= take_short | (take_end & ~px_last);
-      if (take_end) begin
-        frame_pending_q <= 1'b0;
-      end else if (take_short) begin
-        frame_pending_q <= 1'b1;
-      end
+      beat_q          <= beat_next;
+      beat_end_q      <= &beat_next;
+      receiving_q     <= receiving_next;
+      discard_q       <= discard_next;
+      frame_pending_q <= frame_pending_next;
     end
   end
+
+  // The pair events are decoded from the port register rather than registered
+  // again, so that they still come in the cycle after the port took the last
+  // beat, where the frozen latency starts.
+  assign pair_last   = take_end;
+  assign pair_frame  = take_end & (~in_last_q | frame_pending_q);
+  assign frame_error = take_short | (take_end & ~in_last_q);
 
   // ---------------------------------------------------------------------------
   // Two-beat skid register, ungated
@@ -151,21 +183,23 @@ module pcr_window (
   logic        read_slot_q;
   logic [1:0]  fill_q;
 
+  logic [1:0]  waiting;
   logic        pop;
-  logic [1:0]  fill_next;
+  logic        skid_empty;
+  logic        skid_write;
+  logic [1:0]  remaining;
+
+  // beats in the skid and the port register that wait for the lookup stage
+  assign waiting    = fill_q + {1'b0, push};
+  assign skid_empty = (fill_q == 2'd0);
 
   // clk_en implies an open block gate, so the first stage below takes the
   // head beat on every edge where pop is high
-  assign pop = (fill_q != 2'd0) & clk_en;
+  assign pop        = (waiting != 2'd0) & clk_en;
+  assign remaining  = waiting - {1'b0, pop};
 
-  always_comb begin
-    fill_next = fill_q;
-    if (push && !pop) begin
-      fill_next = fill_q + 2'd1;
-    end else if (pop && !push) begin
-      fill_next = fill_q - 2'd1;
-    end
-  end
+  // a pushed beat passes the skid when it is empty and popped at once
+  assign skid_write = push & ~(skid_empty & pop);
 
   always_ff @(posedge clk_raw or negedge rst_n) begin
     if (!rst_n) begin
@@ -177,15 +211,15 @@ module pcr_window (
       read_slot_q    <= 1'b0;
       fill_q         <= '0;
     end else begin
-      if (push) begin
-        skid_data_q[write_slot_q] <= px_data;
+      if (skid_write) begin
+        skid_data_q[write_slot_q] <= in_data_q;
         skid_beat_q[write_slot_q] <= beat_q;
         write_slot_q              <= ~write_slot_q;
       end
-      if (pop) begin
+      if (pop && !skid_empty) begin
         read_slot_q <= ~read_slot_q;
       end
-      fill_q <= fill_next;
+      fill_q <= remaining;
     end
   end
 
@@ -194,26 +228,47 @@ module pcr_window (
   // ---------------------------------------------------------------------------
 
   logic pipe_busy_q;
-  logic between_pairs_ok;
+  logic accept;
+  logic pairs_open;
+  logic ready_none;
+  logic ready_more;
+  logic ready_last;
+  logic wake_none;
+  logic wake_more;
+  logic wake_last;
+
+  assign pairs_open = accept_ok & ~hold & ~bist_block & ~pair_last;
+
+  // The next ready and wake must count the beat now at the port. Each is
+  // prepared from flops for no beat, a beat and a last beat, so px_valid and
+  // px_last only pick one of the three.
+  assign ready_none = (remaining != 2'd2) & (receiving_next | discard_next | pairs_open);
+  assign ready_more = discard_next ? (remaining != 2'd2) : (remaining == 2'd0);
 
   // Ready stays low for one cycle after a short pair, so that framing errors
   // come at least two cycles apart and every one reaches the bus counters.
-  assign between_pairs_ok = accept_ok & ~hold & ~bist_block & ~take_end & ~pair_last & ~take_short;
+  assign ready_last = discard_next & (remaining != 2'd2) & (receiving_next | pairs_open);
+
+  assign wake_none  = (remaining != 2'd0) | receiving_next | pipe_busy_q;
+  assign wake_more  = discard_next ? wake_none : 1'b1;
+  assign wake_last  = discard_next ? wake_none : ((&beat_next) | (remaining != 2'd0) | pipe_busy_q);
+
+  assign accept = px_valid & ready_q;
 
   always_ff @(posedge clk_raw or negedge rst_n) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
       wake    <= 1'b0;
     end else begin
-      ready_q <= (fill_next != 2'd2) & (receiving_next | discard_next | between_pairs_ok);
-      wake    <= (fill_next != 2'd0) | receiving_next | pipe_busy_q;
+      ready_q <= accept ? (px_last ? ready_last : ready_more) : ready_none;
+      wake    <= accept ? (px_last ? wake_last : wake_more) : wake_none;
     end
   end
 
   assign px_ready = ready_q;
 
   // a beat taken while discarding can never start a pair
-  assign in_idle = ~wake & (~ready_q | discard_q);
+  assign in_idle = ~wake & (~ready_q | discard_next);
 
   // ---------------------------------------------------------------------------
   // Unit clock gate
@@ -242,8 +297,8 @@ module pcr_window (
   logic [23:0] head_data;
   logic [9:0]  head_beat;
 
-  assign head_data = skid_data_q[read_slot_q];
-  assign head_beat = skid_beat_q[read_slot_q];
+  assign head_data = skid_empty ? in_data_q : skid_data_q[read_slot_q];
+  assign head_beat = skid_empty ? beat_q : skid_beat_q[read_slot_q];
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
