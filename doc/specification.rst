@@ -39,7 +39,7 @@ except the bus registers.
 =============== ============================================= ==================================
 Module          Function                                      Memories and multipliers
 =============== ============================================= ==================================
-pcr_window      two-beat skid register, framing, Hann window  three multipliers (16x16, 12x16 x2)
+pcr_window      port and skid registers, framing, Hann window three multipliers (16x16, 12x16 x2)
 pcr_fft         stage control, twiddles, butterfly            one complex multiplier (shared)
 pcr_fft_agu     butterfly indices and twiddle exponents
 pcr_butterfly   radix-2 butterfly, forward and inverse
@@ -325,6 +325,41 @@ figures.
 Schedule
 ========
 
+Pixel input
+-----------
+
+Every beat taken at the pixel port is captured in a port register
+(``px_data``, ``px_last`` and a taken flag). The data and ``px_last`` load
+whenever ``px_ready`` is high, and the taken flag is ``px_valid`` gated by
+``px_ready``, so no pixel input passes more than a load enable on its way to
+the register. The framing logic judges the beat in the next cycle, in which
+it leaves the port register. The beat is then dropped (discarded or short
+pair), handed straight to the coefficient lookup when the skid register is
+empty and the window clock runs, or written into the skid register.
+
+``px_ready`` and ``wake`` are flip-flops whose next value must count the beat
+that is at the port in the same cycle. Three candidate values of each (no
+beat, a beat, a last beat) are formed from flip-flops, and ``px_valid`` and
+``px_last`` only select one of them. The port therefore behaves cycle for
+cycle as the interface description states, and ready falls in the cycle
+after a short pair or after a 1,024th beat that carries ``px_last``.
+
+The skid register holds two beats. A pair that starts from idle has two
+beats taken before the first one is read, because the first beat raises
+``wake``, the sequencer opens the window gate one cycle later, and the first
+beat is read in the second cycle after it was taken. Ready is lowered
+whenever two beats would be waiting, counted over the skid and the port
+register. The port register is emptied in every cycle, so it adds no
+storage. After the first beat of a pair has been read, at most one beat
+waits, and the 1,024th beat reaches the coefficient lookup in the cycle
+after it was taken.
+
+``pair_last``, ``pair_frame`` and ``frame_error`` are decoded from the port
+register in the cycle after the last beat was taken. The result unit loads
+its deadline counter in that cycle, so LATENCY still counts from the cycle
+in which the port took the last beat, and the window drain of six cycles in
+the table below is unchanged.
+
 Phases
 ------
 
@@ -448,8 +483,10 @@ A block gate near the root stops the whole core domain whenever the
 sequencer's idle detection sees nothing to do. Each unit has a gate that
 stops it outside its phases. The SRAM branch has its own gate. Every gate
 enable comes from a flip-flop, so it settles early in the cycle. Only the
-bus registers' handshake logic, the input skid register and beat counter,
-the sequencer's idle detection and the synchronizers are ungated.
+bus registers' handshake logic, the pixel port register, the input skid
+register and beat counter, the sequencer's idle detection and the
+synchronizers are ungated. The port register must take a beat in the first
+cycle after idle, when every gate of the core is closed.
 
 Resets
 ------
@@ -610,11 +647,15 @@ other test pins     2.9 ns       3.65 ns       clk
 every port (shift)  10 ns        10 ns         both, 40 ns period
 =================== ============ ============= =====================
 
-The pixel and result ports go straight into and out of flip-flops, so they
-leave 7.299 - 2.9 - 0.219 = 4.18 ns inside for the input and 7.299 - 3.65 -
-0.219 = 3.43 ns for the result outputs, less the port buffer and wire. The
-resets are asynchronous inputs bounded by one core period to their
-synchronizers.
+The pixel data goes straight into the port register through its load
+enable. ``px_valid`` and ``px_last`` also pass the few gates that select the
+next ``px_ready`` and ``wake``, but no pixel input reaches the framing, the
+skid write selection or any wide fanout. Every pixel input has 7.299 - 2.9 -
+0.219 = 4.18 ns inside for the port buffer, the wire from the west edge and
+those gates. ``px_ready`` comes straight from a flip-flop and has the same
+4.18 ns for its clock-to-output delay, buffer and wire, and the result
+outputs leave flip-flops with 7.299 - 3.65 - 0.219 = 3.43 ns. The resets are
+asynchronous inputs bounded by one core period to their synchronizers.
 
 RTL freeze
 ==========
