@@ -13,7 +13,8 @@ pixels at a time, 12 bits per band, and returns one 64-bit record with the
 shift of band B against band A in 1/256 pixel, the correlation peak height,
 a sequence number and flags. The block is one flat level, ``toyon_pcr``, in
 IHP SG13G2 with a 137 MHz core clock, twelve
-``RM_IHPSG13_1P_256x32_c2_bm_bist`` SRAMs and about 32,000 standard cells.
+``RM_IHPSG13_1P_256x32_c2_bm_bist`` SRAMs and about 40,700 standard cells
+of logic after synthesis (section Size).
 The tile cutter abuts the block on the west and the line resampler lies
 across the die to the east.
 
@@ -60,6 +61,44 @@ pcr_sync        two-flop synchronizer
 
 The cross-power product and the re-estimator's adjacent-frequency products
 run on the butterfly's complex multiplier, which is idle in those phases.
+
+Size
+----
+
+The plan counted about 32,000 standard cells at ``FFT_POINTS`` = 2, and its
+unit estimates added up to about 34,000. Synthesis gives more, as the table
+below shows for the first synthesis (run 1) and for the RTL with the SRAM
+pin observation and the registered pixel port (run 9). The counts include
+the buffers that synthesis adds, which the floorplan stage removes: 2,352 in
+run 1 and 2,379 in run 9, leaving 39,246 and 40,723 cells of logic. The
+engine width stays at the lowest that the requirements accept, and no
+function was added or removed to move the count.
+
+================== ======== ======== ======== =========================================
+Unit               Plan     Run 1    Run 9    Where the difference lies
+================== ======== ======== ======== =========================================
+FFT engine         7,000    11,315   11,335   17 x 16 products of about 2,100 cells
+                                              each in pcr_cmul, against 1,250 planned
+pcr_xpower         6,000    7,398    7,326
+pcr_refine         6,000    6,137    6,230
+pcr_window         3,500    5,291    5,475    three multipliers, at the cost per bit
+                                              of pcr_cmul; the port register (run 9)
+pcr_banks and      5,000    6,220    6,163
+wrappers
+SRAM pin parity             -        1,356    added after the freeze (review C4)
+pcr_peak           2,000    2,679    2,679
+pcr_regs           1,500    1,045    1,025
+pcr_seq and top    900      374      374
+pcr_result         400      648      648
+pcr_bist           1,800    491      491      the compare lies in the wrappers
+Total              34,100   41,598   43,102
+================== ======== ======== ======== =========================================
+
+The FFT engine row holds pcr_cmul, pcr_butterfly, pcr_fft_agu and
+pcr_twiddle. The stage control (pcr_fft) and the sequencer are small enough
+to be merged into the top level by synthesis. Most of the difference lies
+in the multipliers, since the kit has no full adder: the complex multiplier
+alone is 8,940 cells.
 
 Number formats
 ==============

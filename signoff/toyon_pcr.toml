@@ -144,3 +144,27 @@ max    = 2172.0
 figure = "die_height_um"
 min    = 1228.5
 max    = 1228.5
+
+# =============================================================================
+# Design faults of the review table
+# =============================================================================
+
+# R1: the next pair's forward transform overwrites buffer 2 under the
+# re-estimator
+[[fault]]
+patch = "tests/cases/faults/r1_buffer2_overwrite.patch"
+fails = "bench"
+
+# R3: a one-cycle core event is missed on one phase of the bus clock
+[[fault]]
+patch = "tests/cases/faults/r3_event_one_cycle.patch"
+fails = "bench"
+
+# R7: one macro clocked with its input registers, without its lead
+[[fault]]
+name    = "sram_clock_lead"
+build   = "openroad -no_init -no_splash -exit tests/cases/faults/r7_sram_lead.tcl"
+command = "make clock-report"
+says    = "leads by"
+needs   = ["build/flow/6_final.odb", "build/flow/6_final_slow.spef", "build/flow/6_final_fast.spef"]
+release = true
