@@ -590,7 +590,10 @@ The layout keeps each tap on the net that reaches its pin. The trim stage's
 pin buffers take the tap with the pin, and the same stage moves any tap that
 an earlier repair left behind a buffer onto the pin's net, and stops if a
 pin has none. ``make sram-observe`` checks every pin net of the final
-netlist and simulates planted stuck-at faults. A stuck-at inside the macro
+netlist and simulates planted stuck-at faults. ``A_BIST_DIN`` is left out
+of both, because the layout splits its one signal into branches that one
+tap cannot all see, and BIST writes both backgrounds through every branch
+and compares every bit. A stuck-at inside the macro
 beyond its pin is a macro fault, which BIST covers only on the BIST port.
 
 Memory BIST

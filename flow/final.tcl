@@ -14,6 +14,20 @@ file mkdir $report_dir
 # Database, layout and netlist
 # -----------------------------------------------------------------------------
 
+# Port buffering leaves a port's old name on the net inside its buffer, and a
+# scan chain end can take that net. Such a net would be written as the port
+# bit itself, so it is renamed.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set port [$block findBTerm [$net getName]]
+  if {$port ne "NULL" && [$port getNet] ne $net} {
+    $net rename "[$net getName]_inner"
+    incr renamed
+  }
+}
+puts "FINAL: $renamed nets with a port's name renamed"
+
 # Extraction drops the router's patches, so every layout view is written first.
 write_db      $flow_build/6_final.odb
 write_def     $flow_build/6_final.def

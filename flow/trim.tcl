@@ -201,7 +201,9 @@ proc parity_taps {iterm net} {
   set prefix "[regsub {u_macro$} [[$iterm getInst] getName] u_parity]/"
   set taps {}
   foreach load [$net getITerms] {
-    if {[$load isInputSignal] && [string first $prefix [[$load getInst] getName]] == 0} {
+    set inst [$load getInst]
+    if {[$load isInputSignal] && ![[$inst getMaster] isSequential]
+        && [string first $prefix [$inst getName]] == 0} {
       lappend taps $load
     }
   }
@@ -257,10 +259,15 @@ repair_timing -hold -hold_margin 0.03
 # Parity taps
 # -----------------------------------------------------------------------------
 
-# A repair before this stage may have put a buffer between a macro pin and
-# its tap. Such a tap is moved onto the pin's net, which carries the same
-# value, since only buffers lie between them. Any pin left without its tap
-# stops the stage.
+# A repair before this stage may have put buffers between a macro pin and
+# its taps. Every tap of the pin's signal that lies on a net up the buffer
+# chain is moved onto the pin's net, which carries the same value, so that
+# the tree reads the signal only where it enters the macro. The parity
+# flop's scan input is no tap. Any pin left without a tap stops the stage.
+#
+# A_BIST_DIN is one signal on 32 pins, which repair splits into branches
+# that one tap cannot all see. BIST writes both backgrounds through every
+# branch and compares every bit, so those pins are left out.
 set buffer_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
                     sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set moved_taps 0
@@ -270,27 +277,24 @@ foreach macro [sram_macros] {
     set pin [[$iterm getMTerm] getName]
     set net [$iterm getNet]
     if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    if {[string match A_BM* $pin] || [string match A_BIST_BM* $pin] || $pin in {A_CLK A_BIST_CLK A_DLY}} continue
-    if {[llength [parity_taps $iterm $net]] > 0} continue
+    if {[string match A_BM* $pin] || [string match A_BIST_BM* $pin] || [string match A_BIST_DIN* $pin]
+        || $pin in {A_CLK A_BIST_CLK A_DLY}} continue
     set upstream $net
-    set found {}
-    while {[llength $found] == 0} {
+    while {1} {
       set driver NULL
       foreach other [$upstream getITerms] {
         if {[$other isOutputSignal]} { set driver [$other getInst] }
       }
       if {$driver eq "NULL" || [[$driver getMaster] getName] ni $buffer_masters} break
       set upstream [[$driver findITerm A] getNet]
-      set found [parity_taps $iterm $upstream]
+      foreach tap [parity_taps $iterm $upstream] {
+        $tap disconnect
+        $tap connect $net
+        incr moved_taps
+      }
     }
-    if {[llength $found] == 0} {
+    if {[llength [parity_taps $iterm $net]] == 0} {
       lappend missing_taps [pin_name $iterm]
-      continue
-    }
-    foreach tap $found {
-      $tap disconnect
-      $tap connect $net
-      incr moved_taps
     }
   }
 }

@@ -183,9 +183,13 @@ class Netlist:
 # Driver of a net behind buffers and inverters
 def through_buffers(netlist, net):
     inverted = False
+    seen = set()
     while True:
         if net is None or net.startswith("const:"):
             return net, None, inverted
+        if net in seen:
+            raise RuntimeError(f"buffer loop through net {net}")
+        seen.add(net)
         driver = netlist.driver.get(net)
         if driver is None or driver[0] == "port":
             return net, driver, inverted
@@ -334,12 +338,12 @@ def write_include(path, chains, macros):
                   f"localparam logic [{CHAIN_COUNT - 1}:0] CHAIN_INVERTED = {CHAIN_COUNT}'b{inverted};",
                   f"localparam int SRAM_COUNT = {len(macros)};",
                   "",
-                  "wire [SRAM_COUNT-1:0] sram_men;",
-                  "wire [SRAM_COUNT-1:0] sram_bist_men;",
+                  "wire [SRAM_COUNT-1:0] sram_clk;",
+                  "wire [SRAM_COUNT-1:0] sram_bist_clk;",
                   ""])
     for index, name in enumerate(macros):
-        lines.append(f"assign sram_men[{index}]      = dut.\\{name} .A_MEN;")
-        lines.append(f"assign sram_bist_men[{index}] = dut.\\{name} .A_BIST_MEN;")
+        lines.append(f"assign sram_clk[{index}]      = dut.\\{name} .A_CLK;")
+        lines.append(f"assign sram_bist_clk[{index}] = dut.\\{name} .A_BIST_CLK;")
     Path(path).write_text("\n".join(lines) + "\n")
 
 

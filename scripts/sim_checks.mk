@@ -58,13 +58,13 @@ scan-sim: $(SIM_DELAYED)
 	mkdir -p $(SCAN_DIR)
 	rm -f $(SCAN_DIR)/chains.* $(SCAN_DIR)/scan_chains.svh $(SCAN_DIR)/trace.status $(SCAN_DIR)/scan_shift.*
 	test -f $(NETLIST)
-	$(PYTHON) scripts/scan_chains.py $(NETLIST) --models $(SIM_CELLS) $(SIM_MACRO) \
+	timeout 900 $(PYTHON) scripts/scan_chains.py $(NETLIST) --models $(SIM_CELLS) $(SIM_MACRO) \
 	  --report $(SCAN_DIR)/chains.txt --json $(SCAN_DIR)/chains.json \
 	  --include $(SCAN_DIR)/scan_chains.svh; echo $$? > $(SCAN_DIR)/trace.status
 	iverilog $(IVERILOG_FLAGS) -I $(SCAN_DIR) -o $(SCAN_DIR)/scan_shift.vvp -s scan_shift_tb \
 	  tb/scan/scan_shift_tb.sv $(NETLIST) $(SIM_UDP) $(GATE_CELLS) $(SIM_SRAM) \
 	  > $(SCAN_DIR)/iverilog.log 2>&1
-	vvp -n $(SCAN_DIR)/scan_shift.vvp +seed=$(SCAN_SEED) > $(SCAN_DIR)/scan_shift.log 2>&1
+	timeout 1800 vvp -n $(SCAN_DIR)/scan_shift.vvp +seed=$(SCAN_SEED) > $(SCAN_DIR)/scan_shift.log 2>&1
 	grep -v '^FIGURE' $(SCAN_DIR)/scan_shift.log
 	test "$$(cat $(SCAN_DIR)/trace.status)" -eq 0
 	grep -qx 'SCAN SHIFT PASS' $(SCAN_DIR)/scan_shift.log

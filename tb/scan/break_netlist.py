@@ -78,11 +78,11 @@ def main():
         text = connect(text, flop, "SCD", "")
         summary = f"SCD of {flop} (chain 3) unconnected"
 
-    # One macro is enabled whenever scan_en is high.
+    # One macro is clocked straight from the clock port, past its gate.
     else:
         macro = traced["macros"][0]
-        text = connect(text, macro, "A_MEN", "scan_en")
-        summary = f"A_MEN of {macro} tied to scan_en"
+        text = connect(text, macro, "A_CLK", "clk")
+        summary = f"A_CLK of {macro} on the clk port"
 
     Path(arguments.output).write_text(text)
     print(f"{arguments.output}: {summary}")

@@ -98,7 +98,7 @@ module scan_shift_tb;
   );
 
   // ===========================================================================
-  // Traced chains and SRAM enables
+  // Traced chains and SRAM clocks
   // ===========================================================================
 
   `include "scan_chains.svh"
@@ -115,24 +115,26 @@ module scan_shift_tb;
   end
 
   // ===========================================================================
-  // SRAM enables
+  // SRAM clocks
   // ===========================================================================
 
+  // The macro clock gate is held closed in test mode, so no macro may see a
+  // clock edge in shift, whatever the scan data puts on its enables.
   int  errors = 0;
   int  sram_errors = 0;
   bit  sram_watch = 1'b0;
 
-  task automatic check_sram_enables;
-    if (sram_watch && (sram_men !== '0 || sram_bist_men !== '0)) begin
+  task automatic check_sram_clocks;
+    if (sram_watch && (sram_clk !== '0 || sram_bist_clk !== '0)) begin
       sram_errors++;
       if (sram_errors <= ERRORS_SHOWN)
-        $display("ERROR %0.1f ns: SRAM enable in shift, A_MEN %b A_BIST_MEN %b", $realtime,
-                 sram_men, sram_bist_men);
+        $display("ERROR %0.1f ns: SRAM clock in shift, A_CLK %b A_BIST_CLK %b", $realtime,
+                 sram_clk, sram_bist_clk);
     end
   endtask
 
-  always @(sram_men or sram_bist_men)
-    check_sram_enables();
+  always @(sram_clk or sram_bist_clk)
+    check_sram_clocks();
 
   // ===========================================================================
   // Shift
@@ -208,7 +210,7 @@ module scan_shift_tb;
     scan_in = stream[0];
     #1;
     sram_watch = 1'b1;
-    check_sram_enables();
+    check_sram_clocks();
 
     sample[0] = scan_out;
     for (int cycle = 1; cycle <= cycles; cycle++) begin
@@ -216,7 +218,7 @@ module scan_shift_tb;
       #(INPUT_NS);
       sample[cycle] = scan_out;
       scan_in = stream[cycle];
-      check_sram_enables();
+      check_sram_clocks();
     end
 
     report();
@@ -258,7 +260,7 @@ module scan_shift_tb;
       $display("%-6d %-7d %-9d %-8d %-9d %0d", chain, length, measured, unknown, mismatch, first_bad);
       $display("FIGURE scan_chain_%0d_length %0d", chain, measured);
     end
-    $display("shift cycles %0d, SRAM enable errors %0d", cycles, sram_errors);
+    $display("shift cycles %0d, SRAM clock errors %0d", cycles, sram_errors);
     if (errors == 0 && sram_errors == 0)
       $display("SCAN SHIFT PASS");
     else
