@@ -14,9 +14,9 @@ file mkdir $report_dir
 # Database, layout and netlist
 # -----------------------------------------------------------------------------
 
-# Port buffering leaves a port's old name on the net inside its buffer, and a
-# scan chain end can take that net. Such a net would be written as the port
-# bit itself, so it is renamed.
+# A net inside a port buffer may still carry the port's name, as after
+# buffer_ports in the placement stage, and would be written as the port bit
+# itself, so it is renamed.
 set block [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {

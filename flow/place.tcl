@@ -14,6 +14,18 @@ estimate_parasitics -placement
 
 buffer_ports -inputs -outputs
 
+# buffer_ports gives the port's net a new name and leaves the port's own name
+# on the net inside the buffer. Where a scan chain ends on that net, the
+# netlist would write it as the port bit and join the two, so it is renamed.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set port [$block findBTerm [$net getName]]
+  if {$port ne "NULL" && [$port getNet] ne $net} {
+    puts "PORTS: [$net getName] renamed, its port is on [[$port getNet] getName]"
+    $net rename "[$net getName]_inner"
+  }
+}
+
 repair_tie_fanout -separation 0 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 0 sg13g2_tielo/L_LO
 
