@@ -168,3 +168,12 @@ command = "make clock-report"
 says    = "leads by"
 needs   = ["build/flow/6_final.odb", "build/flow/6_final_slow.spef", "build/flow/6_final_fast.spef"]
 release = true
+
+# C4: one macro's parity register loads a constant, so its pins go unseen
+[[fault]]
+name    = "sram_pin_observation"
+build   = "python3 tests/cases/faults/c4_parity_cut.py"
+command = "make sram-observe"
+says    = "SRAM OBSERVE STRUCTURE FAIL"
+needs   = ["build/flow/6_final.v"]
+release = true
