@@ -219,6 +219,27 @@ request is a rising edge on ``bist_start`` or a write of 1 to BIST_START.
 until the next BIST starts or the core is reset. ``bist_fail`` is valid
 while ``bist_done`` is high.
 
+BIST tests buffer 0, then buffer 1, then buffer 2, the four banks of a
+buffer in parallel, with solid backgrounds (every bit of a word 0, or every
+bit 1). The address orders run over the 256 words as follows, and every
+down element of the March test runs its order backwards.
+
+=================== ==================================================
+BIST_ORDER          Word addresses of an up element
+=================== ==================================================
+0 or 3, linear      0, 1, 2, ..., 255
+1, complement       0, 255, 1, 254, 2, 253, ..., 127, 128
+2, Gray code        i xor (i >> 1) for i = 0, 1, ..., 255
+=================== ==================================================
+
+BIST_MAP and BIST_ADDR are cleared when BIST starts and follow the test
+while it runs, so they are final once BIST_DONE is 1. A bank's BIST_MAP bit
+is set by any failing read of that bank. BIST_ADDR holds the first failing
+read in time; when banks of one buffer fail on the same read, it names the
+lowest bank. A coupling fault between two bits of one word can escape March
+C- with solid backgrounds. The test takes about 7,700 clk cycles (7,697 from
+start to done in the unit bench of the controller).
+
 Resets
 ======
 

@@ -151,16 +151,19 @@ foreach net [$block getNets] {
 # slew on A_WEN and A_REN (limit 0.6), which repair_design does not see in
 # this extraction. A buffer at each of these pins takes the long wire.
 #
-# Any other macro pin whose extracted slew or load lies within 15% of the
-# macro view's limit takes the same buffer: 0.5952 ns on the inputs that
-# have a limit, 64 fF on A_DOUT. This extraction reads these pins within 1%
-# of sign-off's, and the margin covers the nets that the repairs below route
-# again. A_CLK and A_BIST_CLK belong to the tree; A_BIST_EN and A_DLY carry
-# the library's default limit of 1 ns and change only with the mode.
+# Any other macro pin whose extracted slew lies within 15% of the macro
+# view's limit (0.5952 ns on the inputs that have one), or whose A_DOUT load
+# lies within 25% of 64 fF, takes the same buffer. This extraction reads
+# these pins within 1% of sign-off's, and the margin covers the nets that the
+# repairs below route again. One A_DOUT under 85% of its limit here read
+# 68.96 fF at sign-off after the first run of this stage, hence the wider
+# margin there. A_CLK and A_BIST_CLK belong to the tree; A_BIST_EN and A_DLY
+# carry the library's default limit of 1 ns and change only with the mode.
 #
 # Every pin is judged before the first buffer goes in, since a buffered net
 # keeps its old extracted wire in this session.
 set pin_margin  0.85
+set dout_margin 0.75
 set input_limit 0.5952
 set dout_limit  64e-15
 set slow_scene  [sta::find_scene slow]
@@ -180,7 +183,7 @@ foreach macro [sram_macros] {
     set sta_pin [sta::find_pin [pin_name $iterm]]
     if {[string match A_DOUT* $pin]} {
       set load [[get_nets -of_objects $sta_pin] capacitance $slow_scene max]
-      if {$load >= $pin_margin * $dout_limit} {
+      if {$load >= $dout_margin * $dout_limit} {
         puts [format "SRAM PIN %s: load %.1f fF" [pin_name $iterm] [expr {$load * 1e15}]]
         lappend margin_pins $iterm
       }
@@ -302,6 +305,36 @@ puts "PARITY TAPS: $moved_taps moved onto their pin nets"
 if {[llength $missing_taps] > 0} {
   error "PARITY TAPS: no tap for [llength $missing_taps] macro pins: [lrange $missing_taps 0 9]"
 }
+
+# A tap moved onto a pin net, or taken along by a pin buffer, can lie far from
+# the pin, and its wire then slows the pin beyond the macro's slew limit (up
+# to 1.36 ns against 0.5952 ns in the first run of this stage). Such a tap is
+# fed from a small buffer beside the pin, so that the pin net stays short.
+# insert_buffer puts the buffer in the level of its loads, the parity level,
+# so the buffer's input is then the tap.
+set tap_reach   20.0
+set tap_buffers 0
+foreach macro [sram_macros] {
+  foreach iterm [$macro getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[string match A_BIST_DIN* $pin]} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set far {}
+    foreach tap [parity_taps $iterm $net] {
+      lassign [$tap getAvgXY] found x y
+      if {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu) > $tap_reach} {
+        lappend far [sta::find_pin [pin_name $tap]]
+      }
+    }
+    if {[llength $far] == 0} continue
+    insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $far -buffer_name tap \
+      -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+    incr tap_buffers
+  }
+}
+puts "PARITY TAPS: $tap_buffers buffers beside their pins"
 
 # -----------------------------------------------------------------------------
 # Routing of the changed nets

@@ -15,12 +15,15 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from scan_chains import (BUFFER_CELL, CHAIN_COUNT, INVERTER_CELL, MACRO_CELL, Netlist,  # noqa: E402
                          cell_outputs, check, through_buffers)
 
-# A_BIST_DIN is one signal on 32 pins, which the layout splits into
-# branches that one tap cannot all see. BIST writes both backgrounds through
-# every branch and compares every bit, so those pins are left out here.
 OBSERVED_PINS = [("A_MEN", 1), ("A_WEN", 1), ("A_REN", 1), ("A_ADDR", 8), ("A_DIN", 32),
                  ("A_BIST_EN", 1), ("A_BIST_MEN", 1), ("A_BIST_WEN", 1), ("A_BIST_REN", 1),
-                 ("A_BIST_ADDR", 8)]
+                 ("A_BIST_ADDR", 8), ("A_BIST_DIN", 32)]
+
+# A_BIST_DIN is one signal on 32 pins, which the layout splits into
+# branches that one tap cannot all see. BIST writes both backgrounds through
+# every branch and compares every bit, so those pins need no tap of their
+# own; their signal still counts in the parity.
+UNTAPPED_PINS = {"A_BIST_DIN"}
 SEQUENTIAL_PINS = {"CLK", "GATE", "GATE_N"}
 PATTERNS = 3
 FLIP_CHANCE = 1 / 8
@@ -268,13 +271,14 @@ def trace(arguments):
                 untapped.append(f"{name} (undriven)")
                 continue
             taps = [[load, pin] for load, pin in loads.get(net, []) if load.startswith(prefix) and load in cone]
-            if taps:
-                tapped += 1
-                tap_pins[name] = taps
-            elif tap_behind_buffers(netlist, loads, net, prefix, cone):
-                behind.append(f"{name} ({net})")
-            else:
-                untapped.append(f"{name} ({net})")
+            if base not in UNTAPPED_PINS:
+                if taps:
+                    tapped += 1
+                    tap_pins[name] = taps
+                elif tap_behind_buffers(netlist, loads, net, prefix, cone):
+                    behind.append(f"{name} ({net})")
+                else:
+                    untapped.append(f"{name} ({net})")
 
             source = signal_source(netlist, net, position_of)
             if source is None:

@@ -18,7 +18,7 @@ from break_netlist import connect  # noqa: E402
 NETLIST = Path("build/flow/6_final.v")
 
 text = NETLIST.read_text()
-match = re.search(r"\\(u_banks/g_buf\[0\]\.g_bank\[0\]\.u_bank/u_parity/\S*parity\S*) \(", text)
+match = re.search(r"\\(u_banks/g_buf\[0\]\.g_bank\[0\]\.u_bank/u_parity/\S*parity\S*)\s+\(", text)
 if match is None:
     sys.exit("error: no parity register of g_buf[0].g_bank[0] in the netlist")
 NETLIST.write_text(connect(text, match.group(1), "D", "1'b0"))
