@@ -51,7 +51,7 @@ SIGNOFF_FLAGS ?=
 # the sign-off run compares with the committed ones in views/), then runs the
 # sign-off command and the project's own checks. Every check runs, and any
 # failure fails the target.
-OWN_CHECKS := views scan-sim reset-sim bist-sim sram-observe clock-report check-topmetal2 power-checks ir-map
+OWN_CHECKS := views scan-sim reset-sim bist-sim sram-observe clock-report check-topmetal2 antenna-strict power-checks ir-map
 
 signoff: gds
 	status=0; \
