@@ -159,6 +159,8 @@ def tap_behind_buffers(netlist, loads, net, prefix, cone):
 
 
 # Nets that carry a source net's value through buffers and inverters
+# Buffers inside the parity level feed a tap from beside its pin, so the
+# tree stops there.
 def buffer_tree(netlist, loads, net):
     tree = []
     stack = [net]
@@ -167,6 +169,8 @@ def buffer_tree(netlist, loads, net):
         tree.append(net)
         for instance, pin in loads.get(net, []):
             cell, pins = netlist.instances[instance]
+            if "/u_parity/" in instance:
+                continue
             if BUFFER_CELL.match(cell) or INVERTER_CELL.match(cell):
                 stack.extend(nets[0] for pin, nets in pins.items() if pin in netlist.outputs[cell])
     return tree
