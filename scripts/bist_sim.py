@@ -22,6 +22,7 @@ KNOWN = [
     re.compile(r"^fault .+, orders \d+$"),
     re.compile(r"^ERROR .+$"),
     re.compile(r"^BENCH (PASS|FAIL.*)$"),
+    re.compile(r"^CYCLES order \d: bist_done \d+ clk cycles after the request$"),
     re.compile(r"^\S+:\d+: \$finish called at \d+ \(1ps\)$"),
 ]
 

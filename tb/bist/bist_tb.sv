@@ -290,6 +290,13 @@ module bist_tb;
       axi_write(ADDR_CMD, 32'h1);
     end
 
+    fork
+      begin : done_watch
+        @(posedge bist_done);
+        $display("CYCLES order %0d: bist_done %0d clk cycles after the request", order, cycle - requested);
+      end
+    join_none
+
     status = '0;
     while ((status & STATUS_BIST_DONE) == '0 && cycle < requested + BIST_LIMIT) begin
       repeat (POLL_CYCLES) @(posedge clk);
