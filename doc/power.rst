@@ -63,44 +63,50 @@ Results
 
 The table below gives the figures on the final netlist with the typical
 SPEF of the flow's extraction (``build/flow/6_final_typ.spef``), from the
-layout built by the scripts of commit ``f45570b`` (run 8 in
-``runs/index.rst``). The SRAM power rests on the typical Liberty model of
-the macro.
+layout of run 10 in ``runs/index.rst`` (scripts of commit ``25a4d69``). The
+SRAM power rests on the typical Liberty model of the macro, so the totals
+are estimates there.
 
 +-------------------------------+-----------------+----------------+
 | Figure                        | Specification   | Measured       |
 +===============================+=================+================+
-| Flip-flops behind a gate      | at least 90%    | 96.9%          |
+| Flip-flops behind a gate      | at least 90%    | 96.4%          |
 +-------------------------------+-----------------+----------------+
 | Enables without access        | 0               | 0 of 717,696   |
 |                               |                 | macro edges    |
 +-------------------------------+-----------------+----------------+
-| Full load, total / cells      |                 | 45.4 / 41.5 mW |
+| Full load, total / cells      |                 | 47.4 / 43.4 mW |
 +-------------------------------+-----------------+----------------+
-| Idle, cells                   | at most 15%     | 3.65 mW, 8.8%  |
+| Idle, cells                   | at most 15%     | 3.78 mW, 8.7%  |
 +-------------------------------+-----------------+----------------+
-| Half load, cells              | at most 60%     | 22.8 mW, 55.1% |
+| Half load, cells              | at most 60%     | 23.9 mW, 55.0% |
 +-------------------------------+-----------------+----------------+
 
-Of the 4,824 flip-flops, 4,467 lie behind the block gate and a unit gate,
+Of the 4,860 flip-flops, 4,479 lie behind the block gate and a unit gate,
 and 576 of these (the bank capture and output registers) behind a third
-gate. The sequencer's gated registers (36) lie behind the block gate alone,
-and the bus register file and read data (172) behind the gates of the bus
-domain. The 149 ungated flip-flops are the ones that the architecture leaves
-on the free-running clocks: the input skid register and beat counter, the
-sequencer's idle detection, the reset synchronizers and the bus handshake
-registers.
+gate. The sequencer's gated registers (35) and one register of the top
+level lie behind the block gate alone, and the bus register file and read
+data (172) behind the gates of the bus domain. The 173 ungated flip-flops
+are the ones that the architecture leaves on the free-running clocks: the
+pixel port register, the input skid register and beat counter (114 in
+all), the sequencer's idle detection, the reset synchronizers and the bus
+handshake registers. The twelve parity registers of the SRAM pin
+observation lie behind the bank gates.
+
+Run 8, before the observation and the pixel register, gave 96.9% of 4,824
+flip-flops behind a gate, 41.5 mW of cells at full load, 8.8% idle and
+55.1% at half load.
 
 Static IR drop
 ==============
 
-Sign-off's static analysis of run 8 (full load, typical corner, the ten
-TopMetal1 taps on the north edge as sources) gives a worst drop of 7.05 mV
-(0.587%) on VDD and 6.98 mV (0.581%) on VSS, against 1.6% at full load.
+Sign-off's static analysis of run 10 (full load, typical corner, the ten
+TopMetal1 taps on the north edge as sources) gives a worst drop of 7.51 mV
+(0.626%) on VDD and 7.16 mV (0.596%) on VSS, against 1.6% at full load.
 ``make ir-map`` draws the worst drop of each 8 x 8 um tile from the run's
 node voltages into a picture (``scripts/ir_map.py``); the committed one is
 ``doc/ir_map.png``, VDD above and VSS below, on one scale from no drop (dark
-blue) to 7.05 mV (red). The drop is lowest near the outer taps at the
+blue) to 7.51 mV (red). The drop is lowest near the outer taps at the
 north-west and north-east corners, where no macro lies between the taps and
 the rows, and highest in the middle of the logic and towards the south
 macros, the furthest from the taps.

@@ -719,9 +719,17 @@ Standard-cell area     0.748 mm\ :sup:`2` routed, 47,823 placed cells
 ====================== ==================================================
 
 The area figures were measured at the freeze (run 6 in ``runs/index.rst``).
-The signed-off layout (run 8) holds the same outline with 0.750
-mm\ :sup:`2` of standard cells in 47,997 placed cells, 53.3% of the core,
-after the trim stage's buffers at the SRAM pins.
+The layout of run 8 held the same outline with 0.750 mm\ :sup:`2` of
+standard cells in 47,997 placed cells, 53.3% of the core, after the trim
+stage's buffers at the SRAM pins.
+
+Two changes after the freeze move the area figures, and the outline stays
+as frozen. The SRAM pin observation (design review C4) adds twelve parity
+registers with their trees (1,356 cells, 16,025 um\ :sup:`2` after
+synthesis) and, in the layout, buffers that feed the taps beside the pins
+(652 in run 10). The pixel port register adds 24 flip-flops. Run 10 uses
+54.5% of the core with 0.780 mm\ :sup:`2` of standard cells. Latency and
+tile period are unchanged.
 
 Verification
 ============
