@@ -142,3 +142,45 @@ of antenna repair (19 diodes). The observation paths, from the wrapper
 registers through the taps and the parity trees to the twelve parity
 registers, keep 1.88 to 4.03 ns of setup slack at the slow corner and at
 least 0.51 ns of hold at the fast corner in the flow's extraction.
+
+The whole sign-off run on run 10 (``--record``, which wrote
+``runs/signoff.csv``) passed 29 checks and failed one:
+
+.. code-block:: text
+
+   FAIL  electrical   29 of 37 items passed
+     fail slew/func/slow_1p08V_125C: 47 pins over; worst
+       u_banks/g_buf[2].g_bank[2].u_bank/u_macro/A_DIN[2] 0.8785 ns (at most 0.5952)
+   PASS  slack        78 of 78 items passed
+   PASS  drc          3 of 3 items passed
+   figures: ... power_mw=47.009 setup_slack_ns=0.2651 hold_slack_ns=0.025712 ...
+   SIGNOFF FAIL toyon_pcr (not signed off): 29 passed; failed: electrical
+
+The tap buffers took the worst pin from 1.356 to 0.879 ns and the
+``A_DOUT`` load under its limit, but 47 pins, most of them on the side
+pairs, are still over. Those nets were routed again by the trim stage when
+their taps moved, after the stage had judged the pins on the ECO stage's
+extraction, and they came out longer in the crowded pin rows. The own clock
+report also failed: the trim stage's lead swaps were judged before the same
+routing, and two macros ended at 0.877 and 0.887 ns, and the clock of the
+core reset synchronizer's output flop arrives 0.430 ns off the bus tree at
+one crossing.
+
+The cause is that the taps join their pin nets only in the last stage. The
+next step is to move them, with their buffers, before global routing, so
+that routing, the ECO stage and the trim stage's pin judgement see the
+final nets, and to judge the pins again after the trim stage's routing.
+Not run on run 10: a clean-checkout ``make signoff``.
+
+========================== =========== =========== ===========
+Figure                     Run 8       Run 9       Run 10
+========================== =========== =========== ===========
+Setup, slow (ns)           +0.036      +0.28 flow  +0.265
+Hold, fast (ns)            +0.017      +0.013 flow +0.026
+SRAM pins over slew limit  0           46          47
+Worst SRAM input slew (ns) 0.542       1.356       0.879
+Worst A_DOUT load (fF)     60.2        68.96       under 64
+Strict antenna, worst      224.1       200.9       200.9
+Power, full load (mW)      45.1        passed      47.0
+IR drop                    0.59%       passed      0.63%
+========================== =========== =========== ===========

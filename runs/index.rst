@@ -9,10 +9,12 @@ Runs
 
 The table lists every run that reached a stage worth recording. Timing is
 at the slow corner (1.08 V, 125 C) in mode func with 5% OCV and 3% setup
-uncertainty, ideal clocks before the tree. Runs 5 to 8 are whole sign-off
-runs with extracted parasitics; their hold figure is the worst over every
-mode and corner (scan shift at the fast corner). Run 8 is the first to
-end in SIGNOFF PASS. Area is the standard-cell area
+uncertainty, ideal clocks before the tree. Runs 5 to 8 and 10 are whole
+sign-off runs with extracted parasitics; their hold figure is the worst
+over every mode and corner. Run 8 is the first to end in SIGNOFF PASS. Run
+9's sign-off run was stopped once its one failing check was understood, so
+its figures are the flow's own extraction; run 10 is run 9's trim and final
+stages again with the commit shown. Area is the standard-cell area
 without the macros (0.594 mm\ :sup:`2`).
 
 === ================ ======== =========== ======== ========= ========= ========= ================= =========================
@@ -28,6 +30,10 @@ No  Run              Commit   Stage       WNS (ns) TNS (ns)  Hold (ns) Overflow 
 7   side-pair pins,  bcfffb7  sign-off    +0.049   0.000     +0.020    none      0 (drc, router)   about 750,000  
     reset hold
 8   pins near limit  f45570b  sign-off    +0.036   0.000     +0.017    none      0 (drc, router)   750,296 (47,997 cells)
+9   observation,     45a71b2, sign-off    +0.28    0.000     +0.013    none      0 (router)        774,908
+    pixel register   10232f7  (stopped)   (flow)             (flow)
+10  tap buffers at   25a4d69  sign-off    +0.265   0.000     +0.026    none      0 (drc, router)   779,733
+    the SRAM pins
 === ================ ======== =========== ======== ========= ========= ========= ================= =========================
 
 Records
@@ -48,3 +54,9 @@ Records
   limits and a delay on the reset synchronizer input in the trim stage, the
   first whole run that passes, the strict antenna reading, and the
   extraction fault of a clean build.
+- ``08_closure_rebuild.rst``: the rebuild with the SRAM pin observation,
+  the registered pixel port, the flow's reset hold and the far-input
+  diodes; the faults found on the way and the SRAM pin slews of runs 9 and
+  10.
+- ``09_final_netlist_bist_latency.rst``: BIST with good and faulty memories
+  and the latency and period on the final netlist of run 10.

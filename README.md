@@ -13,7 +13,7 @@ register port and March C- memory BIST.
 
 ![Routed layout](doc/layout.png)
 
-Routed layout (Metal2, Metal5 and TopMetal1): buffer 0 along the north edge,
+Routed layout of run 10 (Metal2, Metal5 and TopMetal1): buffer 0 along the north edge,
 buffer 1 along the south edge with gaps for the south pins, buffer 2 in
 pairs at the west and east edges, standard cells in the middle, and the
 TopMetal1 straps with the ten supply taps on the north edge. The picture is
@@ -21,47 +21,58 @@ made by `make layout-picture` from the final GDS.
 
 ## Status
 
-The whole sign-off run ends in **SIGNOFF PASS** (30 checks passed, none
-open; `frozen`, `levels`, `faults` and `record` had nothing to judge). It
-ran in all four modes at the slow, typical and fast corners with extracted
-parasitics on the layout built by the scripts of commit `f45570b` (run 8 in
-`runs/index.rst`, recorded in `runs/signoff.csv`), and every own check
-passes on that layout. `make signoff` from a clean checkout of commit
-`214f7d8` rebuilt the same layout (routed, ECO, trim and final databases
-byte for byte equal) and ended in SIGNOFF PASS with the `record` check
-holding every figure to `runs/signoff.csv` and the `rebuilt` check holding
-the committed views. The design is flat, so there is no hierarchy to time
-flat. One target of the project's own stays open in `signoff/pending`:
-SRAM input observation in scan (design review C4). The weaknesses found so
-far, among them one gate pair that a stricter reading of the antenna rule
-flags, are listed under open items.
+The layout that the current scripts build (run 10 in `runs/index.rst`) is
+**not signed off**. Its whole sign-off run passes every check but one:
+`electrical` fails on 47 SRAM input pins over the macro's slew limit at the
+slow corner (worst 0.879 ns against 0.5952 ns, all on nets that the trim
+stage's parity taps made longer). The own clock report also misses on the
+SRAM clock lead of two macros (0.877 and 0.887 ns against 0.9 to 1.0 ns)
+and on one crossing between the bus and core trees (-0.430 ns against
+0.3 ns). Both stand in `signoff/pending`. Setup and hold are met in every
+mode at every corner, and every other own check passes on run 10, among
+them the new SRAM pin observation check and the BIST simulation with
+faulty memories on the final netlist.
+
+Run 10 carries the changes made after run 8: scan observation of the SRAM
+input pins (design review C4, with its own review O1 to O4), the pixel
+port registered at the boundary, the scan-shift reset hold timed by the
+flow, diodes at far SRAM inputs, and the outline held at the frozen
+2172.00 x 1228.50 um. The last layout that ended in **SIGNOFF PASS** is run
+8 (scripts of commit `f45570b`, rebuilt from a clean checkout of `214f7d8`),
+which has none of these changes. The figures below are of run 10 unless the
+run column says otherwise.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Tile period (back to back) | at most 20,480 cycles | 18,867 cycles | bench `test=back2back`, RTL and final netlist | met |
-| Latency, last pixel to record | at most 19,500, one constant | 18,960 in every record of every run | bench, RTL and final netlist | met |
-| Setup, every mode, slow corner | no negative slack | +0.036 ns (func, capture, BIST), +23.8 ns (shift) | sign-off, extracted, run 8 | met |
-| Hold, every mode, slow and fast | no negative slack | +0.033 ns (func, capture, BIST, fast); +0.017 ns (shift, fast, `rst_n` to the core synchronizer) | sign-off, extracted, run 8 | met |
-| Port budgets | px 2.9 ns, res 3.65 ns, AXI 6.6 ns | in the SDC of every mode; port skew 0.186 ns | sign-off `sdc`, `clocks`, run 8 | met |
-| Slew, load, fanout | Liberty and SDC limits | worst SRAM input slew 0.542 ns (0.5952), worst `A_DOUT` load 60.2 fF (64), fanout 8 (8) | sign-off `electrical`, run 8 | met |
-| SRAM clock lead | 0.9 to 1.0 ns at the slow corner, every macro | 0.912 to 0.973 ns (0.415 to 0.444 ns at fast) | `make clock-report`, run 8 | met |
-| Bus and core trees at the crossings | within 0.3 ns | 0.183 ns (slow), -0.094 ns (fast) | `make clock-report`, run 8 | met |
-| Static IR drop | at most 2% per rail at 1.25 x full load (1.6% at full load) | 0.59% (7.05 mV VDD, 6.98 mV VSS) at 45.1 mW; map in `doc/ir_map.png` | sign-off `ir`, run 8 | met |
-| Idle power | at most 15% of full load (standard cells) | 8.8% (3.65 of 41.45 mW) | `make load-power`, typical corner, run 8 | met |
-| Half-load power | at most 60% of full load | 55.1% (22.83 of 41.45 mW) | `make load-power`, run 8 | met |
-| Flops behind clock gates | at least 90% | 96.9% (4,675 of 4,824) | `make gating-share`, run 8 | met |
-| SRAM enable only with read or write | no enable without access over the sustained run | 0 of 717,696 macro clock edges | `make sram-enables`, final netlist, run 8 | met |
-| DRC, LVS, antenna, routing | no marker | clean (0 router violations, 0 DRC markers, LVS match) | sign-off, run 8 | met |
-| Scan shift through every chain | nine chains shift | 578 x 7, 572, 206 flops; pass | `make scan-sim`, final netlist, run 8 | met |
-| Four-state reset | no control output unknown after reset | pass, RTL and final netlist | `make reset-sim`, run 8 | met |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no TopMetal2 in the block | `make check-topmetal2`, run 8 | met |
-| Utilization | 52% sets the outline | 53.3% routed, core 2131.68 x 1183.14 um | sign-off `placement`, run 8 | met |
-| Cells | about 32,000 | 39,246 logic cells and 41,586 with ABC buffers after synthesis, 47,997 placed after the tree and repair | sign-off `size`, `placement`, run 8 | see runs/ |
-| Coverage, mutants, gate-level bench, equivalence, crossings | sign-off checks | pass (lines 99.3%, branches 97.3%, mutants 86.7% and 85.0% in control) | sign-off, run 8 | met |
-| Hand-off views | LEF and Liberty per corner equal to the layout | committed in `views/`, equal to the rebuilt ones | sign-off `rebuilt`, `make views`, run 8 | met |
+| Tile period (back to back) | at most 20,480 cycles | 18,867 cycles | bench `test=back2back`, RTL and final netlist, run 10 | met |
+| Latency, last pixel to record | at most 19,500, one constant | 18,960 in every record of every run | bench, RTL and final netlist (sign-off `gatesim`), run 10 | met |
+| Setup, every mode, slow corner | no negative slack | +0.265 ns (func, capture, BIST), +22.2 ns (shift) | sign-off, extracted, run 10 | met |
+| Hold, every mode, slow and fast | no negative slack | +0.026 ns (every mode at fast, `px_data[18]` to the pixel port register) | sign-off, extracted, run 10 | met |
+| Port budgets | px 2.9 ns, res 3.65 ns, AXI 6.6 ns | in the SDC of every mode | sign-off `sdc`, `clocks`, run 10 | met |
+| Slew, load, fanout | Liberty and SDC limits | 47 SRAM input pins over 0.5952 ns at slow, worst 0.879 ns (`A_DIN[2]` of `g_buf[2].g_bank[2]`); loads and fanout within limits | sign-off `electrical`, run 10 | **not met** |
+| SRAM clock lead | 0.9 to 1.0 ns at the slow corner, every macro | 0.877 to 0.945 ns (0.425 to 0.457 ns at fast) | `make clock-report`, run 10 | **not met** (two macros) |
+| Bus and core trees at the crossings | within 0.3 ns | -0.430 ns (slow), -0.243 ns (fast), `u_sync_core.q` to `u_regs` | `make clock-report`, run 10 | **not met** |
+| Static IR drop | at most 2% per rail at 1.25 x full load (1.6% at full load) | 0.63% (7.51 mV VDD, 7.16 mV VSS); map in `doc/ir_map.png` | sign-off `ir`, run 10 | met |
+| Idle power | at most 15% of full load (standard cells) | 8.7% (3.78 of 43.42 mW) | `make load-power`, typical corner, run 10 | met |
+| Half-load power | at most 60% of full load | 55.0% (23.90 of 43.42 mW) | `make load-power`, run 10 | met |
+| Flops behind clock gates | at least 90% | 96.4% (4,687 of 4,860) | `make gating-share`, run 10 | met |
+| SRAM enable only with read or write | no enable without access over the sustained run | 0 of 717,696 macro clock edges | `make sram-enables`, final netlist, run 10 | met |
+| DRC, LVS, antenna, routing | no marker | clean (0 router violations, 0 DRC markers, LVS match) | sign-off, run 10 | met |
+| Strict antenna reading | ratio 200, up to 220 may stand | two gates at 200.9, none at an SRAM pin (run 8: 224.1 at an SRAM pin) | `make antenna-strict`, run 10 | met |
+| SRAM input pins seen by scan | every driven pin net observed | a tap on each of the 55 tapped pin nets of every macro; nine planted faults seen | `make sram-observe`, final netlist, run 10 | met |
+| BIST on the final netlist | passes on good memories, reports faults | good in four orders; faults in one macro of each buffer reported with map bit and first address; 7,703 to 7,707 cycles | `make bist-sim`, run 10 (runs/09) | met |
+| Scan shift through every chain | nine chains shift | 582 x 7, 580, 206 flops; pass; no macro clock edge in shift | `make scan-sim`, final netlist, run 10 | met |
+| Four-state reset | no control output unknown after reset | pass, RTL and final netlist | `make reset-sim`, run 10 | met |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no TopMetal2 in the block | `make check-topmetal2`, run 10 | met |
+| Utilization | 52% sets the outline | 54.5% routed, die held at 2172.00 x 1228.50 um | final stage, run 10 | see the specification, RTL freeze |
+| Cells | about 32,000 planned | 40,723 logic cells and 43,102 with synthesis buffers (specification, Size) | synthesis, run 9 | see the specification |
+| Coverage, mutants, gate-level bench, equivalence, crossings | sign-off checks | pass | sign-off, run 10 | met |
+| Hand-off views | LEF and Liberty per corner equal to the layout | committed in `views/` from run 10 | sign-off `rebuilt`, `make views`, run 10 | met |
 
-Power at full load is 45.1 mW at the typical corner (sign-off `power`,
-workload `test=workload`, run 8), 4.0 mW of it in the macros.
+Power at full load is 47.0 mW at the typical corner (sign-off `power`,
+workload `test=workload`, run 10), about 3.9 mW of it in the macros
+(`make load-power`); the macro part rests on the SRAM's typical-only
+Liberty model and is an estimate.
 
 ## Required tools
 
@@ -94,80 +105,106 @@ the placed database (`make logic`). It takes about 30 minutes on 8 threads.
 `make signoff` rebuilds the layout from a clean checkout to GDS (synthesis,
 floorplan, scan, grid, placement, tree, global and detailed route, the ECO
 and trim stages on extracted parasitics, final views and GDS), builds the
-hand-off views (`make views`: LEF, Liberty for each corner in a session of
-its own, netlists, SDC), runs the whole sign-off command, which compares
-the committed views in `views/` with the new ones, and then the project's
-own checks (`scan-sim`, `reset-sim`, `clock-report`, `check-topmetal2`,
-`power-checks`) and the IR drop map (`ir-map`). It fails if any of them
-fails. After a layout change, `make views-commit` copies the new LEF and
-Liberty views into `views/`. `make antenna-strict` runs the stricter reading
-of the kit's antenna deck on the GDS (about 15 minutes; not part of
-`make signoff`, see open items). In the clean build of `214f7d8` the
-layout stages took about two hours on eight threads (52 minutes of it in
-detailed routing, 23 in the trim stage, 21 in the ECO stage), and the views,
-the sign-off run and the own checks 75 minutes. Stages follow the content of their scripts, not their dates.
+hand-off views (`make views`: GDS, LEF, Liberty for each corner in a session
+of its own, both netlists, SPEF at three corners and the SDC of every mode,
+all from the final database into `build/views` and checked against each
+other; `make views-cases` shows the check rejecting five damaged copies),
+runs the whole sign-off command, which compares the committed views in
+`views/` with the new ones, and then the project's own checks (`scan-sim`,
+`reset-sim`, `bist-sim`, `sram-observe`, `clock-report`, `check-topmetal2`,
+`antenna-strict`, `power-checks`) and the IR drop map (`ir-map`). It fails
+if any of them fails. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`
+after a change that moves the figures, and `SIGNOFF_FLAGS=--release`
+applies the release bars. After a layout change, `make views-commit`
+copies the new LEF and Liberty views into `views/`. `make pin-table
+SIGNOFF_RUN=N` regenerates `doc/pin_table.rst`, the pin and supply tap
+tables of the integration notes, from the committed LEF and the sign-off
+run's IR outputs. Each own check has a companion that shows it failing on
+damaged input (`scan-bad`, `reset-bad`, `bist-bad`, `sram-observe-bad`,
+`views-cases`, `clock-report-cases`). In run 9 the layout stages took
+about 2.3 hours on eight threads (39 minutes of it in detailed routing, 33
+in the trim stage, 18 in the ECO stage), and the views, the sign-off run
+and the own checks about 75 minutes. Stages follow the content of their
+scripts, not their dates.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `toyon_pcr.sv` |
-| `tb/` | top-level testbench (`toyon_pcr_tb.sv`) and unit benches (`tb/unit/`) |
+| `tb/` | top-level testbench (`toyon_pcr_tb.sv`), unit benches (`tb/unit/`), benches of the netlist checks, the faulty SRAM model (`tb/models/`) |
 | `model/` | bit-accurate Python model, its tests and the case generator |
-| `tests/cases/` | generated tile pairs and expected records |
+| `tests/cases/` | generated tile pairs and expected records, planted design faults for sign-off (`faults/`) |
 | `constraints/` | one SDC per mode and the flow's SDC |
 | `flow/` | ORFS synthesis settings and the project's OpenROAD stages |
-| `scripts/` | own checks: floorplan and scan rules, scan shift, reset, clock report, TopMetal2, views, power, IR drop map |
+| `scripts/` | own checks: floorplan and scan rules, scan shift, reset, BIST simulation, SRAM pin observation, clock report, TopMetal2, strict antenna reading, views, power, IR drop map, pin table |
 | `views/` | committed hand-off views: LEF and Liberty at slow, typical and fast (made by `make views-commit`) |
 | `signoff/` | sign-off configuration, locked limits, pending items |
-| `doc/` | specification, interface, power and gating, design review record, layout and IR drop pictures |
+| `doc/` | specification, interface, integration notes (with the generated pin table), power and gating, design review record, layout and IR drop pictures |
 | `runs/` | table of runs and records of the runs that decided something |
 
 ## Open items
 
-Nothing fails in the sign-off run. The items below are open or are
-weaknesses; the project's own open targets stand in `signoff/pending`.
+The items below are open or are weaknesses; the misses of run 10 stand in
+`signoff/pending`.
 
-- The ECO stage's trim buffers moved a macro by 0.10 to 0.12 ns, not the
-  0.08 ns it assumes, and the trim stage corrected the overshoot by sizing.
+- Run 10 fails sign-off's `electrical` check on 47 SRAM input pins (worst
+  0.879 ns against 0.5952 ns at the slow corner) and the own clock report
+  on two SRAM leads (0.877 and 0.887 ns) and one tree crossing (-0.430 ns).
+  The trim stage moves the parity taps onto the pin nets and then routes
+  2,663 nets again, and the pins are judged before that routing. The fix
+  planned is to keep the taps on the pin nets from global routing on, so
+  that the router and the ECO and trim stages see them, and to judge the
+  pins again after the trim stage's routing. The crossing miss is on the
+  clock of the core reset synchronizer's output flop and was not looked
+  into.
+- The layout of run 10 was built from a clean clone of commit `45a71b2`
+  with later scripts taken in before the stages that they change (trim
+  and final from `25a4d69`); its placement ran without the port-name
+  renaming of `10232f7`, which the final stage applied instead. `make
+  signoff` has not yet been run from a clean checkout of the final commit;
+  that run is also the release run and will rebuild the layout from the
+  committed scripts. A clean build would differ from run 10 from the
+  placement stage on.
+- The integration notes (`doc/integration.rst`) and their pin and tap
+  tables carry the figures of run 8; they are to be renewed from the
+  release run.
+- The ECO stage's trim buffers move a macro by 0.10 to 0.12 ns, not the
+  0.08 ns it assumes, and the trim stage corrects the overshoot by sizing.
   The own clock report is the judge of the lead at each macro.
-- The power grid has Metal5 straps only over the macros; the static drop is
-  0.59% against the 1.6% limit at full load.
-- `px_valid` passes about 3.7 ns of logic before the skid register, although
-  the plan registers the pixel port straight at the boundary. It was the
-  worst setup path of the first whole run (-0.028 ns) and needed the trim
-  stage's repair.
+- The power grid has Metal5 straps only over the macros.
+- `px_ready` and the window's wake flag are flops, but `px_valid` and
+  `px_last` select their next values among three prepared from flops (about
+  five cells), because the port must take or refuse the next beat in the
+  cycle after a short pair as the interface description states. The pair
+  events leave the window from logic on the port register, not from a flop.
+- The SRAM pin observation checks the tap on every driven pin net but
+  `A_BIST_DIN`, whose one signal the layout splits into branches (BIST
+  covers them), and simulates planted faults on nine pin nets only. Two
+  faults in one wrapper can cancel in its parity, and a fault inside a macro
+  beyond its pin is not seen. A few signals are also read by a second tree
+  cell off their pin net; a planted case was still seen, and the check lists
+  them.
+- March C- with solid backgrounds misses a coupling fault between two bits
+  of one word (shown with the fault model).
 - The re-estimator halves the parabola fit's error for shifts under one
   pixel but is 4 to 30% worse than the fit for integer shifts and shifts of
   several pixels (doc/specification.rst, accuracy table). The products span
   four bins instead of adjacent bins, because adjacent bins are biased by the
   window.
-- No observation path covers the SRAMs' functional input pins in scan
-  (design review C4). It needs an RTL change after the freeze and is not
-  built.
-- `make antenna-strict` (the kit's antenna deck made stricter as sign-off's
-  guidance describes: no credit for a diffusion of 0.16 um2 or less) fails
-  on the final GDS: it flags the input gate pair of `A_ADDR[0]` inside the
-  macro `g_buf[0].g_bank[3]` at a cumulative ratio of 224 against 200 (the
-  same guidance says up to 220 may stand). The net runs 176 um on Metal3
-  (35.6 um2) along the macro's pin row from a driver that joins it only
-  through a Metal4 jog, and the macro's own Metal2 on that pin adds 9 um2.
-  OpenROAD reads 190 on the net, without the macro's inner metal, and
-  sign-off's antenna check and the kit's own deck pass it. The layout of
-  run 7 had two more such gate pairs on side-pair macros (207 and 216),
-  which run 8's pin buffers removed. The fix, a diode or a buffer at such
-  pins in the trim stage, is not built yet. `scripts/antenna_trace.py`
-  traces a flagged gate's net in the GDS (runs/07).
-- Hold in scan shift at the fast corner is +0.017 ns on `rst_n` to the
-  first core synchronizer stage, held by one delay cell that the trim stage
-  inserts; the flow's own SDC leaves that hold untimed.
 - The trim stage's `repair_design` did not act on SRAM pins over their
   Liberty limits, although its extraction read them within 1% of
   sign-off's; the stage buffers such pins itself (runs/07).
-- Mutant survivors: a bit of the bank address mask in `pcr_banks` (the
-  address generator never issues the pattern that shows it), the FFT and
-  bank gate-hold flops `busy_q` (the sequencer's enables already cover their
-  cycles), the BIST compare enable and background data of one wrapper (only
-  a faulty memory shows them, and the bench has none), the BIST command edge
-  detector (delays BIST by one cycle, which the specification does not fix),
-  and `take_short` in `pcr_window`.
+- The flow's extraction scaled the fast corner's parasitics to 0.80 of
+  nominal up to run 8 (`adjust_rc` applies each factor to the extracted
+  values); from run 9 it uses 0.89.
+- Mutant survivors in the sign-off draw: a bit of the bank address mask in
+  `pcr_banks` (the address generator never issues the pattern that shows
+  it), the FFT and bank gate-hold terms (the sequencer's enables already
+  cover their cycles), the BIST command edge detector (it delays BIST by one
+  cycle, which the specification does not fix), `take_short` in
+  `pcr_window`, and, in run 10's draw, the sequencer's start condition
+  inverted (`pcr_seq.sv`, line 157), which was not analysed. The draw
+  passes its bars (28 of 30, and 16 of 20 in control). The BIST compare
+  enable and background data are now caught by the BIST bench with faulty
+  memories.
