@@ -65,7 +65,7 @@ The SDC files are written from the final database after each mode's
 constraints are read. Port budgets in them are referred to the clock pin of
 the register nearest the mean clock arrival (section `Port budgets`_),
 which is named as in the netlists, so they read without the sign-off
-helper that the source constraints use.
+SDC procedures that the source constraints use.
 
 Outline and origin
 ==================
