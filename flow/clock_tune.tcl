@@ -150,3 +150,69 @@ proc balance_sram_leaves {leaves tolerance} {
     }
   }
 }
+
+# -----------------------------------------------------------------------------
+# Cell sizes on each macro's branch
+# -----------------------------------------------------------------------------
+
+# The buffers of a macro's own branch, from its clock pin up to the first
+# cell that is not the branch's own.
+proc branch_cells {macro} {
+  set cells {}
+  set net [[$macro findITerm A_CLK] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match *sram_*  [$driver getName]]} break
+    lappend cells $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $cells
+}
+
+# A buffer ahead of a leaf moves a macro by about 0.1 ns, as wide as the
+# window. The sizes of the leaf and of the buffers ahead of it move it by 10
+# to 40 ps, and since a swap keeps every net, each candidate is timed on the
+# extracted parasitics. Each macro outside 0.91 to 0.99 ns takes, up to three
+# times, the swap that brings it nearest to 0.95 ns. Returns the swapped cells.
+proc trim_sram_leads {} {
+  set db [ord::get_db]
+  set sizes {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+  set swapped {}
+  foreach macro [sram_macros] {
+    set name [$macro getName]
+    set lead [dict get [sram_leads slow] $name]
+    set now $lead
+    for {set pass 0} {$pass < 3 && ($now < 0.91 || $now > 0.99)} {incr pass} {
+      set best_cell ""
+      set best_size ""
+      set best_error [expr {abs($now - 0.95)}]
+      foreach cell [branch_cells $macro] {
+        set original [$cell getMaster]
+        foreach size $sizes {
+          $cell swapMaster [$db findMaster $size]
+          set error [expr {abs([dict get [sram_leads slow] $name] - 0.95)}]
+          if {$error < $best_error} {
+            set best_error $error
+            set best_cell $cell
+            set best_size $size
+          }
+        }
+        $cell swapMaster $original
+      }
+      if {$best_cell eq ""} break
+      $best_cell swapMaster [$db findMaster $best_size]
+      lappend swapped $best_cell
+      set now [dict get [sram_leads slow] $name]
+      puts [format "SRAM TRIM %s: %s to %s, lead %.3f ns" $name [$best_cell getName] $best_size $now]
+    }
+    if {$now != $lead} {
+      puts [format "SRAM TRIM %s: lead %.3f ns, now %.3f ns" $name $lead $now]
+    }
+  }
+  return $swapped
+}

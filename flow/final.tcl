@@ -3,7 +3,7 @@
 # =============================================================================
 
 set ::clock_tree_built 1
-set stage_input 5_4_trim.odb
+set stage_input 5_5_tune.odb
 source flow/load.tcl
 source flow/clock_tune.tcl
 

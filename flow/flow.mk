@@ -47,8 +47,9 @@ $(eval $(call stage_digest,cts,flow/cts.tcl flow/clock_tune.tcl $(STAGE_INPUTS))
 $(eval $(call stage_digest,global_route,flow/global_route.tcl flow/clock_tune.tcl $(STAGE_INPUTS)))
 $(eval $(call stage_digest,detail_route,flow/detail_route.tcl $(STAGE_INPUTS)))
 $(eval $(call stage_digest,extract,flow/extract.tcl $(STAGE_INPUTS)))
-$(eval $(call stage_digest,eco,flow/eco.tcl flow/clock_tune.tcl $(STAGE_INPUTS)))
-$(eval $(call stage_digest,trim,flow/trim.tcl flow/clock_tune.tcl $(STAGE_INPUTS)))
+$(eval $(call stage_digest,eco,flow/eco.tcl flow/clock_tune.tcl flow/reroute.tcl $(STAGE_INPUTS)))
+$(eval $(call stage_digest,trim,flow/trim.tcl flow/clock_tune.tcl flow/reroute.tcl flow/sram_pins.tcl $(STAGE_INPUTS)))
+$(eval $(call stage_digest,tune,flow/tune.tcl flow/clock_tune.tcl flow/reroute.tcl flow/sram_pins.tcl $(STAGE_INPUTS)))
 $(eval $(call stage_digest,final,flow/final.tcl flow/clock_tune.tcl $(STAGE_INPUTS)))
 
 # Each stage runs in a fresh openroad session, from the project's root.
@@ -155,9 +156,15 @@ $(FLOW_BUILD)/5_3_eco.slow.spef: $(FLOW_BUILD)/5_3_eco.odb $(DIGEST)/extract.sha
 $(FLOW_BUILD)/5_4_trim.odb: $(FLOW_BUILD)/5_3_eco.odb $(FLOW_BUILD)/5_3_eco.slow.spef $(DIGEST)/trim.sha
 	$(call FLOW_RUN,trim)
 
+$(FLOW_BUILD)/5_4_trim.slow.spef: $(FLOW_BUILD)/5_4_trim.odb $(DIGEST)/extract.sha
+	export EXTRACT_STAGE=5_4_trim && $(call FLOW_RUN,extract,extract_trim)
+
+$(FLOW_BUILD)/5_5_tune.odb: $(FLOW_BUILD)/5_4_trim.odb $(FLOW_BUILD)/5_4_trim.slow.spef $(DIGEST)/tune.sha
+	$(call FLOW_RUN,tune)
+
 final: $(FLOW_BUILD)/6_final.odb
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_4_trim.odb $(DIGEST)/final.sha
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_5_tune.odb $(DIGEST)/final.sha
 	$(call FLOW_RUN,final)
 
 PYTHON_EXE   ?= /opt/eda/bin/python

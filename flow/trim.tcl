@@ -7,6 +7,7 @@ set stage_input 5_3_eco.odb
 source flow/load.tcl
 source flow/clock_tune.tcl
 source flow/reroute.tcl
+source flow/sram_pins.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -34,63 +35,7 @@ report_sram_leads slow
 # Cell sizes on each macro's branch
 # -----------------------------------------------------------------------------
 
-# A buffer ahead of a leaf moves a macro by about 0.1 ns, as wide as the
-# window. The sizes of the leaf and of the buffers ahead of it move it by 10
-# to 40 ps, and since a swap keeps every net, each candidate is timed on the
-# extracted parasitics. Each macro outside 0.91 to 0.99 ns takes, up to three
-# times, the swap that brings it nearest to 0.95 ns.
-set db [ord::get_db]
-set sizes {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
-set swapped {}
-
-proc branch_cells {macro} {
-  set cells {}
-  set net [[$macro findITerm A_CLK] getNet]
-  while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match *sram_*  [$driver getName]]} break
-    lappend cells $driver
-    set net [[$driver findITerm A] getNet]
-  }
-  return $cells
-}
-
-foreach macro [sram_macros] {
-  set name [$macro getName]
-  set lead [dict get [sram_leads slow] $name]
-  set now $lead
-  for {set pass 0} {$pass < 3 && ($now < 0.91 || $now > 0.99)} {incr pass} {
-    set best_cell ""
-    set best_size ""
-    set best_error [expr {abs($now - 0.95)}]
-    foreach cell [branch_cells $macro] {
-      set original [$cell getMaster]
-      foreach size $sizes {
-        $cell swapMaster [$db findMaster $size]
-        set error [expr {abs([dict get [sram_leads slow] $name] - 0.95)}]
-        if {$error < $best_error} {
-          set best_error $error
-          set best_cell $cell
-          set best_size $size
-        }
-      }
-      $cell swapMaster $original
-    }
-    if {$best_cell eq ""} break
-    $best_cell swapMaster [$db findMaster $best_size]
-    lappend swapped $best_cell
-    set now [dict get [sram_leads slow] $name]
-    puts [format "SRAM TRIM %s: %s to %s, lead %.3f ns" $name [$best_cell getName] $best_size $now]
-  }
-  if {$now != $lead} {
-    puts [format "SRAM TRIM %s: lead %.3f ns, now %.3f ns" $name $lead $now]
-  }
-}
+set swapped [trim_sram_leads]
 report_sram_leads slow
 
 # -----------------------------------------------------------------------------
@@ -195,44 +140,6 @@ foreach macro [sram_macros] {
       }
     }
   }
-}
-
-# Each macro's input nets also feed its pin parity tree (u_parity), which
-# scan reads. A buffer at a pin takes the pin's tap with it, so that the net
-# that reaches the pin, and the buffer, stay observed.
-proc parity_taps {iterm net} {
-  set prefix "[regsub {u_macro$} [[$iterm getInst] getName] u_parity]/"
-  set taps {}
-  foreach load [$net getITerms] {
-    set inst [$load getInst]
-    if {[$load isInputSignal] && ![[$inst getMaster] isSequential]
-        && [string first $prefix [$inst getName]] == 0} {
-      lappend taps $load
-    }
-  }
-  return $taps
-}
-
-proc buffer_sram_pin {iterm dbu} {
-  lassign [$iterm getAvgXY] found x y
-  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-  if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
-    set loads {}
-    foreach load [[$iterm getNet] getITerms] {
-      if {[$load isInputSignal]} {
-        lappend loads [sta::find_pin [pin_name $load]]
-      }
-    }
-    if {[llength $loads] == 0} { return 0 }
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name sram_out -location $location
-  } else {
-    set loads [list [sta::find_pin [pin_name $iterm]]]
-    foreach tap [parity_taps $iterm [$iterm getNet]] {
-      lappend loads [sta::find_pin [pin_name $tap]]
-    }
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name sram_in -location $location
-  }
-  return 1
 }
 
 set pin_buffers 0

@@ -1,0 +1,62 @@
+# =============================================================================
+# sram_pins.tcl    SRAM pin buffers and the pin parity taps
+# =============================================================================
+
+# Each macro's input nets also feed its pin parity tree (u_parity), which
+# scan reads. A buffer at a pin takes the pin's tap with it, so that the net
+# that reaches the pin, and the buffer, stay observed.
+proc parity_taps {iterm net} {
+  set prefix "[regsub {u_macro$} [[$iterm getInst] getName] u_parity]/"
+  set taps {}
+  foreach load [$net getITerms] {
+    set inst [$load getInst]
+    if {[$load isInputSignal] && ![[$inst getMaster] isSequential]
+        && [string first $prefix [$inst getName]] == 0} {
+      lappend taps $load
+    }
+  }
+  return $taps
+}
+
+proc buffer_sram_pin {iterm dbu} {
+  lassign [$iterm getAvgXY] found x y
+  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+    set loads {}
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads [sta::find_pin [pin_name $load]]
+      }
+    }
+    if {[llength $loads] == 0} { return 0 }
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name sram_out -location $location
+  } else {
+    set loads [list [sta::find_pin [pin_name $iterm]]]
+    foreach tap [parity_taps $iterm [$iterm getNet]] {
+      lappend loads [sta::find_pin [pin_name $tap]]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name sram_in -location $location
+  }
+  return 1
+}
+
+
+# Every macro input but the clocks, the bit masks and A_BIST_DIN carries a
+# tap on the net that reaches the pin (see trim.tcl). Returns the pins
+# without one.
+proc missing_parity_taps {} {
+  set missing {}
+  foreach macro [sram_macros] {
+    foreach iterm [$macro getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      if {[string match A_BM* $pin] || [string match A_BIST_BM* $pin] || [string match A_BIST_DIN* $pin]
+          || $pin in {A_CLK A_BIST_CLK A_DLY}} continue
+      if {[llength [parity_taps $iterm $net]] == 0} {
+        lappend missing [pin_name $iterm]
+      }
+    }
+  }
+  return $missing
+}

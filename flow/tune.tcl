@@ -1,0 +1,423 @@
+# =============================================================================
+# tune.tcl    last tuning on the trim stage's extraction
+# =============================================================================
+
+# The trim stage judges the SRAM pins, the SRAM clock leads and the repairs on
+# the ECO stage's extraction, and then edits and routes again some 2,700
+# nets. Its repair sees its own new nets without extracted wires, so it drove
+# pin-row nets of the side macros from small buffers 200 to 450 um away
+# (0.88 ns of slew at the SRAM pins against 0.5952 ns, 2.5 ns on a test
+# enable net, sign-off run 10), and the rerouted clock branches moved two
+# SRAM leads below 0.9 ns. This stage reads the trim stage's own extraction,
+# in which every net has its routed wire, and corrects what it finds mostly by
+# cell sizes, which keep every net and so stay timed on extracted wires.
+set ::clock_tree_built 1
+set stage_input 5_4_trim.odb
+source flow/load.tcl
+source flow/clock_tune.tcl
+source flow/reroute.tcl
+source flow/sram_pins.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set db    [ord::get_db]
+set report_dir $flow_build/reports
+file mkdir $report_dir
+
+set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal1 0.80
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# The trim stage was extracted in a session of its own (extract.tcl).
+read_spef -corner slow $flow_build/5_4_trim.slow.spef
+read_spef -corner fast $flow_build/5_4_trim.fast.spef
+set_propagated_clock [all_clocks]
+
+set before [layout_state]
+
+foreach corner {slow fast} {
+  puts [format "TUNE TIMING %s before: setup wns %.3f tns %.3f, hold wns %.3f tns %.3f" $corner \
+    [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+    [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+}
+
+# -----------------------------------------------------------------------------
+# SRAM clock leads
+# -----------------------------------------------------------------------------
+
+report_sram_leads slow
+set swapped [trim_sram_leads]
+report_sram_leads slow
+
+# -----------------------------------------------------------------------------
+# Bus clock at the crossings
+# -----------------------------------------------------------------------------
+
+# Every path between clk and s_axi_aclk is timed, and the two trees are held
+# within 0.3 ns of each other at every register pair that such a path joins
+# (make clock-report). The bus tree's root delay was set at the tree stage to
+# the mean arrival of all clk registers, but the clk registers at the
+# crossings (the sequencer's status and the core reset synchronizer) sit on
+# the late side of the clk tree, up to 0.43 ns after the bus registers in
+# run 10. The sizes of the bus root's delay chain move the whole bus tree;
+# the chain's cells take, one swap at a time, the size that brings the worst
+# pair nearest to zero.
+proc register_clock_pins {} {
+  set pins [dict create]
+  dict for {clock registers} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $registers {
+      dict set pins [sta::get_full_name $pin] [list $clock $pin]
+    }
+  }
+  return $pins
+}
+
+# {clk pin, s_axi_aclk pin} of each register pair that a timed path joins
+proc crossing_pairs {} {
+  set registers [register_clock_pins]
+  set pairs [dict create]
+  foreach {launch capture} {s_axi_aclk clk clk s_axi_aclk} {
+    set path_ends [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay min \
+      -group_path_count 100000 -endpoint_path_count 1000 -unique_paths_to_endpoint -corner slow]
+    foreach path_end $path_ends {
+      set pins [[$path_end path] pins]
+      if {[[lindex $pins 0] is_top_level_port]} continue
+      set end_clock_pin "[sta::get_full_name [[lindex $pins 0] instance]]/CLK"
+      if {![dict exists $registers $end_clock_pin]} continue
+      lassign [dict get $registers $end_clock_pin] end_clock end_pin
+      if {$end_clock ne $capture} continue
+      foreach pin [lrange $pins 1 end] {
+        set name [sta::get_full_name $pin]
+        if {[dict exists $registers $name] && [lindex [dict get $registers $name] 0] eq $launch} {
+          set start_pin [lindex [dict get $registers $name] 1]
+          if {$launch eq "clk"} {
+            dict set pairs [list $name $end_clock_pin] [list $start_pin $end_pin]
+          } else {
+            dict set pairs [list $end_clock_pin $name] [list $end_pin $start_pin]
+          }
+          break
+        }
+      }
+    }
+  }
+  return [dict values $pairs]
+}
+
+proc slow_arrival {pin clock} {
+  return [expr {[dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] $clock slow] * 1e9}]
+}
+
+# Lowest and highest arrival of the bus register less the clk register, in ns
+proc crossing_range {pairs} {
+  sta::worst_slack_cmd max
+  set arrivals [dict create]
+  set values {}
+  foreach pair $pairs {
+    lassign $pair clk_pin bus_pin
+    foreach {pin clock} [list $clk_pin clk $bus_pin s_axi_aclk] {
+      if {![dict exists $arrivals $pin]} {
+        dict set arrivals $pin [slow_arrival $pin $clock]
+      }
+    }
+    lappend values [expr {[dict get $arrivals $bus_pin] - [dict get $arrivals $clk_pin]}]
+  }
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+proc crossing_worst {pairs} {
+  lassign [crossing_range $pairs] low high
+  return [expr {max(abs($low), abs($high))}]
+}
+
+set pairs [crossing_pairs]
+if {[llength $pairs] == 0} { error "TUNE: no register pair between clk and s_axi_aclk" }
+proc bus_chain {} {
+  set chain {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match bus_balance_* [$inst getName]]} { lappend chain $inst }
+  }
+  if {[llength $chain] == 0} { error "TUNE: no bus clock delay chain (bus_balance_*)" }
+  return $chain
+}
+puts [format "CROSSINGS: %d register pairs, bus less clk %.3f to %.3f ns, %d chain cells" \
+  [llength $pairs] {*}[crossing_range $pairs] [llength [bus_chain]]]
+
+# Whole steps first: a buffer like the chain's own (0.12 ns at the slow
+# corner) goes in at the chain's head while the pairs' midpoint lies more than
+# half a step from zero. Its short new net is timed without a wire.
+set chain_step 0.12
+set added 0
+while {$added < 6} {
+  lassign [crossing_range $pairs] low high
+  set shift [expr {-($low + $high) / 2}]
+  if {abs($shift) < $chain_step / 2 || $shift < 0} break
+  set head ""
+  foreach iterm [[$block findNet s_axi_aclk] getITerms] {
+    if {[string match bus_balance_* [[$iterm getInst] getName]]} { set head $iterm }
+  }
+  if {$head eq ""} { error "TUNE: the bus clock delay chain does not start at s_axi_aclk" }
+  lassign [$head getAvgXY] found x y
+  set before_worst [crossing_worst $pairs]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [sta::find_pin [pin_name $head]]] \
+    -buffer_name bus_balance_tune -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  incr added
+  puts [format "BUS STEP %d: worst pair %.3f ns, was %.3f ns" $added [crossing_worst $pairs] $before_worst]
+}
+
+# Then sizes: the chain's cells take, one swap at a time, the size that
+# brings the worst pair nearest to zero.
+set chain_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set now [crossing_worst $pairs]
+for {set pass 0} {$pass < 24 && $now > 0.12} {incr pass} {
+  set best_cell ""
+  set best_size ""
+  set best $now
+  foreach cell [bus_chain] {
+    set original [$cell getMaster]
+    foreach size $chain_sizes {
+      if {$size eq [$original getName]} continue
+      $cell swapMaster [$db findMaster $size]
+      set worst [crossing_worst $pairs]
+      if {$worst < $best - 0.002} {
+        set best $worst
+        set best_cell $cell
+        set best_size $size
+      }
+    }
+    $cell swapMaster $original
+  }
+  if {$best_cell eq ""} break
+  $best_cell swapMaster [$db findMaster $best_size]
+  lappend swapped $best_cell
+  set now $best
+  puts [format "BUS TRIM %s to %s: worst pair %.3f ns" [$best_cell getName] $best_size $now]
+}
+puts [format "CROSSINGS after: bus less clk %.3f to %.3f ns" {*}[crossing_range $pairs]]
+report_sram_leads slow
+
+# -----------------------------------------------------------------------------
+# Slew and load limits
+# -----------------------------------------------------------------------------
+
+# Every net is judged on its extracted wire before any cell changes. Limits:
+# the SRAM inputs 0.5952 ns (A_BIST_EN and A_DLY carry the library's default
+# of 1 ns), within 15% as in the trim stage; A_DOUT 64 fF, within 10%, since
+# this extraction is the last; the cells' inputs their library's default of
+# 2.5074 ns, within 10%.
+set sram_input_limit 0.5952
+set sram_slow_limit  1.0
+set sram_margin      0.85
+set dout_limit       64e-15
+set dout_margin      0.90
+set cell_limit       2.5074
+set cell_margin      0.90
+set slow_scene       [sta::find_scene slow]
+
+set clock_nets [dict create]
+foreach net [sta::find_all_clk_nets] {
+  dict set clock_nets [$net getName] 1
+}
+
+proc pin_limit {iterm} {
+  global sram_input_limit sram_slow_limit sram_margin cell_limit cell_margin
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    if {[[$iterm getMTerm] getName] in {A_BIST_EN A_DLY}} {
+      return [expr {$sram_margin * $sram_slow_limit}]
+    }
+    return [expr {$sram_margin * $sram_input_limit}]
+  }
+  return [expr {$cell_margin * $cell_limit}]
+}
+
+# Worst ratio of slew to the judged limit over the loads of a net
+proc net_ratio {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [sta::find_pin [pin_name $iterm]]
+    if {$pin eq "NULL"} continue
+    set worst [expr {max($worst, [get_property $pin slew_max] / [pin_limit $iterm])}]
+  }
+  return $worst
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+# Larger cells of the same function and pins, smallest first
+proc larger_masters {master} {
+  if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> base size]} { return {} }
+  set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+  set found {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      if {[regexp "^[string map {. \\.} $base]_(\[0-9\]+)\$" [$other getName] -> other_size]
+          && $other_size > $size
+          && [lsort [lmap mterm [$other getMTerms] {$mterm getName}]] eq $pins} {
+        lappend found [list $other_size $other]
+      }
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
+}
+
+set slow_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [dict exists $clock_nets [$net getName]]} continue
+  if {[net_driver $net] eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[$iterm getMTerm] getName] in {A_CLK A_BIST_CLK}} continue
+    set pin [sta::find_pin [pin_name $iterm]]
+    if {$pin eq "NULL"} continue
+    set slew [get_property $pin slew_max]
+    if {$slew >= [pin_limit $iterm]} {
+      puts [format "SLOW PIN %s: slew %.3f ns" [pin_name $iterm] $slew]
+      dict set slow_nets [$net getName] $net
+    }
+  }
+}
+
+# A_DOUT loads near the limit take a buffer beside the pin, as in the trim
+# stage.
+set dout_pins {}
+foreach macro [sram_macros] {
+  foreach iterm [$macro getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    set sta_pin [sta::find_pin [pin_name $iterm]]
+    set load [[get_nets -of_objects $sta_pin] capacitance $slow_scene max]
+    if {$load >= $dout_margin * $dout_limit} {
+      puts [format "HEAVY PIN %s: load %.1f fF" [pin_name $iterm] [expr {$load * 1e15}]]
+      lappend dout_pins $iterm
+    }
+  }
+}
+puts "TUNE: [dict size $slow_nets] nets over their judged slew, [llength $dout_pins] A_DOUT pins over their judged load"
+
+# The driver of each slow net takes the smallest larger size that brings
+# every load within its judged limit, while its own inputs stay within
+# theirs. A net that no size mends takes a buffer beside its slowest SRAM pin
+# (with the pin's taps) or its slowest load.
+remove_fillers
+global_route -start_incremental
+
+set sized 0
+set buffered 0
+dict for {name net} $slow_nets {
+  set driver [net_driver $net]
+  set mended 0
+  if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock]} {
+    set inst [$driver getInst]
+    set original [$inst getMaster]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+    }
+    foreach master [larger_masters $original] {
+      $inst swapMaster $master
+      sta::worst_slack_cmd max
+      set ratio [net_ratio $net]
+      foreach input $inputs {
+        set ratio [expr {max($ratio, [net_ratio $input])}]
+      }
+      if {$ratio <= 1.0} {
+        set mended 1
+        break
+      }
+    }
+    if {$mended} {
+      incr sized
+      lappend swapped $inst
+      puts [format "SIZED %s: %s to %s, worst load at %.2f of its limit" [$inst getName] \
+        [$original getName] [[$inst getMaster] getName] [net_ratio $net]]
+    } else {
+      $inst swapMaster $original
+    }
+  }
+  if {!$mended} {
+    set slowest ""
+    set slowest_ratio 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set ratio [expr {[get_property [sta::find_pin [pin_name $iterm]] slew_max] / [pin_limit $iterm]}]
+      if {$ratio > $slowest_ratio} {
+        set slowest $iterm
+        set slowest_ratio $ratio
+      }
+    }
+    if {$slowest eq ""} continue
+    if {[[[$slowest getInst] getMaster] isBlock]} {
+      buffer_sram_pin $slowest $dbu
+    } else {
+      lassign [$slowest getAvgXY] found x y
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [sta::find_pin [pin_name $slowest]]] \
+        -buffer_name slow_pin -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+    incr buffered
+    puts [format "BUFFERED %s: slew at %.2f of its limit" [pin_name $slowest] $slowest_ratio]
+  }
+}
+foreach iterm $dout_pins {
+  incr buffered [buffer_sram_pin $iterm $dbu]
+}
+puts "TUNE: $sized drivers sized, $buffered buffers inserted"
+
+set missing [missing_parity_taps]
+if {[llength $missing] > 0} {
+  error "PARITY TAPS: no tap for [llength $missing] macro pins: [lrange $missing 0 9]"
+}
+
+# -----------------------------------------------------------------------------
+# Timing repair
+# -----------------------------------------------------------------------------
+
+# The bus tree moved against clk, and larger drivers speed their paths up.
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.03
+
+foreach corner {slow fast} {
+  puts [format "TUNE TIMING %s after: setup wns %.3f tns %.3f, hold wns %.3f tns %.3f" $corner \
+    [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+    [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+}
+
+# -----------------------------------------------------------------------------
+# Routing of the changed nets
+# -----------------------------------------------------------------------------
+
+detailed_placement
+set nets [changed_nets $before]
+foreach net $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "TUNE: [llength $swapped] swaps, [llength $nets] nets routed again"
+global_route -end_incremental -congestion_report_file $report_dir/tune_congestion.rpt
+
+set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_args [list -output_drc $report_dir/tune_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+filler_placement $fillers
+global_connect
+
+set rounds 0
+while {[check_antennas -report_file $report_dir/tune_antenna_$rounds.rpt] && $rounds < 3} {
+  remove_fillers
+  repair_antennas -ratio_margin 10
+  filler_placement $fillers
+  global_connect
+  detailed_route {*}$route_args
+  incr rounds
+}
+check_antennas -report_file $report_dir/tune_antenna.rpt
+
+write_db $flow_build/5_5_tune.odb
