@@ -499,7 +499,9 @@ within about 0.08 ns of each other, and buffers or delay cells ahead of the
 gate set the mean lead to 0.95 ns. Placement estimates overstate the
 resistance of the long branch wires, so the routed database is trimmed again
 with extracted parasitics, one buffer of about 0.08 ns ahead of a leaf for
-each step of excess lead.
+each step of excess lead. The trim and tune stages then size the buffers of
+each branch on the extraction of the database they edit, since rerouting the
+branch nets alone moved two leads by more than 0.03 ns in run 10.
 
 Clocks, resets and modes
 ========================
@@ -514,6 +516,13 @@ phase, so every core event seen by the bus domain is held for two ``clk``
 cycles, and every bus command reaches the core as a single ``clk`` pulse made
 from the rising edge of a level held for one bus cycle. Setup uncertainty is
 3% of each period (0.219 and 0.438 ns) and hold uncertainty 50 ps.
+
+The bus tree is short, so a buffer chain at its root delays it to the core
+tree. At every register pair that a path between the clocks joins, the two
+trees must arrive within 0.3 ns of each other. The registers of the core at
+these crossings (the reset synchronizer and the sequencer's status) lie on
+the late side of the core tree, so the chain is set to their arrivals, not
+to the mean of all core registers.
 
 Clock gating
 ------------
@@ -586,8 +595,8 @@ parity whenever the loaded value is the opposite of the stuck value. The
 register has no functional reader, and the tree adds one gate input of load
 to each net and no logic to the SRAM read or write paths.
 
-The layout keeps each tap on the net that reaches its pin. The trim stage's
-pin buffers take the tap with the pin, and the same stage moves any tap that
+The layout keeps each tap on the net that reaches its pin. The pin buffers
+of the trim and tune stages take the tap with the pin, and the same stage moves any tap that
 an earlier repair left behind a buffer onto the pin's net, and stops if a
 pin has none. ``make sram-observe`` checks every pin net of the final
 netlist and simulates planted stuck-at faults. ``A_BIST_DIN`` is left out

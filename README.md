@@ -103,8 +103,9 @@ equivalence, RTL match, gate-level bench, placement, macro and grid checks on
 the placed database (`make logic`). It takes about 30 minutes on 8 threads.
 
 `make signoff` rebuilds the layout from a clean checkout to GDS (synthesis,
-floorplan, scan, grid, placement, tree, global and detailed route, the ECO
-and trim stages on extracted parasitics, final views and GDS), builds the
+floorplan, scan, grid, placement, tree, global and detailed route, the ECO,
+trim and tune stages, each on the extraction of the routed database before
+it, final views and GDS), builds the
 hand-off views (`make views`: GDS, LEF, Liberty for each corner in a session
 of its own, both netlists, SPEF at three corners and the SDC of every mode,
 all from the final database into `build/views` and checked against each
@@ -203,8 +204,14 @@ The items below are open or are weaknesses; the misses of run 10 stand in
   it), the FFT and bank gate-hold terms (the sequencer's enables already
   cover their cycles), the BIST command edge detector (it delays BIST by one
   cycle, which the specification does not fix), `take_short` in
-  `pcr_window`, and, in run 10's draw, the sequencer's start condition
-  inverted (`pcr_seq.sv`, line 157), which was not analysed. The draw
+  `pcr_window`, and, in run 10's draw, the idle match of the sequencer's
+  written-pair flag inverted (`pcr_seq.sv`, line 157). That mutant keeps the
+  flag set for the first cycle of the forward transform and differs only for
+  a pair that ends while the sequencer is busy, which `px_ready` never
+  allows (the port accepts a pair only after the previous one's peak search
+  has returned the sequencer to idle), so it is equivalent at the ports; a
+  simulation of the twelve bench runs and of 24 million cycles of random
+  traffic gave identical port values on every edge. The draw
   passes its bars (28 of 30, and 16 of 20 in control). The BIST compare
   enable and background data are now caught by the BIST bench with faulty
   memories.
