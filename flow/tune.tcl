@@ -44,6 +44,12 @@ foreach corner {slow fast} {
     [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
 }
 
+# Incremental routing follows only the nets that change after it starts, so
+# it starts ahead of the first edit. A bus chain step inserted before it was
+# left unrouted in run 12.
+remove_fillers
+global_route -start_incremental
+
 # -----------------------------------------------------------------------------
 # SRAM clock leads
 # -----------------------------------------------------------------------------
@@ -305,9 +311,6 @@ puts "TUNE: [dict size $slow_nets] nets over their judged slew, [llength $dout_p
 # every load within its judged limit, while its own inputs stay within
 # theirs. A net that no size mends takes a buffer beside its slowest SRAM pin
 # (with the pin's taps) or its slowest load.
-remove_fillers
-global_route -start_incremental
-
 set sized 0
 set buffered 0
 dict for {name net} $slow_nets {
@@ -419,5 +422,16 @@ while {[check_antennas -report_file $report_dir/tune_antenna_$rounds.rpt] && $ro
   incr rounds
 }
 check_antennas -report_file $report_dir/tune_antenna.rpt
+
+# Every net with two pins or more must have a wire
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
+}
+if {[llength $unrouted] > 0} {
+  error "TUNE: [llength $unrouted] nets without a wire: [lrange $unrouted 0 9]"
+}
 
 write_db $flow_build/5_5_tune.odb

@@ -43,6 +43,7 @@ CLOCK_REPORT = status=0; \
 # Both corners run before the verdict, so that one report is never missing.
 clock-report:
 	@$(call CLOCK_REPORT,$(VIEWS_ODB),$(VIEWS_BUILD)); \
+	grep -h '^FAIL' $(VIEWS_BUILD)/clock_slow.rpt $(VIEWS_BUILD)/clock_fast.rpt; \
 	tail -n 1 $(VIEWS_BUILD)/clock_slow.rpt $(VIEWS_BUILD)/clock_fast.rpt; \
 	exit $$status
 
