@@ -100,9 +100,10 @@ flip-flops behind a gate, 41.5 mW of cells at full load, 8.8% idle and
 Static IR drop
 ==============
 
-Sign-off's static analysis of run 10 (full load, typical corner, the ten
+Sign-off's static analysis of run 12 (full load, typical corner, the ten
 TopMetal1 taps on the north edge as sources) gives a worst drop of 7.51 mV
-(0.626%) on VDD and 7.16 mV (0.596%) on VSS, against 1.6% at full load.
+(0.626%) on VDD and 7.16 mV (0.596%) on VSS, against 1.6% at full load, as
+in run 10. The map below is of run 12.
 ``make ir-map`` draws the worst drop of each 8 x 8 um tile from the run's
 node voltages into a picture (``scripts/ir_map.py``); the committed one is
 ``doc/ir_map.png``, VDD above and VSS below, on one scale from no drop (dark

@@ -194,3 +194,84 @@ The worst ``A_DOUT`` load at sign-off (61.49 fF on ``A_DOUT[15]`` of
 ``g_buf[1].g_bank[3]``) is on a pin that the tune stage read under its
 judged 57.6 fF; why the pin's load rose was not looked into. It stays under
 64 fF.
+
+Run 12: a clean build and the release run
+=========================================
+
+Commit ``a66cea8`` (the stage with chain steps) was built from a clean
+clone with ``make gds``. Every stage up to the trim stage repeated run 10
+exactly (the trim stage reported the same 152 and 40 pin buffers, 361
+moved taps, 652 tap buffers and 2,663 rerouted nets), and the tune stage
+did what it did in run 11, with two chain steps:
+
+.. code-block:: text
+
+   CROSSINGS: 276 register pairs, bus less clk -0.430 to -0.092 ns, 17 chain cells
+   BUS STEP 1: worst pair 0.318 ns, was 0.430 ns
+   BUS STEP 2: worst pair 0.197 ns, was 0.318 ns
+   TUNE: 65 drivers sized, 1 buffers inserted
+   TUNE TIMING fast after: setup wns 2.704 tns 0.000, hold wns 0.032 tns 0.000
+   TUNE: 68 swaps, 363 nets routed again
+
+Synthesis to GDS took 2.8 hours on eight threads beside other runs (detailed
+route 43 minutes, ECO 23, trim 41, tune 28). ``make views`` passed, its LEF
+and Liberty views were committed (``6030df3``, with ``signoff/pending``
+emptied), and the clone was moved to that commit, which changes no input of
+the flow, so ``make signoff`` rebuilt nothing. Its sign-off run stopped at
+once: ``--record`` and ``--release`` can't be given together (``SIGNOFF
+ERROR: CI and releases compare figures with the record; write it in a run
+of your own``). The own checks that ``make signoff`` runs after it all
+passed, and the sign-off run was then started alone with ``--release``.
+
+That run failed three checks on one net:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed
+         fail opens: 1 of 50230 signal nets open: net16802 (bus_balance_015542/A on Metal1 at 1605.165 28.560 um
+              does not reach bus_balance_tune16817/X)
+   FAIL  parasitics   0 of 3 items passed
+         fail slow_1p08V_125C: 1 of 50201 loaded nets have no or partial parasitics (unrouted or open?): net16802
+   FAIL  lvs          9 of 10 items passed
+         fail opens: 1 opens: net16802 is in 2 pieces, the smallest with bus_balance_015542/A (1604.16, 28.35)
+
+The net is the output of the first chain step, so the bus clock tree was
+cut in the layout. The tune stage inserted its chain steps before it
+started incremental global routing, which routes only the nets that change
+after it starts (why the other step's net was routed was not looked into).
+The detailed router reported no violation, since a net without guides is no
+violation to it. Run 11 had no chain step, so it did not show. The
+incremental routing now starts ahead of the first edit, and the stage stops
+if any net of two pins or more has no wire after detailed routing. Every
+other check of the release run passed, among them ``electrical`` (no pin
+over its limit), ``slack`` (78 of 78), ``drc``, ``rebuilt`` (the committed
+views equal the new ones), ``mutants`` and ``gatesim``; its timing and
+electrical figures hold only with the open net read as an ideal wire.
+
+Run 13: the fixed tune stage
+============================
+
+The fixed tune stage ran again on run 12's trim database and its
+extraction, followed by the final stage and a partial sign-off run
+(``--only routing,parasitics,electrical,slack``). It made the same edits
+as in run 12, its check found no net without a wire, and the four checks
+passed:
+
+.. code-block:: text
+
+   BUS STEP 2: worst pair 0.197 ns, was 0.318 ns
+   TUNE: 68 swaps, 363 nets routed again
+   PASS  electrical   37 of 37 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        78 of 78 items passed
+   PASS  routing      6 of 6 items passed
+   Lead range 0.910 to 0.953 ns
+   Worst crossing -0.173 ns, u_sync_core.q$_DFF_P_/CLK to u_regs/s_axi_rdata[30]$_DFF_PN0_/CLK
+
+The same check, run alone on run 12's tune database, stops with ``TUNE: 1
+nets without a wire: net16802``. ``make clock-report`` now prints the
+failing lines of its reports; on run 12's final database with the R7 fault
+planted by hand it printed ``FAIL u_banks/g_buf\[0\].g_bank\[0\].u_bank/
+u_macro/A_CLK leads by 0.087 ns, outside 0.9 to 1.0 ns`` and exited with an
+error, and on the clean database it passed. DRC, LVS, the other checks and
+a whole release run of the fixed layout were not run.

@@ -34,6 +34,12 @@ No  Run              Commit   Stage       WNS (ns) TNS (ns)  Hold (ns) Overflow 
     pixel register   10232f7  (stopped)   (flow)             (flow)
 10  tap buffers at   25a4d69  sign-off    +0.265   0.000     +0.026    none      0 (drc, router)   779,733
     the SRAM pins
+11  tune stage on    a66cea8  sign-off    +0.265   0.000     +0.032    none      0 (drc, router)   780,110
+    run 10's trim
+12  clean build,     a66cea8, sign-off    +0.265   0.000     +0.032    none      0 (drc), 1 open   780,150
+    release run      6030df3  (release)                                          net (routing)
+13  fixed tune on    (tune    partial     +0.265   0.000     +0.032    none      not run, 0        about 780,000
+    run 12's trim    stage)   sign-off                                           opens
 === ================ ======== =========== ======== ========= ========= ========= ================= =========================
 
 Records
@@ -60,3 +66,6 @@ Records
   10.
 - ``09_final_netlist_bist_latency.rst``: BIST with good and faulty memories
   and the latency and period on the final netlist of run 10.
+- ``10_tune_stage.rst``: the tune stage after the trim stage (driver sizes
+  for slew, the SRAM leads again, the bus clock at the crossings), runs 11
+  and 12, the open net of run 12's release run and its fix, and run 13.

@@ -21,56 +21,67 @@ made by `make layout-picture` from the final GDS.
 
 ## Status
 
-The layout that the current scripts build (run 10 in `runs/index.rst`) is
-**not signed off**. Its whole sign-off run passes every check but one:
-`electrical` fails on 47 SRAM input pins over the macro's slew limit at the
-slow corner (worst 0.879 ns against 0.5952 ns, all on nets that the trim
-stage's parity taps made longer). The own clock report also misses on the
-SRAM clock lead of two macros (0.877 and 0.887 ns against 0.9 to 1.0 ns)
-and on one crossing between the bus and core trees (-0.430 ns against
-0.3 ns). Both stand in `signoff/pending`. Setup and hold are met in every
-mode at every corner, and every other own check passes on run 10, among
-them the new SRAM pin observation check and the BIST simulation with
-faulty memories on the final netlist.
+The layout that the current scripts build is **not signed off**. Run 12
+(`runs/index.rst`) is the layout of commit `a66cea8` built from a clean
+clone. Its release sign-off run (`--release`, judged on commit `6030df3`,
+which changes no flow input) passed every check but four, and all four
+failures trace to one open net: the tune stage inserted the bus clock's
+delay steps before it started incremental routing, so the first step's
+output net (`net16802`, in the `s_axi_aclk` tree) was never routed, which
+`routing`, `parasitics` and `lvs` report. The fourth, `faults`, failed
+because `make clock-report` printed its verdict but not the lines that say
+why, so the R7 fault's expected words did not reach its output. Both are
+fixed in the scripts (`runs/10_tune_stage.rst`): the tune stage now starts
+incremental routing ahead of its first edit and stops on any net without a
+wire, and `make clock-report` prints every failing line. The tune stage
+of the fixed script was run again on run 12's trim database (run 13):
+sign-off's `routing`, `parasitics`, `electrical` and `slack` passed on it
+(78 of 78 timing items, setup +0.265 ns, hold +0.032 ns), and the clock
+report passed (leads 0.910 to 0.953 ns, worst crossing -0.173 ns), but no
+whole sign-off run of the fixed layout has been made. The four checks
+stand in `signoff/pending`.
 
-Run 10 carries the changes made after run 8: scan observation of the SRAM
-input pins (design review C4, with its own review O1 to O4), the pixel
-port registered at the boundary, the scan-shift reset hold timed by the
-flow, diodes at far SRAM inputs, and the outline held at the frozen
-2172.00 x 1228.50 um. The last layout that ended in **SIGNOFF PASS** is run
-8 (scripts of commit `f45570b`, rebuilt from a clean checkout of `214f7d8`),
-which has none of these changes. The figures below are of run 10 unless the
-run column says otherwise.
+Run 12 closes the classes that failed run 10: no pin over its slew or load
+limit at any corner (run 10: 47 pins, worst 0.879 ns against 0.5952 ns),
+every SRAM clock lead within 0.9 to 1.0 ns, and the bus and core trees
+within 0.18 ns at every crossing (run 10: 0.43 ns), by the tune stage that
+follows the trim stage on its own extraction. Setup and hold are met in
+every mode at every corner, and every own check passes on run 12. Its
+timing and electrical figures read the open net as an ideal wire. The last
+layout that ended in **SIGNOFF PASS** is run 8 (commit `f45570b`), which
+has neither the SRAM pin observation nor the registered pixel port. The
+figures below are of run 12 unless the run column says otherwise.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Tile period (back to back) | at most 20,480 cycles | 18,867 cycles | bench `test=back2back`, RTL and final netlist, run 10 | met |
-| Latency, last pixel to record | at most 19,500, one constant | 18,960 in every record of every run | bench, RTL and final netlist (sign-off `gatesim`), run 10 | met |
-| Setup, every mode, slow corner | no negative slack | +0.265 ns (func, capture, BIST), +22.2 ns (shift) | sign-off, extracted, run 10 | met |
-| Hold, every mode, slow and fast | no negative slack | +0.026 ns (every mode at fast, `px_data[18]` to the pixel port register) | sign-off, extracted, run 10 | met |
-| Port budgets | px 2.9 ns, res 3.65 ns, AXI 6.6 ns | in the SDC of every mode | sign-off `sdc`, `clocks`, run 10 | met |
-| Slew, load, fanout | Liberty and SDC limits | 47 SRAM input pins over 0.5952 ns at slow, worst 0.879 ns (`A_DIN[2]` of `g_buf[2].g_bank[2]`); loads and fanout within limits | sign-off `electrical`, run 10 | **not met** |
-| SRAM clock lead | 0.9 to 1.0 ns at the slow corner, every macro | 0.877 to 0.945 ns (0.425 to 0.457 ns at fast) | `make clock-report`, run 10 | **not met** (two macros) |
-| Bus and core trees at the crossings | within 0.3 ns | -0.430 ns (slow), -0.243 ns (fast), `u_sync_core.q` to `u_regs` | `make clock-report`, run 10 | **not met** |
-| Static IR drop | at most 2% per rail at 1.25 x full load (1.6% at full load) | 0.63% (7.51 mV VDD, 7.16 mV VSS); map in `doc/ir_map.png` | sign-off `ir`, run 10 | met |
-| Idle power | at most 15% of full load (standard cells) | 8.7% (3.78 of 43.42 mW) | `make load-power`, typical corner, run 10 | met |
-| Half-load power | at most 60% of full load | 55.0% (23.90 of 43.42 mW) | `make load-power`, run 10 | met |
-| Flops behind clock gates | at least 90% | 96.4% (4,687 of 4,860) | `make gating-share`, run 10 | met |
-| SRAM enable only with read or write | no enable without access over the sustained run | 0 of 717,696 macro clock edges | `make sram-enables`, final netlist, run 10 | met |
-| DRC, LVS, antenna, routing | no marker | clean (0 router violations, 0 DRC markers, LVS match) | sign-off, run 10 | met |
-| Strict antenna reading | ratio 200, up to 220 may stand | two gates at 200.9, none at an SRAM pin (run 8: 224.1 at an SRAM pin) | `make antenna-strict`, run 10 | met |
-| SRAM input pins seen by scan | every driven pin net observed | a tap on each of the 55 tapped pin nets of every macro; nine planted faults seen | `make sram-observe`, final netlist, run 10 | met |
-| BIST on the final netlist | passes on good memories, reports faults | good in four orders; faults in one macro of each buffer reported with map bit and first address; 7,703 to 7,707 cycles | `make bist-sim`, run 10 (runs/09) | met |
-| Scan shift through every chain | nine chains shift | 582 x 7, 580, 206 flops; pass; no macro clock edge in shift | `make scan-sim`, final netlist, run 10 | met |
-| Four-state reset | no control output unknown after reset | pass, RTL and final netlist | `make reset-sim`, run 10 | met |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no TopMetal2 in the block | `make check-topmetal2`, run 10 | met |
-| Utilization | 52% sets the outline | 54.5% routed, die held at 2172.00 x 1228.50 um | final stage, run 10 | see the specification, RTL freeze |
+| Tile period (back to back) | at most 20,480 cycles | 18,867 cycles | bench `test=back2back`, RTL and final netlist, run 12 | met |
+| Latency, last pixel to record | at most 19,500, one constant | 18,960 in every record of every run | bench, RTL and final netlist (sign-off `gatesim`), run 12 | met |
+| Setup, every mode, slow corner | no negative slack | +0.265 ns (func, capture, BIST), +23.4 ns (shift) | sign-off, extracted, run 12 (open net read as ideal) | met |
+| Hold, every mode, slow and fast | no negative slack | +0.032 ns (every mode at fast, `u_banks/g_buf[0].return_q[5]` to a scan input of `u_fft`) | sign-off, extracted, run 12 (open net read as ideal) | met |
+| Port budgets | px 2.9 ns, res 3.65 ns, AXI 6.6 ns | in the SDC of every mode | sign-off `sdc`, `clocks`, run 12 | met |
+| Slew, load, fanout | Liberty and SDC limits | no pin over; worst SRAM input 0.520 ns of 0.5952 ns at slow (`A_BIST_ADDR[1]` of `g_buf[1].g_bank[3]`), worst `A_DOUT` load 61.57 fF of 64 fF (run 10: 47 pins over, worst 0.879 ns) | sign-off `electrical`, run 12 | met |
+| SRAM clock lead | 0.9 to 1.0 ns at the slow corner, every macro | 0.911 to 0.946 ns (0.436 to 0.457 ns at fast) | `make clock-report`, run 12 | met |
+| Bus and core trees at the crossings | within 0.3 ns | -0.176 ns (slow), -0.136 ns (fast), `u_sync_core.q` to `u_regs` (run 10: -0.430 ns) | `make clock-report`, run 12 | met |
+| Static IR drop | at most 2% per rail at 1.25 x full load (1.6% at full load) | 0.63% (7.51 mV VDD, 7.16 mV VSS); map in `doc/ir_map.png` | sign-off `ir`, run 12 | met |
+| Idle power | at most 15% of full load (standard cells) | 8.7% (3.79 of 43.43 mW) | `make load-power`, typical corner, run 12 | met |
+| Half-load power | at most 60% of full load | 55.0% (23.91 of 43.43 mW) | `make load-power`, run 12 | met |
+| Flops behind clock gates | at least 90% | 96.4% (4,687 of 4,860) | `make gating-share`, run 12 | met |
+| SRAM enable only with read or write | no enable without access over the sustained run | 0 of 717,696 macro clock edges | `make sram-enables`, final netlist, run 12 | met |
+| DRC, LVS, antenna, routing | no marker | DRC clean and antenna clean; one open net (`net16802`, the bus clock's first delay step) fails `routing` and `lvs` (run 10: clean) | sign-off, run 12 | **not met** |
+| Strict antenna reading | ratio 200, up to 220 may stand | two gates at 200.9, none at an SRAM pin (run 8: 224.1 at an SRAM pin) | `make antenna-strict`, run 12 | met |
+| SRAM input pins seen by scan | every driven pin net observed | a tap on each of the 55 tapped pin nets of every macro; nine planted faults seen | `make sram-observe`, final netlist, run 12 | met |
+| BIST on the final netlist | passes on good memories, reports faults | good in four orders; faults in one macro of each buffer reported with map bit and first address; 7,703 to 7,707 cycles | `make bist-sim`, run 12 (run 10 in runs/09) | met |
+| Scan shift through every chain | nine chains shift | 582 x 7, 580, 206 flops; pass; no macro clock edge in shift | `make scan-sim`, final netlist, run 12 | met |
+| Four-state reset | no control output unknown after reset | pass, RTL and final netlist | `make reset-sim`, run 12 | met |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no TopMetal2 in the block | `make check-topmetal2`, run 12 | met |
+| Utilization | 52% sets the outline | 54% routed (final stage report), die held at 2172.00 x 1228.50 um | final stage, run 12 | see the specification, RTL freeze |
 | Cells | about 32,000 planned | 40,723 logic cells and 43,102 with synthesis buffers (specification, Size) | synthesis, run 9 | see the specification |
-| Coverage, mutants, gate-level bench, equivalence, crossings | sign-off checks | pass | sign-off, run 10 | met |
-| Hand-off views | LEF and Liberty per corner equal to the layout | committed in `views/` from run 10 | sign-off `rebuilt`, `make views`, run 10 | met |
+| Coverage, mutants, gate-level bench, equivalence, crossings | sign-off checks | pass | sign-off, run 12 | met |
+| Project faults (R1, R3, R7, C4) | each turns a passing item into a failing one | R1, R3 and C4 caught; R7 failed the clock report but its expected words were not in the command's output (fixed in `make clock-report`, seen by hand) | sign-off `faults` with `--release`, run 12 | **not met** |
+| Hand-off views | LEF and Liberty per corner equal to the layout | committed in `views/` from run 12 and equal to the release run's | sign-off `rebuilt`, `make views`, run 12 | met |
 
 Power at full load is 47.0 mW at the typical corner (sign-off `power`,
-workload `test=workload`, run 10), about 3.9 mW of it in the macros
+workload `test=workload`, run 12), about 3.9 mW of it in the macros
 (`make load-power`); the macro part rests on the SRAM's typical-only
 Liberty model and is an estimate.
 
@@ -116,16 +127,18 @@ runs the whole sign-off command, which compares the committed views in
 `antenna-strict`, `power-checks`) and the IR drop map (`ir-map`). It fails
 if any of them fails. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`
 after a change that moves the figures, and `SIGNOFF_FLAGS=--release`
-applies the release bars. After a layout change, `make views-commit`
+applies the release bars; the sign-off command takes the two flags only in
+separate runs. After a layout change, `make views-commit`
 copies the new LEF and Liberty views into `views/`. `make pin-table
 SIGNOFF_RUN=N` regenerates `doc/pin_table.rst`, the pin and supply tap
 tables of the integration notes, from the committed LEF and the sign-off
 run's IR outputs. Each own check has a companion that shows it failing on
 damaged input (`scan-bad`, `reset-bad`, `bist-bad`, `sram-observe-bad`,
-`views-cases`, `clock-report-cases`). In run 9 the layout stages took
-about 2.3 hours on eight threads (39 minutes of it in detailed routing, 33
-in the trim stage, 18 in the ECO stage), and the views, the sign-off run
-and the own checks about 75 minutes. Stages follow the content of their
+`views-cases`, `clock-report-cases`). In run 12 the layout stages took
+about 2.8 hours on eight threads beside other runs (43 minutes of it in
+detailed routing, 41 in the trim stage, 28 in the tune stage, 23 in the ECO
+stage), `make views` 8 minutes, the sign-off run about 40 minutes and the
+own checks about 30. Stages follow the content of their
 scripts, not their dates.
 
 ## Layout of the repository
@@ -146,30 +159,33 @@ scripts, not their dates.
 
 ## Open items
 
-The items below are open or are weaknesses; the misses of run 10 stand in
-`signoff/pending`.
+The items below are open or are weaknesses; the sign-off misses of run 12
+stand in `signoff/pending`.
 
-- Run 10 fails sign-off's `electrical` check on 47 SRAM input pins (worst
-  0.879 ns against 0.5952 ns at the slow corner) and the own clock report
-  on two SRAM leads (0.877 and 0.887 ns) and one tree crossing (-0.430 ns).
-  The trim stage moves the parity taps onto the pin nets and then routes
-  2,663 nets again, and the pins are judged before that routing. The fix
-  planned is to keep the taps on the pin nets from global routing on, so
-  that the router and the ECO and trim stages see them, and to judge the
-  pins again after the trim stage's routing. The crossing miss is on the
-  clock of the core reset synchronizer's output flop and was not looked
-  into.
-- The layout of run 10 was built from a clean clone of commit `45a71b2`
-  with later scripts taken in before the stages that they change (trim
-  and final from `25a4d69`); its placement ran without the port-name
-  renaming of `10232f7`, which the final stage applied instead. `make
-  signoff` has not yet been run from a clean checkout of the final commit;
-  that run is also the release run and will rebuild the layout from the
-  committed scripts. A clean build would differ from run 10 from the
-  placement stage on.
-- The integration notes (`doc/integration.rst`) and their pin and tap
-  tables carry the figures of run 8; they are to be renewed from the
-  release run.
+- No layout of the current scripts has ended in SIGNOFF PASS, and release
+  1.0 is not made. Run 12's release sign-off run failed `routing`,
+  `parasitics` and `lvs` on one open net of the bus clock's delay chain,
+  which the tune stage inserted before it started incremental routing, and
+  `faults` on the R7 entry, whose expected words `make clock-report` did
+  not print. Both causes are fixed in the scripts (the tune stage's
+  routing order and its check for nets without a wire, seen to fail on run
+  12's database; the clock report's failing lines, seen for R7 by hand).
+  The tune stage of the fixed script, run again on run 12's trim database
+  (run 13), is recorded in `runs/10_tune_stage.rst`; a clean-checkout
+  `make signoff` and the release run with `--release`, followed by a
+  separate run with `--record` (the two flags can't be combined), are
+  still to be made. `runs/signoff.csv` still holds run 10's figures, which
+  run 12's differ from by less than 2% (`record` passed).
+- The layout takes 2.8 hours from synthesis to GDS on eight threads and
+  the sign-off run about 40 minutes, so the release needs a session of its
+  own.
+- The integration notes (`doc/integration.rst`) carry the figures of run
+  12, whose sign-off failed only on the open net; the pin and tap tables
+  are regenerated from its LEF and IR outputs (`make pin-table
+  SIGNOFF_RUN=12`). Power in memory BIST has not been measured.
+- The tune stage reads a worst `A_DOUT` load of 61.57 fF at sign-off (64 fF)
+  on a pin that it judged under 57.6 fF before its own rerouting; the rise
+  was not looked into.
 - The ECO stage's trim buffers move a macro by 0.10 to 0.12 ns, not the
   0.08 ns it assumes, and the trim stage corrects the overshoot by sizing.
   The own clock report is the judge of the lead at each macro.
