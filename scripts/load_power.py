@@ -1,5 +1,5 @@
 # =============================================================================
-# load_power.py    activity files and power ratios of three loads
+# load_power.py    activity files and power ratios of three loads and BIST
 # =============================================================================
 
 import argparse
@@ -9,6 +9,7 @@ from pathlib import Path
 
 IDLE_MAX = 0.15
 HALF_MAX = 0.60
+BIST_MAX = 1.00
 ANNOTATED_MIN_PCT = 95.0
 PIN = re.compile(r"^[A-Z][A-Z0-9_]*(\[\d+\])?$")
 SAIF_ENTRY = re.compile(r"^\s*\((\S+) \(T0 (\d+)\) \(T1 (\d+)\)(?: \(\w\w \d+\))* \(TC (\d+)\)\)\s*$")
@@ -119,8 +120,8 @@ def read_power(report):
             "parasitics": parasitics.group(1).strip()}
 
 
-def report_ratios(full, idle, half):
-    loads = [("workload", full), ("idle", idle), ("halfload", half)]
+def report_ratios(full, idle, half, bist):
+    loads = [("workload", full), ("idle", idle), ("halfload", half), ("bist", bist)]
     powers = {name: read_power(report) for name, report in loads}
     print(f"{'run':<10} {'total mW':>10} {'SRAM mW':>10} {'cells mW':>10} {'annotated':>10}  parasitics")
     for name, report in loads:
@@ -134,11 +135,15 @@ def report_ratios(full, idle, half):
         fail("standard-cell power of the workload run is not positive")
     idle_ratio = powers["idle"]["cells"] / full_cells
     half_ratio = powers["halfload"]["cells"] / full_cells
+    # BIST is judged on the whole block, macros included, since the
+    # specification holds its supply current within the full-load case.
+    bist_ratio = powers["bist"]["total"] / powers["workload"]["total"]
     for name, power in powers.items():
         print(f"FIGURE power_{name}_mw {1e3 * power['total']:.3f}")
         print(f"FIGURE power_{name}_cells_mw {1e3 * power['cells']:.3f}")
     print(f"FIGURE power_idle_ratio {idle_ratio:.4f}")
     print(f"FIGURE power_halfload_ratio {half_ratio:.4f}")
+    print(f"FIGURE power_bist_ratio {bist_ratio:.4f}")
     print()
 
     failed = False
@@ -146,8 +151,31 @@ def report_ratios(full, idle, half):
         verdict = "PASS" if ratio <= limit else "FAIL"
         failed = failed or ratio > limit
         print(f"{verdict} {name} standard-cell power {100 * ratio:.1f}% of full load (at most {100 * limit:.0f}%)")
+    verdict = "PASS" if bist_ratio <= BIST_MAX else "FAIL"
+    failed = failed or bist_ratio > BIST_MAX
+    print(f"{verdict} BIST power, macros included, {100 * bist_ratio:.1f}% of full load (at most {100 * BIST_MAX:.0f}%)")
     if failed:
         sys.exit(1)
+
+
+# -----------------------------------------------------------------------------
+# Damaged copy
+# -----------------------------------------------------------------------------
+
+# A copy of a power report whose Total row is multiplied by a factor, so that
+# a check can be shown to reject a load over its limit.
+def write_scaled(report, factor, output):
+    lines = Path(report).read_text().splitlines()
+    scaled = 0
+    for index, line in enumerate(lines):
+        total = re.match(rf"^Total(\s+)({NUMBER})\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})(.*)$", line)
+        if total:
+            values = " ".join(f"{float(value) * factor:.6e}" for value in total.groups()[1:5])
+            lines[index] = f"Total{total.group(1)}{values}{total.group(6)}"
+            scaled += 1
+    if scaled != 1:
+        fail(f"{report}: {scaled} Total rows, expected one")
+    Path(output).write_text("\n".join(lines) + "\n")
 
 
 # -----------------------------------------------------------------------------
@@ -164,9 +192,16 @@ command = commands.add_parser("ratios")
 command.add_argument("full")
 command.add_argument("idle")
 command.add_argument("half")
+command.add_argument("bist")
+command = commands.add_parser("scaled")
+command.add_argument("report")
+command.add_argument("factor", type=float)
+command.add_argument("output")
 arguments = parser.parse_args()
 
 if arguments.command == "activity":
     write_activity(arguments.saif, arguments.log, arguments.output)
+elif arguments.command == "scaled":
+    write_scaled(arguments.report, arguments.factor, arguments.output)
 else:
-    report_ratios(arguments.full, arguments.idle, arguments.half)
+    report_ratios(arguments.full, arguments.idle, arguments.half, arguments.bist)

@@ -257,8 +257,10 @@ def window(log):
         fail(f"{log}: no BENCH PASS")
     if re.search(r"^BENCH FAIL|^ERROR |%Error|Assertion failed", text, re.M):
         fail(f"{log}: the bench reports an error")
-    start = re.findall(r"^FIGURE load_start_ns ([\d.]+)", text, re.M)
-    end = re.findall(r"^FIGURE load_end_ns ([\d.]+)", text, re.M)
+    # The load runs print their window as bench figures, the BIST run as
+    # WINDOW lines, which the sign-off record does not read.
+    start = re.findall(r"^(?:FIGURE|WINDOW) load_start_ns ([\d.]+)", text, re.M)
+    end = re.findall(r"^(?:FIGURE|WINDOW) load_end_ns ([\d.]+)", text, re.M)
     if len(start) != 1 or len(end) != 1:
         fail(f"{log}: expected one load_start_ns and one load_end_ns")
     if float(end[0]) <= float(start[0]):

@@ -9,6 +9,8 @@ POWER_ODB     ?=
 POWER_SPEF    ?= $(BUILD)/flow/6_final_typ.spef
 POWER_SDC     ?= constraints/toyon_pcr_func.sdc
 POWER_IDLE    ?= idle
+POWER_FULL    ?= workload
+POWER_BIST    ?= bist_idle
 SIM_THREADS   ?= 4
 FLOW_HOME     ?= /opt/orfs/flow
 OPENROAD      ?= openroad
@@ -27,7 +29,7 @@ POWER_SIM   := $(POWER_BUILD)/sim
 POWER_RUNS  := $(POWER_BUILD)/runs
 POWER_BENCH := $(POWER_SIM)/obj/bench
 
-.PHONY: gating-share sram-enables load-power power-checks
+.PHONY: gating-share sram-enables load-power load-power-bad power-checks
 .SECONDARY:
 
 power-checks: gating-share sram-enables load-power
@@ -110,10 +112,22 @@ $(POWER_BUILD)/power/%.rpt: $(POWER_BUILD)/power/%.tcl scripts/load_power.tcl $(
 	  $(POWER_TOOL) scripts/load_power.tcl > $@.tmp 2>&1 || (tail -20 $@.tmp; exit 1)
 	mv $@.tmp $@
 
-POWER_REPORTS := $(foreach run,workload $(POWER_IDLE) halfload,$(POWER_BUILD)/power/$(run).rpt)
+POWER_REPORTS := $(foreach run,$(POWER_FULL) $(POWER_IDLE) halfload $(POWER_BIST),$(POWER_BUILD)/power/$(run).rpt)
 
 load-power: $(POWER_REPORTS)
 	$(PYTHON) scripts/load_power.py ratios $(POWER_REPORTS) | tee $(POWER_BUILD)/load_power.log; exit $${PIPESTATUS[0]}
+
+# The BIST report with its total tripled must fail the BIST verdict alone.
+load-power-bad: $(POWER_REPORTS)
+	mkdir -p $(FAULT_BUILD)
+	$(PYTHON) scripts/load_power.py scaled $(POWER_BUILD)/power/$(POWER_BIST).rpt 3 $(FAULT_BUILD)/bist_tripled.rpt
+	status=0; $(PYTHON) scripts/load_power.py ratios $(filter-out %/$(POWER_BIST).rpt,$(POWER_REPORTS)) \
+	  $(FAULT_BUILD)/bist_tripled.rpt > $(FAULT_BUILD)/load_power_bad.log || status=$$?; \
+	grep '^PASS\|^FAIL' $(FAULT_BUILD)/load_power_bad.log; \
+	if [ $$status -ne 1 ] || [ "$$(grep -c '^FAIL' $(FAULT_BUILD)/load_power_bad.log)" != 1 ] || \
+	   ! grep -q '^FAIL BIST power' $(FAULT_BUILD)/load_power_bad.log; then \
+	  echo "load-power-bad: the tripled BIST report was not rejected alone"; exit 1; fi; \
+	echo "load-power-bad: the tripled BIST report is rejected"
 
 # -----------------------------------------------------------------------------
 # Faulty inputs
@@ -122,7 +136,8 @@ load-power: $(POWER_REPORTS)
 # Copies of a good netlist that each check must reject: every clock gate
 # replaced by a buffer, and one macro's A_MEN tied high. The load power check
 # must likewise reject POWER_IDLE=workload, which takes the idle figure from
-# the full-load run.
+# the full-load run, and POWER_FULL=idle, against which BIST is over full
+# load.
 FAULT_SOURCE ?= $(BUILD)/flow/6_final.v
 FAULT_BUILD  := $(BUILD)/powercheck/faults
 

@@ -1746,6 +1746,8 @@ module toyon_pcr_tb;
     // by register, address complement order
     write_register(ADDR_CTRL, CTRL_IRQ_BIST | (32'h1 << 4));
     request_bist_by_register(requested);
+    // load window of the BIST power figure; not a bench figure of the record
+    $display("WINDOW load_start_ns %0.3f", $realtime);
     wait_cycles(64);
     check_register(ADDR_STATUS, STATUS_BIST_BUSY, STATUS_BIST_BUSY | STATUS_BIST_DONE | STATUS_CORE_RESET,
                    "STATUS during BIST");
@@ -1753,6 +1755,7 @@ module toyon_pcr_tb;
       fail("px_ready high during BIST");
     axi_write(ADDR_CMD, 32'h1, 4'h1, response);
     wait_bist_done(requested, requested, "BIST by register");
+    $display("WINDOW load_end_ns %0.3f", $realtime);
     wait_cycles(200);
     if (bist_rises != 1 || bist_done !== 1'b1)
       fail("CMD during BIST started a second BIST");
