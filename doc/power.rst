@@ -43,8 +43,9 @@ The checks and their make targets are listed below.
 +------------------+-----------------------------------------------+----------------------------+
 | ``load-power``   | power of ``+test=workload``, ``+test=idle``   | idle above 15% or half     |
 |                  | and ``+test=halfload`` over their load        | load above 60% of the      |
-|                  | windows                                       | workload's standard-cell   |
-|                  |                                               | power                      |
+|                  | windows, and of ``+test=bist_idle`` over its  | workload's standard-cell   |
+|                  | first BIST                                    | power, or BIST above the   |
+|                  |                                               | workload's total power     |
 +------------------+-----------------------------------------------+----------------------------+
 
 Every check also fails when an input is missing, the bench does not pass,
@@ -58,12 +59,21 @@ Full load is the ``workload`` run, one tile pair at the start of every
 tile pair in two slots. Idle is the ``idle`` run, 4,096 cycles with no tile
 and no bus access.
 
+BIST is the first test of the ``bist_idle`` run, from its request by
+register to ``bist_done`` (about 7,700 cycles), with the four macros of
+one buffer active in every cycle. The specification holds the test current
+within the full-load case, so BIST is judged on the whole block's power,
+macros included, against the workload's. The bench prints the window of
+this run as ``WINDOW`` lines, which the sign-off record does not read.
+``make load-power-bad`` triples the total of the BIST report and must see
+the BIST verdict fail alone.
+
 Results
 =======
 
 The table below gives the figures on the final netlist with the typical
 SPEF of the flow's extraction (``build/flow/6_final_typ.spef``), from the
-layout of run 10 in ``runs/index.rst`` (scripts of commit ``25a4d69``). The
+layout of run 14 in ``runs/index.rst``, release 1.0. The
 SRAM power rests on the typical Liberty model of the macro, so the totals
 are estimates there.
 
@@ -77,9 +87,12 @@ are estimates there.
 +-------------------------------+-----------------+----------------+
 | Full load, total / cells      |                 | 47.4 / 43.4 mW |
 +-------------------------------+-----------------+----------------+
-| Idle, cells                   | at most 15%     | 3.78 mW, 8.7%  |
+| Idle, cells                   | at most 15%     | 3.79 mW, 8.7%  |
 +-------------------------------+-----------------+----------------+
 | Half load, cells              | at most 60%     | 23.9 mW, 55.0% |
++-------------------------------+-----------------+----------------+
+| BIST, total / SRAM            | at most full    | 30.3 / 6.4 mW, |
+|                               | load, total     | 63.9%          |
 +-------------------------------+-----------------+----------------+
 
 Of the 4,860 flip-flops, 4,479 lie behind the block gate and a unit gate,
@@ -100,10 +113,10 @@ flip-flops behind a gate, 41.5 mW of cells at full load, 8.8% idle and
 Static IR drop
 ==============
 
-Sign-off's static analysis of run 12 (full load, typical corner, the ten
+Sign-off's static analysis of run 14 (full load, typical corner, the ten
 TopMetal1 taps on the north edge as sources) gives a worst drop of 7.51 mV
 (0.626%) on VDD and 7.16 mV (0.596%) on VSS, against 1.6% at full load, as
-in run 10. The map below is of run 12.
+in runs 10 and 12. The map below is of run 14.
 ``make ir-map`` draws the worst drop of each 8 x 8 um tile from the run's
 node voltages into a picture (``scripts/ir_map.py``); the committed one is
 ``doc/ir_map.png``, VDD above and VSS below, on one scale from no drop (dark

@@ -9,9 +9,11 @@ Runs
 
 The table lists every run that reached a stage worth recording. Timing is
 at the slow corner (1.08 V, 125 C) in mode func with 5% OCV and 3% setup
-uncertainty, ideal clocks before the tree. Runs 5 to 8 and 10 are whole
-sign-off runs with extracted parasitics; their hold figure is the worst
-over every mode and corner. Run 8 is the first to end in SIGNOFF PASS. Run
+uncertainty, ideal clocks before the tree. Runs 5 to 8, 10 to 12 and 14
+are whole sign-off runs with extracted parasitics; their hold figure is the
+worst over every mode and corner. Run 8 is the first to end in SIGNOFF
+PASS, and run 14, the layout of release 1.0, the first with the release
+bars. Run
 9's sign-off run was stopped once its one failing check was understood, so
 its figures are the flow's own extraction; run 10 is run 9's trim and final
 stages again with the commit shown. Area is the standard-cell area
@@ -38,8 +40,10 @@ No  Run              Commit   Stage       WNS (ns) TNS (ns)  Hold (ns) Overflow 
     run 10's trim
 12  clean build,     a66cea8, sign-off    +0.265   0.000     +0.032    none      0 (drc), 1 open   780,150
     release run      6030df3  (release)                                          net (routing)
-13  fixed tune on    (tune    partial     +0.265   0.000     +0.032    none      not run, 0        about 780,000
-    run 12's trim    stage)   sign-off                                           opens
+13  fixed tune on    (tune    partial     +0.265   0.000     +0.032    none      0 (drc, router)   780,143
+    run 12's trim    stage)   sign-off
+14  release 1.0,     fd500c4, sign-off    +0.265   0.000     +0.032    none      0 (drc, router)   780,143
+    clean build      1c7b31a  (release)
 === ================ ======== =========== ======== ========= ========= ========= ================= =========================
 
 Records
@@ -69,3 +73,6 @@ Records
 - ``10_tune_stage.rst``: the tune stage after the trim stage (driver sizes
   for slew, the SRAM leads again, the bus clock at the crossings), runs 11
   and 12, the open net of run 12's release run and its fix, and run 13.
+- ``11_release.rst``: run 14, the clean build and the release sign-off run
+  of release 1.0, BIST and latency on its final netlist, BIST power, and
+  the ``A_DOUT`` load of the tune stage.
