@@ -50,6 +50,7 @@
   "bench": {
     "top": "toyon_pcr_tb",
     "files": [
+      "tb/models/sram_fault_reference.sv",
       "tb/toyon_pcr_tb.sv"
     ],
     "inc": [],
@@ -69,7 +70,7 @@
       "+test=reset_both +seed=7",
       "+test=regs +phase=1 +seed=8",
       "+test=bist_idle +seed=9",
-      "+test=bist_busy +phase=1 +seed=10"
+      "+test=bist_busy +phase=1 +seed=10 +sram_fault=stuck1 +sram_fault_macro=u_macro +sram_fault_word=90 +sram_fault_bit=17 +sram_fault_port=bist"
     ]
   },
   "spec": "doc/specification.rst",

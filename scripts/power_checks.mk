@@ -59,15 +59,18 @@ $(POWER_SIM)/probe.sv: $(POWER_NETLIST) scripts/netlist_sim.py
 	mkdir -p $(POWER_SIM)
 	$(PYTHON) scripts/netlist_sim.py probe $< $@
 
-# The SRAM model is taken in its FUNCTIONAL form, without timing checks.
-$(POWER_BENCH): $(POWER_NETLIST) $(POWER_SIM)/cells.v $(POWER_SIM)/probe.sv tb/toyon_pcr_tb.sv
+POWER_TB := tb/models/sram_fault_reference.sv tb/toyon_pcr_tb.sv
+
+# The SRAM model is taken in its FUNCTIONAL form, without timing checks. It
+# plants no faults, so bist_busy, whose result depends on them, is not run here.
+$(POWER_BENCH): $(POWER_NETLIST) $(POWER_SIM)/cells.v $(POWER_SIM)/probe.sv $(POWER_TB)
 	rm -rf $(POWER_SIM)/obj
 	verilator --binary --timing --trace-saif --trace-underscore -j $(SIM_THREADS) --timescale 1ns/1ps \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
 	  +define+FUNCTIONAL --Mdir $(POWER_SIM)/obj --top-module toyon_pcr_tb -o bench \
 	  $(POWER_NETLIST) $(POWER_SIM)/cells.v $(POWER_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	  $(POWER_SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist.v $(POWER_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	  tb/toyon_pcr_tb.sv $(POWER_SIM)/probe.sv > $(POWER_SIM)/build.log 2>&1 || (tail -20 $(POWER_SIM)/build.log; exit 1)
+	  $(POWER_TB) $(POWER_SIM)/probe.sv > $(POWER_SIM)/build.log 2>&1 || (tail -20 $(POWER_SIM)/build.log; exit 1)
 
 # A first run gives the bench's verdict and its load window, a second run
 # traces that window alone and ends with it.

@@ -418,6 +418,7 @@ module toyon_pcr_tb;
   int          bist_rises       = 0;
   longint      bist_rise_cycle  = 0;
   bit          bist_done_before = 1'b0;
+  bit          bist_expect_fail = 1'b0;
 
   // core outputs, a quarter period after the falling edge
   always @(negedge clk) begin
@@ -460,8 +461,8 @@ module toyon_pcr_tb;
         bist_rises      = bist_rises + 1;
         bist_rise_cycle = cycle;
       end
-      if (bist_done === 1'b1 && bist_fail !== 1'b0)
-        fail("bist_fail high");
+      if (bist_done === 1'b1 && bist_fail !== bist_expect_fail)
+        fail($sformatf("bist_fail %b, expected %b", bist_fail, bist_expect_fail));
       bist_done_before = (bist_done === 1'b1);
     end
   end
@@ -1066,6 +1067,38 @@ module toyon_pcr_tb;
     check_register(ADDR_BIST_ADDR, 32'h0, 32'h8000_0000, {"BIST_ADDR valid after ", name});
     if (bist_fail !== 1'b0)
       fail({"bist_fail after ", name});
+  endtask
+
+  logic [11:0] bist_expect_map  = '0;
+  logic [31:0] bist_expect_word = '0;
+
+  // March C- outcome of the planted fault, from the reference package
+  task automatic expect_bist(input int order);
+    bit          fail_flag;
+    logic [11:0] map;
+    int          address;
+    int          bank;
+    int          element;
+    bit          tie;
+
+    sram_fault_reference::read_plusargs();
+    sram_fault_reference::expected(order, fail_flag, map, address, bank, element, tie);
+    bist_expect_fail = fail_flag;
+    bist_expect_map  = map;
+    bist_expect_word = sram_fault_reference::address_word(fail_flag, bank, address);
+    note($sformatf("fault %s, order %0d: expected BIST_FAIL %b BIST_MAP %03h BIST_ADDR %08h",
+                   sram_fault_reference::describe(), order, bist_expect_fail, bist_expect_map,
+                   bist_expect_word));
+  endtask
+
+  task automatic check_bist_result(input string name, input logic [31:0] status_mask);
+    logic [31:0] status;
+    status = STATUS_BIST_DONE | (bist_expect_fail ? STATUS_BIST_FAIL : 32'h0);
+    check_register(ADDR_STATUS, status, status_mask, {"STATUS after ", name});
+    check_register(ADDR_BIST_MAP, {20'd0, bist_expect_map}, 32'hFFFF_FFFF, {"BIST_MAP after ", name});
+    check_register(ADDR_BIST_ADDR, bist_expect_word, 32'hFFFF_FFFF, {"BIST_ADDR after ", name});
+    if (bist_fail !== bist_expect_fail)
+      fail($sformatf("bist_fail %b after %s, expected %b", bist_fail, name, bist_expect_fail));
   endtask
 
   task automatic request_bist_by_register(output longint requested);
@@ -1796,13 +1829,21 @@ module toyon_pcr_tb;
   // Run: bist_busy
   // ===========================================================================
 
+  // Every macro carries a fault that only its BIST port sees, so the pairs
+  // meet good memories while each BIST must report the fault in all twelve.
+  localparam int BIST_BUSY_ORDER = 1;
+
   task automatic run_bist_busy();
     longint requested;
 
     start_run();
     bus_jitter = 1;
     read_latency();
-    write_register(ADDR_CTRL, 32'h1 << 4);
+    expect_bist(BIST_BUSY_ORDER);
+    if (bist_expect_map !== 12'hFFF)
+      fail($sformatf("bist_busy needs a fault in every bank, the planted one gives BIST_MAP %03h",
+                     bist_expect_map));
+    write_register(ADDR_CTRL, 32'(BIST_BUSY_ORDER) << 4);
 
     // request while a pair is half received; the next pair waits for BIST
     fork
@@ -1817,6 +1858,7 @@ module toyon_pcr_tb;
         while (records_seen < 1)
           wait_cycles(1);
         wait_bist_done(requested, last_record_cycle, "BIST during input");
+        check_bist_result("BIST during input", STATUS_BIST_BUSY | STATUS_BIST_DONE | STATUS_BIST_FAIL);
       end
     join
     if (pair_start_cycle < bist_rise_cycle)
@@ -1843,7 +1885,7 @@ module toyon_pcr_tb;
     if (pair_start_cycle < bist_rise_cycle)
       fail($sformatf("short pair entered at cycle %0d, before BIST was done", pair_start_cycle));
     wait_cycles(32);
-    check_bist_clean("BIST during processing");
+    check_bist_result("BIST during processing", STATUS_MASK);
     check_counters("at end");
     finish_run();
   endtask

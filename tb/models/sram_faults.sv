@@ -47,8 +47,10 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
   int    victim_bit      = 0;
   int    other_word      = 0;
   int    other_bit       = 0;
+  bit    bist_port_only  = 1'b0;
   string kind_text       = "";
   string macro_text      = "";
+  string port_text       = "";
   string path            = "";
 
   function automatic bit contains(input string text, input string part);
@@ -65,6 +67,8 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
   // Plusargs: +sram_fault=KIND +sram_fault_macro=PART +sram_fault_word=N
   // +sram_fault_bit=N, and for alias and coupling faults +sram_fault_other=N
   // (+sram_fault_other_bit=N). PART is matched against this instance's path.
+  // +sram_fault_port=bist confines the fault to accesses with A_BIST_EN high,
+  // so functional traffic sees a good memory. The default is both ports.
   initial begin
     path = $sformatf("%m");
     if ($value$plusargs("sram_fault=%s", kind_text) &&
@@ -74,6 +78,12 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
       void'($value$plusargs("sram_fault_bit=%d", victim_bit));
       void'($value$plusargs("sram_fault_other=%d", other_word));
       void'($value$plusargs("sram_fault_other_bit=%d", other_bit));
+      if ($value$plusargs("sram_fault_port=%s", port_text)) begin
+        if (port_text == "bist")
+          bist_port_only = 1'b1;
+        else if (port_text != "both")
+          $fatal(1, "SRAM FAULT unknown port %s", port_text);
+      end
       // An if chain is used because Icarus miscompiles a case on strings.
       if (kind_text == "stuck0") begin
         kind        = STUCK;
@@ -100,12 +110,15 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
           !in_range(other_word, 256) || !in_range(other_bit, 32))
         $fatal(1, "SRAM FAULT word or bit out of range in %s", path);
       if (kind == ALIAS)
-        $display("SRAM FAULT alias in %s: word %0d reaches word %0d", path, victim_word, other_word);
+        $display("SRAM FAULT alias in %s: word %0d reaches word %0d%s", path, victim_word, other_word,
+                 bist_port_only ? ", BIST port only" : "");
       else if (kind == COUPLE_RISE || kind == COUPLE_FALL)
-        $display("SRAM FAULT %s in %s: word %0d bit %0d follows word %0d bit %0d",
-                 kind_text, path, victim_word, victim_bit, other_word, other_bit);
+        $display("SRAM FAULT %s in %s: word %0d bit %0d follows word %0d bit %0d%s",
+                 kind_text, path, victim_word, victim_bit, other_word, other_bit,
+                 bist_port_only ? ", BIST port only" : "");
       else
-        $display("SRAM FAULT %s in %s: word %0d bit %0d", kind_text, path, victim_word, victim_bit);
+        $display("SRAM FAULT %s in %s: word %0d bit %0d%s", kind_text, path, victim_word, victim_bit,
+                 bist_port_only ? ", BIST port only" : "");
     end
   end
 
@@ -116,7 +129,8 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
   wire [7:0] addr_functional;
   wire [7:0] addr_bist;
 
-  assign addr_functional = (kind == ALIAS && A_ADDR == 8'(victim_word)) ? 8'(other_word) : A_ADDR;
+  assign addr_functional = (kind == ALIAS && !bist_port_only && A_ADDR == 8'(victim_word)) ?
+                           8'(other_word) : A_ADDR;
   assign addr_bist       = (kind == ALIAS && A_BIST_ADDR == 8'(victim_word)) ? 8'(other_word) : A_BIST_ADDR;
 
   // ===========================================================================
@@ -185,6 +199,10 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
                     kind == COUPLE_RISE || kind == COUPLE_FALL;
   wire coupling   = kind == COUPLE_RISE || kind == COUPLE_FALL;
 
+  // A functional access to a fault confined to the BIST port writes and reads
+  // the cell as a good one.
+  wire faulty_port = !bist_port_only || A_BIST_EN === 1'b1;
+
   always @(posedge clock) begin
     logic victim_next;
     logic aggressor_next;
@@ -195,14 +213,14 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
     if (cell_fault && enable === 1'b1 && write === 1'b1) begin
       if (address == 8'(victim_word) && mask[victim_bit]) begin
         victim_next = data_in[victim_bit];
-        if (kind == NO_RISE && victim_known && victim == 1'b0)
+        if (kind == NO_RISE && faulty_port && victim_known && victim == 1'b0)
           victim_next = 1'b0;
-        if (kind == NO_FALL && victim_known && victim == 1'b1)
+        if (kind == NO_FALL && faulty_port && victim_known && victim == 1'b1)
           victim_next = 1'b1;
         victim_known <= 1'b1;
       end
       if (coupling && address == 8'(other_word) && mask[other_bit]) begin
-        if (aggressor_known &&
+        if (faulty_port && aggressor_known &&
             ((kind == COUPLE_RISE && aggressor == 1'b0 && aggressor_next == 1'b1) ||
              (kind == COUPLE_FALL && aggressor == 1'b1 && aggressor_next == 1'b0)))
           victim_next = forced_value;
@@ -215,7 +233,7 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
     victim <= victim_next;
 
     if (enable === 1'b1 && read === 1'b1) begin
-      override       <= cell_fault && address == 8'(victim_word);
+      override       <= cell_fault && faulty_port && address == 8'(victim_word);
       override_value <= victim_next;
     end
   end
