@@ -205,6 +205,46 @@ seen only by sign-off. The rise (6.5 fF) is about the stage's margin of 10%
 (6.4 fF), and the pin stays 4.1 fF under its limit in run 14. It stands as
 a listed weakness.
 
+Mutants after the release
+=========================
+
+The release run's mutant draw caught 26 of 30 over all modules (the bar
+is 26) and 16 of 20 in control logic. Two survivors lay in the BIST
+logic, because every memory of the design's own bench is good:
+
+.. code-block:: text
+
+   22,all,survived  rtl/pcr_sram_bank.sv:171: u_banks.g_buf[1].g_bank[1].u_bank.bist_en_q stuck at 0
+                    in 'bist_en_q & bist_men_q', in the logic of ...u_bank.bist_read_q
+   23,all,survived  rtl/pcr_sram_bank.sv:41: u_banks.g_buf[0].g_bank[3].u_bank.bist_data_q stuck at 1
+
+The SRAM fault model now takes ``+sram_fault_port=bist``, which confines a
+planted fault to accesses with ``A_BIST_EN`` high, and the ``bist_busy``
+run plants a cell stuck at 1 in every macro that way, so its pairs meet
+good memories while each of its two BISTs must report the fault in all
+twelve banks (BIST_FAIL, ``bist_fail``, BIST_MAP and BIST_ADDR against the
+March C- reference). Commit ``81bf997`` holds the change. Sign-off's
+``bench``, ``coverage``, ``mutants`` and ``gatesim`` checks, run alone on
+that commit with run 14's netlists, passed:
+
+.. code-block:: text
+
+   mutants   93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent, 1 set aside)
+   mutants   80 % (at least 70), 16 of 20 caught (1 others proved equivalent)
+   22,all,caught,"test=bist_busy,phase=1,seed=10,sram_fault=stuck1,...
+   23,all,caught,"test=bist_busy,phase=1,seed=10,sram_fault=stuck1,...
+   PASS  gatesim      24 of 24 items passed
+
+Under the mutants, both BISTs of the run read BIST_MAP ``fdf`` (#22) and
+``ff7`` (#23) where ``fff`` is expected. The run fails as it should
+without the fault plusargs (``bist_busy needs a fault in every bank``) and
+with a reference that expects another map. Without
+``+sram_fault_port=bist`` the pairs meet the faulty cell and their records
+go wrong, which is why the fault is confined to the BIST port. The run
+judges one fault kind in one address order. ``make load-power``, whose
+netlist bench now compiles the reference package too, passed on that
+commit with the figures of the release run.
+
 Not checked
 ===========
 

@@ -53,7 +53,7 @@ The figures below are of run 14 unless the run column says otherwise.
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no TopMetal2 in the block | `make check-topmetal2`, run 14 | met |
 | Utilization | 52% sets the outline | 54% routed (sign-off), die held at 2172.00 x 1228.50 um | sign-off, run 14 | see the specification, RTL freeze |
 | Cells | about 32,000 planned | 40,723 logic cells and 43,102 with synthesis buffers (specification, Size) | synthesis, run 9 | see the specification |
-| Coverage, mutants, gate-level bench, equivalence, crossings | sign-off checks | pass (lines 99.3%, branches 97.4%, mutants 26 of 30 and 16 of 20) | sign-off, run 14 | met |
+| Coverage, mutants, gate-level bench, equivalence, crossings | sign-off checks | pass (lines 99.3%, branches 97.4%, mutants 26 of 30 and 16 of 20); with the bench of `81bf997` lines 99.7%, branches 97.7%, mutants 28 of 30 and 16 of 20, gate-level bench 48 of 48 runs | sign-off, run 14; partial sign-off run on `81bf997` | met |
 | Project faults (R1, R3, R7, C4) | each turns a passing item into a failing one | all four caught | sign-off `faults` with `--release`, run 14 | met |
 | Hand-off views | LEF and Liberty per corner equal to the layout | committed in `views/` from run 14 and equal to the release run's | sign-off `rebuilt`, `make views`, run 14 | met |
 
@@ -70,8 +70,10 @@ in no input of the flow. `make signoff SIGNOFF_FLAGS=--release` on that
 clone ended in SIGNOFF PASS (31 checks passed; the lock, frozen-cell and
 hardened-level checks had nothing to judge there, and `signoff lock`
 passed in the working repository) and every own check passed. A separate
-run with `--record` renewed `runs/signoff.csv`. Later commits change
-records and documents only, unless the table of runs says otherwise.
+run with `--record` renewed `runs/signoff.csv`. Commit `314106a` adds
+the records of the release, and `81bf997` a stronger BIST check to the
+testbench's `bist_busy` run (Open items, mutant survivors); neither
+changes an input of the flow.
 
 What is signed off: the function against the bit-accurate model (bench,
 coverage, mutants, equivalence, the RTL against the final netlist and the
@@ -215,23 +217,27 @@ weaknesses of release 1.0.
 - The flow's extraction scaled the fast corner's parasitics to 0.80 of
   nominal up to run 8 (`adjust_rc` applies each factor to the extracted
   values); from run 9 it uses 0.89.
-- Mutant survivors in run 14's sign-off draw (26 of 30 caught over all
-  modules, one proved equivalent and one set aside; 16 of 20 in control
-  logic, one proved equivalent; bars 26 and 14): a bit of the bank address
+- Mutant survivors in the sign-off draw, with the bench of `81bf997`
+  (28 of 30 caught over all modules, one proved equivalent and one set
+  aside; 16 of 20 in control logic, one proved equivalent; bars 26 and
+  14): a bit of the bank address
   mask in `pcr_banks` (the address generator never issues the pattern that
   shows it), the FFT and bank gate-hold terms (the sequencer's enables
   already cover their cycles), the BIST command edge detector (it delays
   BIST by one cycle, which the specification does not fix), `take_short` in
-  `pcr_window`, the idle match of the sequencer's written-pair flag
-  inverted (`pcr_seq.sv`, line 157), and the BIST compare enable of one
-  wrapper and the BIST background data of another, stuck. The written-pair
+  `pcr_window`, and the idle match of the sequencer's written-pair flag
+  inverted (`pcr_seq.sv`, line 157). The written-pair
   mutant keeps the flag set for the first cycle of the forward transform
   and differs only for a pair that ends while the sequencer is busy, which
   `px_ready` never allows (the port accepts a pair only after the previous
   one's peak search has returned the sequencer to idle), so it is
   equivalent at the ports; a simulation of the twelve bench runs and of 24
   million cycles of random traffic gave identical port values on every
-  edge. The two BIST mutants survive because the sign-off draw is judged by
-  the design's own bench, whose memories are all good in every run; the
-  benches with faulty memories (`extra_bench`, `make bist-sim`, the unit
-  bench) were not run against them.
+  edge. In the release run (run 14, 26 of 30) the BIST compare enable of
+  one wrapper and the BIST background data of another, stuck, survived as
+  well, because every memory of the design's own bench was good. The
+  bench's `bist_busy` run now plants a stuck-at-1 cell on the BIST port of
+  all twelve macros (`+sram_fault_port=bist`, so its pairs meet good
+  memories) and checks BIST_FAIL, BIST_MAP and BIST_ADDR after both of its
+  BISTs, which catches both (`runs/11_release.rst`). It checks one fault
+  kind in one address order.
