@@ -8,7 +8,7 @@ ECO_CHANGE ?= tests/cases/eco_trial/change.eco
 ECO_FLOW   := build/eco/$(ECO_NAME)/flow
 ECO_INPUTS := flow/eco_metal.tcl flow/clock_tune.tcl flow/reroute.tcl flow/extract.tcl $(STAGE_INPUTS)
 
-.PHONY: eco-metal eco-trial eco-unmappable
+.PHONY: eco-metal eco-trial eco-unmappable eco-checks
 
 # The GDS rule of flow.mk is made again in a second make with FLOW_BUILD at
 # the variant, so the rules below stand only in the first.
@@ -89,6 +89,68 @@ eco-trial:
 	$(MAKE) -C $(ECO_TREE) synth
 	$(MAKE) -C $(ECO_TREE) eco-metal ECO_NAME=trial ECO_BASE=$(abspath $(ECO_BASE)) \
 	  ECO_CHANGE=tests/cases/eco_trial/change.eco
-	cd $(ECO_TREE) && signoff run signoff/toyon_pcr_eco.toml -D eco=trial -j $(THREADS) --out build/signoff/eco
+	status=0; \
+	(cd $(ECO_TREE) && signoff run signoff/toyon_pcr_eco.toml -D eco=trial -j $(THREADS) --out build/signoff/eco) || status=1; \
+	$(MAKE) --no-print-directory eco-checks ECO_BASE=$(ECO_BASE) || status=1; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
+# Own checks of the trial's result
+# -----------------------------------------------------------------------------
+
+# The project's own checks run in the trial's copy on the ECO's database,
+# netlist, parasitics and GDS, so the patched benches and models serve. The
+# spare check compares the spares with the base's spare stage. The hand-off
+# views and the IR map are the release's and are not made for an ECO. Every
+# check runs before the verdict.
+ECO_RESULT := build/eco/trial/flow
+ECO_CHECKS := build/eco/trial/checks
+ECO_CHECK_VARS = NETLIST=$(ECO_RESULT)/6_final.v SIM_BUILD=$(ECO_CHECKS)/sim \
+  BIST_BUILD=$(ECO_CHECKS)/bist OBSERVE_BUILD=$(ECO_CHECKS)/observe \
+  VIEWS_BUILD=$(ECO_CHECKS)/views VIEWS_ODB=$(ECO_RESULT)/6_final.odb VIEWS_GDS=$(ECO_RESULT)/final.gds \
+  VIEWS_SPEF_slow=$(ECO_RESULT)/6_final.slow.spef VIEWS_SPEF_typ=$(ECO_RESULT)/6_final.typ.spef \
+  VIEWS_SPEF_fast=$(ECO_RESULT)/6_final.fast.spef \
+  POWER_BUILD=$(ECO_CHECKS)/power POWER_NETLIST=$(ECO_RESULT)/6_final.v POWER_SPEF=$(ECO_RESULT)/6_final.typ.spef \
+  SPARE_ODB=$(ECO_RESULT)/6_final.odb SPARE_REFERENCE=$(abspath $(dir $(ECO_BASE)))/2_4_spares.odb \
+  SPARE_BUILD=$(ECO_CHECKS)/spares
+ECO_OWN_CHECKS := spare-check scan-sim eco-scan-bad reset-sim-gate bist-sim sram-observe clock-report \
+                  check-topmetal2 antenna-strict power-checks
+
+eco-checks:
+	@test -d $(ECO_TREE)/$(ECO_RESULT) || { echo "ECO CHECKS: no ECO result in $(ECO_TREE)/$(ECO_RESULT)"; exit 1; }
+	@test -f $(dir $(ECO_BASE))2_4_spares.odb || { echo "ECO CHECKS: no spare stage database beside $(ECO_BASE)"; exit 1; }
+	@status=0; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory -C $(ECO_TREE) $$check $(ECO_CHECK_VARS) || { echo "ECO OWN CHECK FAILED: $$check"; status=1; }; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "ECO OWN CHECKS PASS"; else echo "ECO OWN CHECKS FAIL"; fi; \
+	exit $$status
 
 endif
+
+# -----------------------------------------------------------------------------
+# Taken spare flop left off its chain
+# -----------------------------------------------------------------------------
+
+# Run in the trial's copy: the taken spare flop is bypassed in a copy of the
+# ECO netlist, and the scan trace must then name it as a scan flop on no
+# chain. The trace passes on the ECO netlist itself.
+ECO_SCAN_BAD = $(SIM_BUILD)/eco_bad
+
+.PHONY: eco-scan-bad
+
+eco-scan-bad:
+	mkdir -p $(ECO_SCAN_BAD)
+	$(PYTHON) scripts/scan_chains.py $(NETLIST) --models $(SIM_CELLS) $(SIM_MACRO) \
+	  --json $(ECO_SCAN_BAD)/chains.json > $(ECO_SCAN_BAD)/chains.txt
+	$(PYTHON) tb/scan/break_netlist.py $(NETLIST) $(ECO_SCAN_BAD)/chains.json bypass $(ECO_SCAN_BAD)/scan_bypass.v \
+	  | tee $(ECO_SCAN_BAD)/bypass.log
+	@flop=$$(sed -n 's/^.*: \(spare_[^ ]*\) (chain.*bypassed.*$$/\1/p' $(ECO_SCAN_BAD)/bypass.log); \
+	test -n "$$flop" || { echo "eco-scan-bad: no taken spare flop bypassed"; exit 1; }; \
+	status=0; $(PYTHON) scripts/scan_chains.py $(ECO_SCAN_BAD)/scan_bypass.v --models $(SIM_CELLS) $(SIM_MACRO) \
+	  > $(ECO_SCAN_BAD)/scan_bypass.txt 2>&1 || status=$$?; \
+	grep -e "$$flop" -e '^SCAN TRACE' $(ECO_SCAN_BAD)/scan_bypass.txt; \
+	if [ $$status -ne 1 ] || ! grep -qx 'SCAN TRACE FAIL' $(ECO_SCAN_BAD)/scan_bypass.txt \
+	   || ! grep -q "scan flop $$flop is on no chain" $(ECO_SCAN_BAD)/scan_bypass.txt; then \
+	  echo "eco-scan-bad: the trace passed the bypassed spare flop"; exit 1; fi; \
+	echo "eco-scan-bad: the taken spare flop off its chain is rejected"

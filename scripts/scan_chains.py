@@ -20,7 +20,9 @@ TIE_CELL = re.compile(r"sg13g2_tie(hi|lo)$")
 SCAN_FLOP_CELL = re.compile(r"sg13g2_sdf\w+$")
 
 # Spare flops stay off the chains until an ECO takes one, with every input on
-# a tie cell, so no clock reaches them in the base layout.
+# a tie cell, so no clock reaches them in the base layout. A metal-only ECO
+# keeps a taken flop's spare name, so a spare flop whose output some pin reads
+# is taken, and is held to the rules of every other scan flop.
 SPARE_PREFIX = "spare_"
 SPARE_TIED_PINS = ("SCE", "SCD", "D", "CLK", "RESET_B")
 
@@ -53,6 +55,7 @@ class Netlist:
         self.ranges = {}
         self.instances = {}
         self.driver = {}
+        self.read = set()
         self.outputs = outputs
         tokens = TOKEN.findall(strip_comments(Path(path).read_text()))
         self.parse(tokens)
@@ -75,12 +78,15 @@ class Netlist:
                 sources = self.bits(statement[equal + 1:])
                 for target, source in zip(targets, sources):
                     self.driver[target] = ("assign", source)
+                    self.read.add(source)
             else:
                 self.instance(statement)
         for name, direction in self.ports.items():
-            if direction == "input":
-                for bit in self.expand(name):
+            for bit in self.expand(name):
+                if direction == "input":
                     self.driver[bit] = ("port", bit)
+                else:
+                    self.read.add(bit)
 
     def declare(self, statement):
         keyword = statement[0]
@@ -172,6 +178,7 @@ class Netlist:
             raise SystemExit(f"error: no model for cell {cell} of instance {name}")
         for pin, nets in pins.items():
             if pin not in outputs:
+                self.read.update(nets)
                 continue
             for offset, net in enumerate(nets):
                 self.driver[net] = ("cell", (name, pin if len(nets) == 1 else f"{pin}[{len(nets) - 1 - offset}]"))
@@ -292,10 +299,12 @@ def check(netlist):
     cache = {}
     chains = []
     owner = {}
+    all_spare_flops = sorted(name for name, (cell, pins) in netlist.instances.items()
+                             if name.startswith(SPARE_PREFIX) and ("SCD" in pins or SCAN_FLOP_CELL.match(cell)))
+    taken = [name for name in all_spare_flops if spare_taken(netlist, name)]
+    spare_flops = [name for name in all_spare_flops if name not in taken]
     scan_flops = [name for name, (cell, pins) in netlist.instances.items()
-                  if "SCD" in pins and not name.startswith(SPARE_PREFIX)]
-    spare_flops = sorted(name for name, (cell, pins) in netlist.instances.items()
-                         if name.startswith(SPARE_PREFIX) and ("SCD" in pins or SCAN_FLOP_CELL.match(cell)))
+                  if "SCD" in pins and not name.startswith(SPARE_PREFIX)] + taken
 
     for index in range(CHAIN_COUNT):
         chain, inverted = trace_chain(netlist, index, errors)
@@ -344,7 +353,14 @@ def check(netlist):
     macros = sorted(name for name, (cell, pins) in netlist.instances.items() if MACRO_CELL.match(cell))
     if not macros:
         errors.append("no SRAM macro in the netlist")
-    return chains, scan_flops, spare_flops, macros, errors
+    return chains, scan_flops, spare_flops, taken, macros, errors
+
+
+# A spare flop is taken when a pin or a port reads one of its outputs.
+def spare_taken(netlist, name):
+    cell, pins = netlist.instances[name]
+    outputs = netlist.outputs.get(cell, set())
+    return any(net in netlist.read for pin, nets in pins.items() if pin in outputs for net in nets)
 
 
 # Source of a spare flop pin that is not a tie cell, or None for a tie cell
@@ -400,10 +416,10 @@ def main():
     arguments = parser.parse_args()
 
     netlist = Netlist(arguments.netlist, cell_outputs(arguments.models))
-    chains, scan_flops, spare_flops, macros, errors = check(netlist)
+    chains, scan_flops, spare_flops, taken, macros, errors = check(netlist)
 
     lines = [f"netlist     {arguments.netlist}",
-             f"scan flops  {len(scan_flops)}",
+             f"scan flops  {len(scan_flops)}" + (f" ({len(taken)} taken spares: {', '.join(taken)})" if taken else ""),
              f"spare flops {len(spare_flops)} (off the chains)",
              f"macros      {len(macros)}",
              "",

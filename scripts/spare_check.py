@@ -75,6 +75,17 @@ def signal_terms(inst, direction):
             if iterm.getMTerm().getSigType() in ("SIGNAL", "CLOCK") and iterm.getMTerm().getIoType() == direction]
 
 
+def drives_load(inst):
+    """True when an output of the instance is on a net that another pin or a port reads."""
+    for iterm in signal_terms(inst, "OUTPUT"):
+        net = iterm.getNet()
+        if net is None:
+            continue
+        if any(other.getInst().getName() != inst.getName() for other in net.getITerms()) or len(net.getBTerms()):
+            return True
+    return False
+
+
 class SpareSet:
     def __init__(self, block):
         self.block = block
@@ -306,8 +317,9 @@ class SpareSet:
             tie_box, partner_box = tie.getBBox(), partner.getBBox()
             if tie_box.yMin() != partner_box.yMin() or tie_box.xMax() != partner_box.xMin():
                 problems.append(f"revision bit {bit}: {partner.getName()} does not abut {tie.getName()}")
-            driving = [inst for inst in (tie, partner)
-                       if any(iterm.getNet() is not None for iterm in signal_terms(inst, "OUTPUT"))]
+            # A metal change that moves a bit may leave the old tie on a net
+            # of its own, which drives nothing.
+            driving = [inst for inst in (tie, partner) if drives_load(inst)]
             if len(driving) != 1:
                 problems.append(f"revision bit {bit} is driven by {len(driving)} ties")
                 continue

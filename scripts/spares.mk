@@ -40,8 +40,10 @@ spare-check:
 # -----------------------------------------------------------------------------
 
 # One lattice inverter moves 10 um east, one lattice NAND loses its A input,
-# and one lattice spare flop is clocked from the clk port. The spare check must
-# name all three, and the scan trace of the copy's netlist the flop. dont_touch
+# one lattice spare flop is clocked from the clk port, and the spare partner
+# of metal revision bit 1 joins the net of that bit's tie, so that both ties
+# drive it. The spare check must name all four, and the scan trace of the
+# copy's netlist the flop. dont_touch
 # is lifted around each edit, because odb refuses to change a protected
 # instance or net.
 define SPARE_DAMAGE
@@ -77,6 +79,17 @@ if {$$clock_net ne "NULL"} {
 $$clock_pin connect [[$$block findBTerm clk] getNet]
 puts "CLOCKED [$$clocked getName]"
 
+set revision_tie [$$block findInst [lindex [lsearch -all -inline -glob $$names {*g_metal_revision?\[1?\].u_tie.*}] 0]]
+set partner [$$block findInst [lindex [lsearch -all -inline -glob $$names spare_metal_revision_1_*] 0]]
+set output_pin {sg13g2_tielo L_LO sg13g2_tiehi L_HI}
+set revision_net [[$$revision_tie findITerm [dict get $$output_pin [[$$revision_tie getMaster] getName]]] getNet]
+$$partner setDoNotTouch 0
+$$revision_net setDoNotTouch 0
+[$$partner findITerm [dict get $$output_pin [[$$partner getMaster] getName]]] connect $$revision_net
+$$revision_net setDoNotTouch 1
+$$partner setDoNotTouch 1
+puts "SHORTED 1"
+
 write_db $(SPARE_BAD)/damaged.odb
 write_verilog $(SPARE_BAD)/damaged.v
 endef
@@ -91,11 +104,14 @@ spare-check-bad:
 	@moved=$$(sed -n 's/^MOVED //p' $(SPARE_BAD)/damage.log); \
 	opened=$$(sed -n 's/^OPENED //p' $(SPARE_BAD)/damage.log); \
 	clocked=$$(sed -n 's/^CLOCKED //p' $(SPARE_BAD)/damage.log); \
-	test -n "$$moved" && test -n "$$opened" && test -n "$$clocked" || { echo "spare-check-bad: no damage made"; exit 1; }; \
+	test -n "$$moved" && test -n "$$opened" && test -n "$$clocked" && grep -qx 'SHORTED 1' $(SPARE_BAD)/damage.log \
+	  || { echo "spare-check-bad: no damage made"; exit 1; }; \
 	status=0; $(SPARE_PYTHON) scripts/spare_check.py $(SPARE_BAD)/damaged.odb --reference $(SPARE_REFERENCE) \
 	  > $(SPARE_BAD)/spare_check.log 2>&1 || status=$$?; \
-	grep -e "$$moved moved" -e "$$opened is open" -e "$$clocked/CLK is on" -e '^SPARE CHECK' $(SPARE_BAD)/spare_check.log; \
+	grep -e "$$moved moved" -e "$$opened is open" -e "$$clocked/CLK is on" -e "revision bit 1 is driven" \
+	  -e '^SPARE CHECK' $(SPARE_BAD)/spare_check.log; \
 	if [ $$status -ne 1 ] || ! grep -qx 'SPARE CHECK FAIL' $(SPARE_BAD)/spare_check.log \
+	   || ! grep -q "revision bit 1 is driven by 2 ties" $(SPARE_BAD)/spare_check.log \
 	   || ! grep -q "$$moved moved from" $(SPARE_BAD)/spare_check.log \
 	   || ! grep -q "$$opened is open" $(SPARE_BAD)/spare_check.log \
 	   || ! grep -q "$$clocked/CLK is on clk" $(SPARE_BAD)/spare_check.log; then \
@@ -106,4 +122,4 @@ spare-check-bad:
 	if [ $$status -ne 1 ] || ! grep -qx 'SCAN TRACE FAIL' $(SPARE_BAD)/scan_chains.log \
 	   || ! grep -q "CLK of spare flop $$clocked is on port clk" $(SPARE_BAD)/scan_chains.log; then \
 	  echo "spare-check-bad: the scan trace passed the clocked spare flop"; exit 1; fi; \
-	echo "spare-check-bad: the moved spare, the open input and the clocked spare flop are rejected"
+	echo "spare-check-bad: the moved spare, the open input, the clocked spare flop and the doubly driven revision bit are rejected"

@@ -221,7 +221,7 @@ def trace(arguments):
         print("\n".join(f"ERROR {error}" for error in broken[:20]))
         print("SRAM OBSERVE STRUCTURE FAIL")
         return 1
-    chains, scan_flops, _spare_flops, macros, errors = check(netlist)
+    chains, scan_flops, _spare_flops, _taken, macros, errors = check(netlist)
     errors = [f"scan trace: {error}" for error in errors]
     loads = load_map(netlist)
 

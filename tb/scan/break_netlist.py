@@ -48,7 +48,7 @@ def main():
     parser = argparse.ArgumentParser(description="Write a netlist copy with one scan fault.")
     parser.add_argument("netlist")
     parser.add_argument("chains", help="chain JSON from scripts/scan_chains.py for this netlist")
-    parser.add_argument("fault", choices=["swap", "break", "sram"])
+    parser.add_argument("fault", choices=["swap", "break", "sram", "bypass"])
     parser.add_argument("output")
     arguments = parser.parse_args()
 
@@ -77,6 +77,20 @@ def main():
         flop = chains[3][len(chains[3]) // 2]
         text = connect(text, flop, "SCD", "")
         summary = f"SCD of {flop} (chain 3) unconnected"
+
+    # A spare flop that an ECO took is left out of its chain again: the flop
+    # after it reads the taken flop's own scan input.
+    elif arguments.fault == "bypass":
+        spliced = [(index, position) for index, chain in enumerate(chains)
+                   for position, flop in enumerate(chain) if flop.startswith("spare_")]
+        if not spliced:
+            raise SystemExit("error: no taken spare flop on a chain")
+        index, position = spliced[0]
+        if position + 1 == len(chains[index]):
+            raise SystemExit(f"error: {chains[index][position]} ends chain {index}")
+        flop, following = chains[index][position], chains[index][position + 1]
+        text = connect(text, following, "SCD", connection(text, flop, "SCD"))
+        summary = f"{flop} (chain {index}) bypassed, {following} reads its SCD"
 
     # One macro is clocked straight from the clock port, past its gate.
     else:
