@@ -136,13 +136,16 @@ E1   S   The clock pins of the 86 spare flops and Every input of a spare but the
          signal type SIGNAL: 154 floating gate                                               sign-off structure and constrained checks
          inputs, failing the early and structure                                             of run 16
          checks
-E2   S   A taken spare flop is the ninth load on  The flow repairs to a fanout of 7 and      ECO trial (runs/13_eco_trial.rst): a
-         a clock leaf, reset or scan enable net   builds leaves of 7 sinks; sign-off holds   spare flop on a clock leaf, the reset and
-         already at the fanout limit of 8, and    the limit of 8                             ``scan_en``, sign-off electrical check
-         the base layers allow no new buffer                                                 of the ECO result
-E3   S   A register added by an ECO is on no      The ECO stage splices a taken flop into    ECO trial: scan chains traced on the ECO
-         chain, so the fixed logic is the part    the nearest chain of its clock and joins   netlist
-         that production test does not cover      its scan enable to ``scan_en``
+E2   S   A taken spare flop is the ninth load on  The flow repairs to a fanout of 7 and      Run 17 (runs/13_eco_trial.rst): the
+         a clock leaf, reset or scan enable net   builds leaves of 7 sinks; sign-off holds   trial's spare flop joins a clock leaf, a
+         already at the fanout limit of 8, and    the limit of 8                             reset leaf and a scan enable net, and the
+         the base layers allow no new buffer                                                 ECO result passes sign-off's electrical
+                                                                                             check (37 of 37 items)
+E3   S   A register added by an ECO is on no      The ECO stage splices a taken flop into    Run 17: ``make eco-checks`` traces 4,861
+         chain, so the fixed logic is the part    the nearest chain of its clock and joins   scan flops on the ECO netlist, the taken
+         that production test does not cover      its scan enable to ``scan_en``             spare among them, and shifts every chain;
+                                                                                             ``eco-scan-bad`` fails once the flop is
+                                                                                             bypassed
 E4   S   A 16-bit select in the butterfly found   Word clusters of 16 mux2 and 16 xor2 at    ``make spare-check`` (16 free mux2 and
          two clusters within 150 um with one mux  the butterfly, cross-power and             xor2 within 150 um of each word
          each, so the ECO stopped at the third    re-estimator centres; the ECO reach is     cluster's unit centre; fails on the first

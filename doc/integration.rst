@@ -359,9 +359,11 @@ revision that such a fix moves. The ID register reads 0x50435220 in release
 1.1, base revision 2 and metal revision 0 (interface description, section
 Registers). The metal-only ECO stage is run by ``make eco-trial`` on the
 released final database and is described in the specification, section ECO
-resources. Its trial change is not yet signed off. It maps each added gate onto a free spare, joins the changed
+resources. It maps each added gate onto a free spare, joins the changed
 nets and the revision ties, and routes the touched nets again, so that only
-the metal and via masks change. The chip's routing over the block is not
+the metal and via masks change. Its trial change on the release's database
+(run 17, ``runs/13_eco_trial.rst``) ended in SIGNOFF PASS with the base
+layers, ports, pins and outline unchanged, and ID then reads 0x50435221. The chip's routing over the block is not
 affected, because the ECO stays on Metal1 to Metal5 like the block.
 
 The table below is generated from the final database of the release.

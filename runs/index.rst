@@ -9,11 +9,12 @@ Runs
 
 The table lists every run that reached a stage worth recording. Timing is
 at the slow corner (1.08 V, 125 C) in mode func with 5% OCV and 3% setup
-uncertainty, ideal clocks before the tree. Runs 5 to 8, 10 to 12, 14 and
-16 are whole sign-off runs with extracted parasitics; their hold figure is the
+uncertainty, ideal clocks before the tree. Runs 5 to 8, 10 to 12, 14, 16
+and 17 are whole sign-off runs with extracted parasitics; their hold figure is the
 worst over every mode and corner. Run 8 is the first to end in SIGNOFF
 PASS, run 14, the layout of release 1.0, the first with the release bars,
-and run 16 the layout of release 1.1 with 1,328 spare cells. Run
+run 16 the layout of release 1.1 with 1,328 spare cells, and run 17 the
+metal-only ECO trial on run 16's final database. Run
 9's sign-off run was stopped once its one failing check was understood, so
 its figures are the flow's own extraction; run 10 is run 9's trim and final
 stages again with the commit shown. Area is the standard-cell area
@@ -48,6 +49,8 @@ No  Run              Commit   Stage       WNS (ns) TNS (ns)  Hold (ns) Overflow 
     without spares            placement
 16  release 1.1,     96ebd12, sign-off    +0.265   0.000     +0.026    none      0 (drc, router)   812,251
     clean build      c8a8006  (release)
+17  ECO trial on     b413bb4  ECO sign-   +0.265   0.000     +0.026    none      0 (drc, router)   812,250
+    run 16                    off
 === ================ ======== =========== ======== ========= ========= ========= ================= =========================
 
 Records
@@ -83,3 +86,6 @@ Records
 - ``12_release_1_1.rst``: runs 15 and 16, the unit centres for the spare
   clusters, the two stopped starts, the clean build and the release
   sign-off run of release 1.1.
+- ``13_eco_trial.rst``: run 17, the metal-only ECO trial on run 16's final
+  database: the change, the spares taken, the nets routed again, its
+  sign-off and own checks, and timing before and after.

@@ -27,18 +27,21 @@ Release 1.1 is signed off: the layout of run 16 (`runs/index.rst`), built
 from a clean clone of commit `96ebd12` and judged at commit `c8a8006` with the
 lock folder beside it, ended in **SIGNOFF PASS** with the release bars
 (`--release`), and every own check passed (`runs/12_release_1_1.rst`).
-`signoff/pending` holds no row of the block. The metal-only ECO trial on
-run 16's final database is not signed off: the ECO stage maps the trial
-change, splices its spare flop into a scan chain, moves the metal revision
-to 1 and routes 42 nets again (19 minutes, no router violation left), but
-the sign-off of its result was still running when this was written, so it
-stands in `signoff/pending` under the key `eco-trial`. The figures below are of run 16.
+`signoff/pending` holds no row. The metal-only ECO trial on run 16's final
+database is signed off too: run 17 (`runs/13_eco_trial.rst`), `make
+eco-trial` in a clean clone of commit `b413bb4`, mapped the trial change
+onto 13 spares from four clusters, spliced its spare flop into a scan
+chain, moved the metal revision to 1 and routed 42 nets again, and the
+sign-off of its result ended in **SIGNOFF PASS** (frozen base layers,
+equivalence with the changed RTL, DRC, LVS, antenna and timing in every
+mode at both corners), with every own check of `make eco-checks` passing.
+The figures below are of run 16 unless a row names run 17.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Tile period (back to back) | at most 20,480 cycles | 18,867 cycles | bench `test=back2back`, RTL and final netlist, run 16 | met |
 | Latency, last pixel to record | at most 19,500, one constant | 18,960 in every record of every run | bench, RTL and final netlist (sign-off `gatesim`, 24 of 24 items, each from three random starts and all ones), run 16 | met |
-| Setup, every mode, slow corner | no negative slack | +0.265 ns (func, capture, BIST), +23.09 ns (shift) | sign-off, extracted, run 16 | met |
+| Setup, every mode, slow corner | no negative slack | +0.265 ns (func, capture, BIST), +23.56 ns (shift; +23.09 ns recovery at a reset pin) | sign-off, extracted, run 16 | met |
 | Hold, every mode, slow and fast | no negative slack | +0.026 ns (every mode at fast, `u_banks/xp_rd_data_a[29]` to a scan input of `u_xpower`) | sign-off, extracted, run 16 | met |
 | Port budgets | px 2.9 ns, res 3.65 ns, AXI 6.6 ns | in the SDC of every mode | sign-off `sdc`, `clocks`, run 16 | met |
 | Slew, load, fanout | Liberty and SDC limits | no pin over; worst SRAM input 0.562 ns of 0.5952 ns at slow (`A_DIN[10]` of `g_buf[2].g_bank[2]`), worst `A_DOUT` load 52.79 fF of 64 fF | sign-off `electrical`, run 16 | met |
@@ -59,7 +62,7 @@ stands in `signoff/pending` under the key `eco-trial`. The figures below are of 
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no TopMetal2 in the block | `make check-topmetal2`, run 16 | met |
 | Spare cells | at least 1% of logic cells, at least 24 clusters, no point over about 150 um from one | 1,328 spares (1,174 gates, flops and clock gates, 154 free ties) in 74 clusters, 2.9% of 40,787 logic cells; farthest row point 149.2 um | `make spare-check`, `make spare-table`, run 16 | met |
 | Metal revision | base revision one step above 1.0, metal revision 0, each bit a tie cell | ID 0x50435220 (base 2, metal 0); four ties each beside a spare tie of the other value | bench `test=regs`, unit bench of `pcr_regs`, `make spare-check`, run 16 | met |
-| Metal-only ECO trial | SIGNOFF PASS with frozen base layers and equivalence | the stage maps the trial change, splices the spare flop into a chain and routes 42 nets again; the ECO sign-off has no verdict yet; an unmappable change is refused (`make eco-unmappable`: no free xor2 within 300 um, nearest at 326.5 um) | `make eco-trial`, `make eco-unmappable` on run 16 | open |
+| Metal-only ECO trial | SIGNOFF PASS with frozen base layers and equivalence; at least five spare gates from two clusters and one spare flop; metal revision moved by one | SIGNOFF PASS (30 checks passed; lock, rebuilt, levels and faults N/A in the copy); 12 gates and one flop from four clusters, metal revision 1 (ID 0x50435221); 42 nets routed again in 24 minutes; setup +0.265 ns, hold +0.026 ns, as on run 16; own checks pass; an unmappable change is refused (`make eco-unmappable`: no free xor2 within 300 um, nearest at 326.5 um) | `make eco-trial`, run 17; `make eco-unmappable` on run 16 | met |
 | Utilization | 52% sets the outline | 55.8% routed with the spares (sign-off), die held at 2172.00 x 1228.50 um; 51.2% placed without the spares, 52.1% with them | sign-off, `make check-floorplan`, run 16 | see the specification, RTL freeze |
 | Cells | about 32,000 planned | 40,787 logic cells and 43,168 with synthesis buffers (specification, Size) | sign-off `size`, run 16 | see the specification |
 | Coverage, mutants, gate-level bench, equivalence, crossings | sign-off checks | pass (lines 99.7%, branches 97.7%, mutants 28 of 30 and 16 of 20) | sign-off, run 16 | met |
@@ -101,7 +104,9 @@ What changed since release 1.0:
 - The metal-only ECO stage (`flow/eco_metal.tcl`, `make eco-trial`,
   `make eco-unmappable`) and the sign-off configuration of its result
   (`signoff/toyon_pcr_eco.toml`), with the trial change under
-  `tests/cases/eco_trial/`. The trial is not yet signed off (Open items).
+  `tests/cases/eco_trial/`. The trial on run 16's database is run 17: its
+  result ended in SIGNOFF PASS and passed every own check of `make
+  eco-checks` (`runs/13_eco_trial.rst`).
 - Own checks: `spare-check` (the final layout against the spare rules, with
   `spare-check-bad`), `spare-table`, and spare rules in `check-floorplan`,
   the scan trace and the gating share.
@@ -121,8 +126,26 @@ corner, static drop 0.61%, power 46.8 mW at full load, idle 8.6%, half load
 the spare flops counted without a gate, no gate flagged by the strict
 antenna reading, and the die held at 2172.00 x 1228.50 um. The commits
 after `c8a8006` add records, documents, the word-cluster rule of
-`spare-check` and the ECO stage's files, and change no input of the flow. A separate sign-off run with `--record` on
+`spare-check`, the ECO stage's files and the own checks' rules for an ECO
+result (a taken spare flop in the scan trace, a moved revision tie in the
+spare check), and change no input of the flow. A separate sign-off run with `--record` on
 the same layout also ended in SIGNOFF PASS and wrote `runs/signoff.csv`.
+
+The ECO trial, run 17, is `make eco-trial` in a clean clone of `b413bb4` on
+run 16's final database. Its change reports a dropped BIST request in
+STATUS bit 5 and moves the metal revision from 0 to 1. The stage took 13
+spares (12 gates and one scan flop) from the clusters `spare_l08`,
+`spare_l09`, `spare_l10` and `spare_bist`, moved revision bit 0 onto its
+partner tie and routed 42 nets again in 1,435 s, with no router or antenna
+violation. The sign-off of the result (`signoff/toyon_pcr_eco.toml`) ended
+in SIGNOFF PASS: frozen (base layers, ports, pins, pin order and outline of
+run 16 kept), equivalence and RTL match with the changed RTL, gate-level
+bench with the changed bench, DRC, LVS, antenna and timing in every mode at
+both corners (setup +0.265 ns and hold +0.026 ns, as on run 16), and the
+record check against release 1.1's figures. `make eco-checks` then passed
+on the result: spare check (metal revision 1), scan trace and shift with
+the taken flop on chain 6, reset, BIST, SRAM observation, clock report,
+TopMetal2, strict antenna reading and power checks.
 
 The ECO resources are 1,328 spare cells in 74 clusters with a table of
 every spare in the integration notes, the four metal revision ties with
@@ -202,13 +225,24 @@ released design carries no ECO. `make eco-trial` copies the repository,
 applies the trial change of `tests/cases/eco_trial/` to the copy,
 resynthesizes it, runs the ECO stage on the release's final database and
 then the whole sign-off of `signoff/toyon_pcr_eco.toml` on the result, in
-`build/eco_trial/`. `make eco-unmappable` shows the stage refusing a change
-that it cannot map onto free spares.
+`build/eco_trial/`, and last `make eco-checks`, the project's own checks on
+the result's database, netlist, parasitics and GDS in that copy (with
+`eco-scan-bad`, which shows the scan trace rejecting the taken spare flop
+once it is bypassed). It fails if the sign-off or any own check fails.
+`ECO_BASE` names the released final database (default
+`build/flow/6_final.odb`); its folder must also hold the spare stage's
+`2_4_spares.odb`. The sign-off configuration keeps the block's name, so it
+must never run with `--record`. `make eco-unmappable` shows the stage
+refusing a change that it cannot map onto free spares.
 
 In run 16 the layout stages took 3 hours 8 minutes on eight threads, with
 other runs on the machine for most of it (82 minutes in detailed routing,
 37 in the trim stage, 17 in the tree stage and 16 each in the ECO and tune
 stages), `make views` 6 minutes and the sign-off run about 55 minutes.
+`make eco-trial THREADS=4` (run 17) took about 2 hours 25 minutes: 24
+minutes in the ECO stage on its four pinned threads, 56 in the sign-off of
+the result and about an hour in `make eco-checks`, most of it in the strict
+antenna reading and the power simulations.
 Stages follow the content of their scripts, not their dates.
 
 ## Layout of the repository
@@ -229,28 +263,20 @@ Stages follow the content of their scripts, not their dates.
 
 ## Open items
 
-Nothing stands in `signoff/pending` for the block. The items below are
-open or are weaknesses of release 1.1.
+Nothing stands in `signoff/pending`. The items below are open or are
+weaknesses of release 1.1.
 
-- The metal-only ECO trial is not signed off (`signoff/pending`, key
-  `eco-trial`). `make eco-trial` applies the trial change (dropped BIST
-  requests reported in STATUS bit 5, metal revision 1) to a copy,
-  resynthesizes it and runs the ECO stage on run 16's final database, which
-  maps the gates onto spares, splices the spare flop into the chain ahead
-  of `u_seq.bist_cmd_q`, moves revision bit 0 onto its partner tie and
-  routes 42 nets again; the stage took 19 minutes and left no router
-  violation. The whole sign-off of the ECO result (frozen base layers,
-  equivalence with the resynthesized RTL, timing, DRC, LVS and antenna)
-  was still running, so there is no verdict, no run record and no figure
-  of the trial yet. An earlier attempt stopped with DRT-0206 in the ECO's
-  detailed route. `make eco-unmappable`
-  passed on run 16 (the stage refused a change with no free xor2 within
-  300 um, the nearest at 326.5 um).
-- Spare flops that an ECO takes are spliced into a scan chain by the ECO
-  stage only where the stage does so (design review record, E3); the base
-  keeps every spare flop off the chains, so an untaken spare is not tested
-  by scan, and the spares themselves are not covered by any test until
-  used.
+- The base keeps every spare flop off the chains, so an untaken spare is
+  not tested by scan, and the spares themselves are not covered by any
+  test until used. A taken flop joins a chain (run 17), but test patterns
+  are not generated again for an ECO, so the stuck-at coverage of the new
+  gates is not counted.
+- The ECO trial's sign-off runs in the copy, where no lock folder lies
+  beside it, so its lock check reads N/A; `signoff run
+  signoff/toyon_pcr_eco.toml --only lock` passed in the repository. An ECO
+  result gets no hand-off views or IR map until it is released.
+- A metal revision move leaves the old tie cell on a net of its own,
+  unloaded; the spare check counts only a tie whose net has a load.
 - The control and word clusters sit at unit centres measured in a global
   placement of release 1.0's netlist (run 15). They are fixed numbers in
   `flow/spares.tcl`, so an RTL change that moves a unit needs them
