@@ -6,6 +6,8 @@ ECO_NAME   ?= trial
 ECO_BASE   ?= build/flow/6_final.odb
 ECO_CHANGE ?= tests/cases/eco_trial/change.eco
 ECO_FLOW   := build/eco/$(ECO_NAME)/flow
+ECO_RESULT := build/eco/trial/flow
+ECO_CHECKS := build/eco/trial/checks
 ECO_INPUTS := flow/eco_metal.tcl flow/clock_tune.tcl flow/reroute.tcl flow/extract.tcl $(STAGE_INPUTS)
 
 .PHONY: eco-metal eco-trial eco-unmappable eco-checks
@@ -103,8 +105,6 @@ eco-trial:
 # spare check compares the spares with the base's spare stage. The hand-off
 # views and the IR map are the release's and are not made for an ECO. Every
 # check runs before the verdict.
-ECO_RESULT := build/eco/trial/flow
-ECO_CHECKS := build/eco/trial/checks
 ECO_CHECK_VARS = NETLIST=$(ECO_RESULT)/6_final.v SIM_BUILD=$(ECO_CHECKS)/sim \
   BIST_BUILD=$(ECO_CHECKS)/bist OBSERVE_BUILD=$(ECO_CHECKS)/observe \
   VIEWS_BUILD=$(ECO_CHECKS)/views VIEWS_ODB=$(ECO_RESULT)/6_final.odb VIEWS_GDS=$(ECO_RESULT)/final.gds \
@@ -112,8 +112,8 @@ ECO_CHECK_VARS = NETLIST=$(ECO_RESULT)/6_final.v SIM_BUILD=$(ECO_CHECKS)/sim \
   VIEWS_SPEF_fast=$(ECO_RESULT)/6_final.fast.spef \
   POWER_BUILD=$(ECO_CHECKS)/power POWER_NETLIST=$(ECO_RESULT)/6_final.v POWER_SPEF=$(ECO_RESULT)/6_final.typ.spef \
   SPARE_ODB=$(ECO_RESULT)/6_final.odb SPARE_REFERENCE=$(abspath $(dir $(ECO_BASE)))/2_4_spares.odb \
-  SPARE_BUILD=$(ECO_CHECKS)/spares
-ECO_OWN_CHECKS := spare-check scan-sim eco-scan-bad reset-sim-gate bist-sim sram-observe clock-report \
+  SPARE_BUILD=$(ECO_CHECKS)/spares ECO_NETS_BASE=$(abspath $(dir $(ECO_BASE)))/6_final.def
+ECO_OWN_CHECKS := eco-nets spare-check scan-sim eco-scan-bad reset-sim-gate bist-sim sram-observe clock-report \
                   check-topmetal2 antenna-strict power-checks
 
 eco-checks:
@@ -127,6 +127,22 @@ eco-checks:
 	exit $$status
 
 endif
+
+# -----------------------------------------------------------------------------
+# Nets routed again
+# -----------------------------------------------------------------------------
+
+# Run in the trial's copy: every net but those that the stage touched, and
+# every special net, must keep the base's wiring and pins. The base's final
+# DEF lies beside its database.
+ECO_NETS_BASE ?= $(dir $(ECO_BASE))6_final.def
+
+.PHONY: eco-nets
+
+eco-nets:
+	mkdir -p $(ECO_CHECKS)
+	$(PYTHON) scripts/eco_nets.py $(ECO_NETS_BASE) $(ECO_RESULT)/6_final.def $(ECO_RESULT)/reports/eco_metal.rpt \
+	  | tee $(ECO_CHECKS)/eco_nets.log; exit $${PIPESTATUS[0]}
 
 # -----------------------------------------------------------------------------
 # Taken spare flop left off its chain
