@@ -128,6 +128,29 @@ added, removed and moved no cell. It took 1,435 s (3.6 GB) on its four
 pinned threads, with two other runs on the machine, extraction 25 s and
 the GDS about a minute.
 
+The stage destroys the wires of the touched nets only, but the detailed
+router's repair passes also changed the wiring of 45 nets that the stage
+did not touch (``make eco-nets``, from the final DEFs of run 16 and run
+17; the special nets are unchanged):
+
+- 14 clock tree nets at places spread over the core: eleven by a stub of
+  0.8 to 2.6 um at one pin drawn again or without its taper, three over
+  32 to 66 um;
+- the bus clock net ``s_axi_aclk`` (99.3 um of wire before, 94.4 after) and
+  21 more nets in a patch of about 25 x 115 um at the south edge (x 1605
+  to 1630 um) by the pin of ``s_axi_awaddr[3]``, which is among them, as is
+  ``delaynet_3_s_axi_aclk``; the bus clock's own pin lies 45 um west of it;
+- nine more nets, ``delaynet_0_s_axi_aclk`` and three ``clk`` delay nets
+  among them, by short stubs or a lost taper.
+
+Sign-off judges the changed nets with the rest, and their timing is in the
+figures below, but the requirement that only the touched nets are routed
+again is not met. Why the router took these nets was not traced. Holding
+them needs a routing session in which every untouched net is a fixed
+special net, and a splice of the touched nets' wiring into the ECO
+database. That is not built, and marking the untouched wires FIXED ahead
+of the router was not tried.
+
 Sign-off
 ========
 
@@ -192,11 +215,15 @@ release's RTL and database, so both stay with ``signoff/toyon_pcr.toml``.
 Own checks
 ==========
 
-``make eco-checks`` ran the project's own checks in the copy on the ECO's
-database, netlist, parasitics and GDS, with the patched benches:
+``make eco-checks`` at ``b413bb4`` ran the project's own checks in the copy
+on the ECO's database, netlist, parasitics and GDS, with the patched
+benches. ``eco-nets`` was added to them afterwards (``081b5bc``) and ran
+alone on the same result; it fails, as described under Routing:
 
 .. code-block:: text
 
+   eco-nets        FAIL  45 nets not touched by the stage have new wiring
+                         (added at 081b5bc, run alone on run 17's result)
    spare-check     PASS  13 spares used; revision ties 4 pairs, metal revision 1;
                          farthest row point 149.2 um from a cluster
    scan-sim        PASS  4,861 scan flops (1 taken spare: spare_l09_sdfrbpq_1_12),
@@ -214,7 +241,7 @@ database, netlist, parasitics and GDS, with the patched benches:
    power-checks    PASS  gating 94.7%; no SRAM enable without access at 717,696
                          macro clock edges; idle 8.7%, half load 55.0%, BIST
                          64.5% of full load (47.149 mW, typical corner)
-   ECO OWN CHECKS PASS
+   ECO OWN CHECKS PASS  (at b413bb4, before eco-nets was added)
 
 The scan trace takes a spare flop whose output is read as taken and holds
 it to the rules of every scan flop: chain 6 is one flop longer (583), the
@@ -305,6 +332,8 @@ Failures on the way
 Not checked
 ===========
 
+- The stage's detailed route is not held to the touched nets (Routing);
+  ``make eco-nets`` fails on the result.
 - No hand-off views and no IR drop map were made for the ECO result; an
   ECO gets views when it is released. Sign-off's ``ir`` check passed on it.
 - Test patterns were not generated again; the scan shift check passes

@@ -27,15 +27,18 @@ Release 1.1 is signed off: the layout of run 16 (`runs/index.rst`), built
 from a clean clone of commit `96ebd12` and judged at commit `c8a8006` with the
 lock folder beside it, ended in **SIGNOFF PASS** with the release bars
 (`--release`), and every own check passed (`runs/12_release_1_1.rst`).
-`signoff/pending` holds no row. The metal-only ECO trial on run 16's final
-database is signed off too: run 17 (`runs/13_eco_trial.rst`), `make
+The metal-only ECO trial on run 16's final database is signed off too: run 17 (`runs/13_eco_trial.rst`), `make
 eco-trial` in a clean clone of commit `b413bb4`, mapped the trial change
 onto 13 spares from four clusters, spliced its spare flop into a scan
 chain, moved the metal revision to 1 and routed 42 nets again, and the
 sign-off of its result ended in **SIGNOFF PASS** (frozen base layers,
 equivalence with the changed RTL, DRC, LVS, antenna and timing in every
-mode at both corners), with every own check of `make eco-checks` passing.
-The figures below are of run 16 unless a row names run 17.
+mode at both corners), and every own check of `make eco-checks` passed.
+One requirement of the ECO stage is not met and stands in `signoff/pending`
+(key `eco-nets`): the stage destroys only the touched nets, but its
+detailed route changed the wiring of 45 more nets, which the check
+`eco-nets`, added after run 17, shows. The figures below are of run 16
+unless a row names run 17.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -63,6 +66,7 @@ The figures below are of run 16 unless a row names run 17.
 | Spare cells | at least 1% of logic cells, at least 24 clusters, no point over about 150 um from one | 1,328 spares (1,174 gates, flops and clock gates, 154 free ties) in 74 clusters, 2.9% of 40,787 logic cells; farthest row point 149.2 um | `make spare-check`, `make spare-table`, run 16 | met |
 | Metal revision | base revision one step above 1.0, metal revision 0, each bit a tie cell | ID 0x50435220 (base 2, metal 0); four ties each beside a spare tie of the other value | bench `test=regs`, unit bench of `pcr_regs`, `make spare-check`, run 16 | met |
 | Metal-only ECO trial | SIGNOFF PASS with frozen base layers and equivalence; at least five spare gates from two clusters and one spare flop; metal revision moved by one | SIGNOFF PASS (30 checks passed; lock, rebuilt, levels and faults N/A in the copy); 12 gates and one flop from four clusters, metal revision 1 (ID 0x50435221); 42 nets routed again in 24 minutes; setup +0.265 ns, hold +0.026 ns, as on run 16; own checks pass; an unmappable change is refused (`make eco-unmappable`: no free xor2 within 300 um, nearest at 326.5 um) | `make eco-trial`, run 17; `make eco-unmappable` on run 16 | met |
+| ECO stage routes only the touched nets | the other nets keep their wiring | 45 untouched nets have new wiring: 14 clock tree nets (stubs at a pin, three over 32 to 66 um), `s_axi_aclk` and 21 nets by the `s_axi_awaddr[3]` pin, 9 more; special nets unchanged | `make eco-nets` on run 17's result | open |
 | Utilization | 52% sets the outline | 55.8% routed with the spares (sign-off), die held at 2172.00 x 1228.50 um; 51.2% placed without the spares, 52.1% with them | sign-off, `make check-floorplan`, run 16 | see the specification, RTL freeze |
 | Cells | about 32,000 planned | 40,787 logic cells and 43,168 with synthesis buffers (specification, Size) | sign-off `size`, run 16 | see the specification |
 | Coverage, mutants, gate-level bench, equivalence, crossings | sign-off checks | pass (lines 99.7%, branches 97.7%, mutants 28 of 30 and 16 of 20) | sign-off, run 16 | met |
@@ -106,7 +110,8 @@ What changed since release 1.0:
   (`signoff/toyon_pcr_eco.toml`), with the trial change under
   `tests/cases/eco_trial/`. The trial on run 16's database is run 17: its
   result ended in SIGNOFF PASS and passed every own check of `make
-  eco-checks` (`runs/13_eco_trial.rst`).
+  eco-checks` (`runs/13_eco_trial.rst`). The stage's detailed route also
+  changed 45 nets that it did not touch (Open items).
 - Own checks: `spare-check` (the final layout against the spare rules, with
   `spare-check-bad`), `spare-table`, and spare rules in `check-floorplan`,
   the scan trace and the gating share.
@@ -145,7 +150,9 @@ both corners (setup +0.265 ns and hold +0.026 ns, as on run 16), and the
 record check against release 1.1's figures. `make eco-checks` then passed
 on the result: spare check (metal revision 1), scan trace and shift with
 the taken flop on chain 6, reset, BIST, SRAM observation, clock report,
-TopMetal2, strict antenna reading and power checks.
+TopMetal2, strict antenna reading and power checks. The check `eco-nets`,
+added to `make eco-checks` after run 17 and run alone on its result,
+fails: 45 nets that the stage did not touch have new wiring.
 
 The ECO resources are 1,328 spare cells in 74 clusters with a table of
 every spare in the integration notes, the four metal revision ties with
@@ -231,7 +238,8 @@ the result's database, netlist, parasitics and GDS in that copy (with
 once it is bypassed). It fails if the sign-off or any own check fails.
 `ECO_BASE` names the released final database (default
 `build/flow/6_final.odb`); its folder must also hold the spare stage's
-`2_4_spares.odb`. The sign-off configuration keeps the block's name, so it
+`2_4_spares.odb` and the final `6_final.def`, which `eco-nets` compares
+with the ECO's DEF. The sign-off configuration keeps the block's name, so it
 must never run with `--record`. `make eco-unmappable` shows the stage
 refusing a change that it cannot map onto free spares.
 
@@ -263,8 +271,18 @@ Stages follow the content of their scripts, not their dates.
 
 ## Open items
 
-Nothing stands in `signoff/pending`. The items below are open or are
-weaknesses of release 1.1.
+`signoff/pending` holds one row, `eco-nets`. The items below are open or
+are weaknesses of release 1.1.
+
+- The metal-only ECO stage destroys the wires of the touched nets only,
+  but its detailed route changed the wiring of 45 more nets in run 17
+  (`runs/13_eco_trial.rst`, Routing): 14 clock tree nets, the bus clock
+  net `s_axi_aclk` and 21 nets by the `s_axi_awaddr[3]` pin, and 9 more.
+  `make eco-nets` fails on the result, and so would `make eco-trial`.
+  Sign-off judged the changed nets with the rest and passed. Holding the
+  other nets needs a routing session in which they are fixed special nets
+  and a splice of the touched nets' wiring into the ECO database; it is
+  not built.
 
 - The base keeps every spare flop off the chains, so an untaken spare is
   not tested by scan, and the spares themselves are not covered by any
