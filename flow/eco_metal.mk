@@ -144,6 +144,27 @@ eco-nets:
 	$(PYTHON) scripts/eco_nets.py $(ECO_NETS_BASE) $(ECO_RESULT)/6_final.def $(ECO_RESULT)/reports/eco_metal.rpt \
 	  | tee $(ECO_CHECKS)/eco_nets.log; exit $${PIPESTATUS[0]}
 
+# The ECO stage's routing on the base with no change. make eco-nets then
+# lists the nets that the router takes again on its own, which any ECO on
+# this base also changes.
+ECO_NULL := build/eco/null/flow
+
+.PHONY: eco-null
+
+ifeq ($(FLOW_BUILD),$(ECO_NULL))
+$(ECO_NULL)/6_final.def:
+	$(call FLOW_RUN,eco_null)
+endif
+
+eco-null:
+	rm -rf $(dir $(ECO_NULL))
+	mkdir -p $(ECO_NULL)
+	cp $(ECO_BASE) $(ECO_NULL)/base.odb
+	$(MAKE) --no-print-directory $(ECO_NULL)/6_final.def FLOW_BUILD=$(ECO_NULL)
+	status=0; $(MAKE) --no-print-directory eco-nets ECO_RESULT=$(ECO_NULL) ECO_CHECKS=$(dir $(ECO_NULL))checks \
+	  ECO_NETS_BASE=$(dir $(ECO_BASE))6_final.def || status=$$?; \
+	echo "eco-null: eco-nets exit $$status (a failure lists the nets that the router changes on the base alone)"
+
 # -----------------------------------------------------------------------------
 # Taken spare flop left off its chain
 # -----------------------------------------------------------------------------

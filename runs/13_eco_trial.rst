@@ -145,11 +145,30 @@ did not touch (``make eco-nets``, from the final DEFs of run 16 and run
 
 Sign-off judges the changed nets with the rest, and their timing is in the
 figures below, but the requirement that only the touched nets are routed
-again is not met. Why the router took these nets was not traced. Holding
-them needs a routing session in which every untouched net is a fixed
-special net, and a splice of the touched nets' wiring into the ECO
-database. That is not built, and marking the untouched wires FIXED ahead
-of the router was not tried.
+again is not met.
+
+``make eco-null`` runs the stage's routing steps and settings
+(``flow/eco_null.tcl``) on run 16's final database with nothing changed.
+The router's checker then reads 148 violations in run 16's routing before
+its first repair pass, all of them Metal spacing, and clears them by
+drawing 43 nets again (18 minutes on four threads, ``build/eco/null``):
+
+- 129 markers on Metal1 between clock tree or clock delay nets and the
+  VDD or VSS rails, at pins of clock buffers spread over the core;
+- 19 markers on Metal1 and Metal2 by the bus clock's balance buffers
+  (``bus_balance_*``) near the ``s_axi_awaddr[3]`` pin, between
+  ``s_axi_awaddr[3]``, ``net19626``, ``net17221``, ``net17225`` and nets
+  of those buffers.
+
+Those 43 nets are 43 of the trial's 45; only ``u_regs/_0123_`` and
+``u_regs/_0692_`` were displaced by the trial's own wiring. Sign-off's
+DRC deck passes run 16's layout and the trial's, so the deck and the
+router's checker differ on these spacings; which of them is right for the
+kit was not settled. Holding the untouched nets needs either a base that
+the router reads as clean, or a routing session in which every untouched
+net is a fixed special net and a splice of the touched nets' wiring into
+the ECO database. Neither is built, and marking the untouched wires FIXED
+ahead of the router was not tried.
 
 Sign-off
 ========

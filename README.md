@@ -37,7 +37,9 @@ mode at both corners), and every own check of `make eco-checks` passed.
 One requirement of the ECO stage is not met and stands in `signoff/pending`
 (key `eco-nets`): the stage destroys only the touched nets, but its
 detailed route changed the wiring of 45 more nets, which the check
-`eco-nets`, added after run 17, shows. The figures below are of run 16
+`eco-nets`, added after run 17, shows. 43 of them the router changes on
+run 16's database alone, to clear 148 Metal spacing markers of its own
+checker that sign-off's DRC deck passes (`make eco-null`). The figures below are of run 16
 unless a row names run 17.
 
 | Target | Specification | Measured | Run | State |
@@ -66,7 +68,7 @@ unless a row names run 17.
 | Spare cells | at least 1% of logic cells, at least 24 clusters, no point over about 150 um from one | 1,328 spares (1,174 gates, flops and clock gates, 154 free ties) in 74 clusters, 2.9% of 40,787 logic cells; farthest row point 149.2 um | `make spare-check`, `make spare-table`, run 16 | met |
 | Metal revision | base revision one step above 1.0, metal revision 0, each bit a tie cell | ID 0x50435220 (base 2, metal 0); four ties each beside a spare tie of the other value | bench `test=regs`, unit bench of `pcr_regs`, `make spare-check`, run 16 | met |
 | Metal-only ECO trial | SIGNOFF PASS with frozen base layers and equivalence; at least five spare gates from two clusters and one spare flop; metal revision moved by one | SIGNOFF PASS (30 checks passed; lock, rebuilt, levels and faults N/A in the copy); 12 gates and one flop from four clusters, metal revision 1 (ID 0x50435221); 42 nets routed again in 24 minutes; setup +0.265 ns, hold +0.026 ns, as on run 16; the own checks of `make eco-checks` at `b413bb4` pass, and `eco-nets`, added later, fails (next row); an unmappable change is refused (`make eco-unmappable`: no free xor2 within 300 um, nearest at 326.5 um) | `make eco-trial`, run 17; `make eco-unmappable` on run 16 | met |
-| ECO stage routes only the touched nets | the other nets keep their wiring | 45 untouched nets have new wiring: 14 clock tree nets (stubs at a pin, three over 32 to 66 um), `s_axi_aclk` and 21 nets by the `s_axi_awaddr[3]` pin, 9 more; special nets unchanged | `make eco-nets` on run 17's result | open |
+| ECO stage routes only the touched nets | the other nets keep their wiring | 45 untouched nets have new wiring: 14 clock tree nets (stubs at a pin, three over 32 to 66 um), `s_axi_aclk` and 21 nets by the `s_axi_awaddr[3]` pin, 9 more; special nets unchanged. 43 of them change with no ECO at all (`make eco-null` on run 16: 148 router spacing markers) | `make eco-nets` on run 17's result, `make eco-null` on run 16 | open |
 | Utilization | 52% sets the outline | 55.8% routed with the spares (sign-off), die held at 2172.00 x 1228.50 um; 51.2% placed without the spares, 52.1% with them | sign-off, `make check-floorplan`, run 16 | see the specification, RTL freeze |
 | Cells | about 32,000 planned | 40,787 logic cells and 43,168 with synthesis buffers (specification, Size) | sign-off `size`, run 16 | see the specification |
 | Coverage, mutants, gate-level bench, equivalence, crossings | sign-off checks | pass (lines 99.7%, branches 97.7%, mutants 28 of 30 and 16 of 20) | sign-off, run 16 | met |
@@ -241,7 +243,9 @@ once it is bypassed). It fails if the sign-off or any own check fails.
 `2_4_spares.odb` and the final `6_final.def`, which `eco-nets` compares
 with the ECO's DEF. The sign-off configuration keeps the block's name, so it
 must never run with `--record`. `make eco-unmappable` shows the stage
-refusing a change that it cannot map onto free spares.
+refusing a change that it cannot map onto free spares. `make eco-null`
+runs the stage's routing on the base with nothing changed and lists, by
+`eco-nets`, the nets that the router draws again on its own.
 
 In run 16 the layout stages took 3 hours 8 minutes on eight threads, with
 other runs on the machine for most of it (82 minutes in detailed routing,
@@ -279,10 +283,17 @@ are weaknesses of release 1.1.
   (`runs/13_eco_trial.rst`, Routing): 14 clock tree nets, the bus clock
   net `s_axi_aclk` and 21 nets by the `s_axi_awaddr[3]` pin, and 9 more.
   `make eco-nets` fails on the result, and so would `make eco-trial`.
-  Sign-off judged the changed nets with the rest and passed. Holding the
-  other nets needs a routing session in which they are fixed special nets
-  and a splice of the touched nets' wiring into the ECO database; it is
-  not built.
+  Sign-off judged the changed nets with the rest and passed. 43 of the 45
+  change with no ECO at all: `make eco-null` runs the stage's routing on
+  run 16's database unchanged, and the router's checker reads 148 Metal
+  spacing markers there (129 between clock tree nets and the Metal1 rails,
+  19 by the bus clock's balance buffers near the `s_axi_awaddr[3]` pin),
+  which sign-off's DRC deck passes in release 1.1's layout. Whether the
+  deck or the router's checker is right on these spacings was not
+  settled. Holding the other nets needs a base that the router reads as
+  clean, or a routing session in which they are fixed special nets and a
+  splice of the touched nets' wiring into the ECO database; neither is
+  built.
 
 - The base keeps every spare flop off the chains, so an untaken spare is
   not tested by scan, and the spares themselves are not covered by any
