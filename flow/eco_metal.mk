@@ -8,7 +8,7 @@ ECO_CHANGE ?= tests/cases/eco_trial/change.eco
 ECO_FLOW   := build/eco/$(ECO_NAME)/flow
 ECO_RESULT := build/eco/trial/flow
 ECO_CHECKS := build/eco/trial/checks
-ECO_INPUTS := flow/eco_metal.tcl flow/clock_tune.tcl flow/reroute.tcl flow/extract.tcl $(STAGE_INPUTS)
+ECO_INPUTS := flow/eco_metal.tcl flow/hold_wires.tcl flow/clock_tune.tcl flow/reroute.tcl flow/extract.tcl $(STAGE_INPUTS)
 
 .PHONY: eco-metal eco-trial eco-unmappable eco-checks
 
@@ -144,9 +144,9 @@ eco-nets:
 	$(PYTHON) scripts/eco_nets.py $(ECO_NETS_BASE) $(ECO_RESULT)/6_final.def $(ECO_RESULT)/reports/eco_metal.rpt \
 	  | tee $(ECO_CHECKS)/eco_nets.log; exit $${PIPESTATUS[0]}
 
-# The ECO stage's routing on the base with no change. make eco-nets then
-# lists the nets that the router takes again on its own, which any ECO on
-# this base also changes.
+# The ECO stage's routing on the base with no change and no hold of the
+# untouched nets. make eco-nets then lists the nets that the router takes
+# again on its own, which the stage's hold keeps as they are.
 ECO_NULL := build/eco/null/flow
 
 .PHONY: eco-null

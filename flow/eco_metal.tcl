@@ -7,6 +7,7 @@ set stage_input base.odb
 source flow/load.tcl
 source flow/clock_tune.tcl
 source flow/reroute.tcl
+source flow/hold_wires.tcl
 
 # Four threads, pinned, so that a rerun routes exactly as the first.
 set_thread_count 4
@@ -572,7 +573,14 @@ set touched [lsort $touched]
 puts "ECO: [llength $touched] nets routed again: $touched"
 global_route -end_incremental -congestion_report_file $report_dir/eco_metal_congestion.rpt
 
-set route_args [list -output_drc $report_dir/eco_metal_drc.rpt -droute_end_iter 64 -verbose 1]
+# Every other routed net is held as fixed wiring until the touched nets are
+# routed and clear of antenna faults.
+set held [hold_wires $touched]
+
+# With pin access worked out again, the router's write-back stops on the
+# pins of held nets (a segmentation fault in updateDbAccessPoints), so it
+# takes the access points that the base's routing stored.
+set route_args [list -output_drc $report_dir/eco_metal_drc.rpt -droute_end_iter 64 -verbose 1 -no_pin_access]
 detailed_route {*}$route_args
 
 # -----------------------------------------------------------------------------
@@ -610,6 +618,9 @@ while {[check_antennas -report_file $report_dir/eco_metal_antenna_$rounds.rpt] &
   detailed_route {*}$route_args
   incr rounds
 }
+release_wires $held
+
+# Judged again over every net, the held ones back among them.
 set antennas [check_antennas -report_file $report_dir/eco_metal_antenna.rpt]
 if {$antennas} {
   eco_error "$antennas nets break the antenna rules after $rounds rounds of jumpers"

@@ -2,10 +2,11 @@
 # eco_null.tcl    the ECO stage's routing on the base database, with no change
 # =============================================================================
 
-# The routing steps and settings of flow/eco_metal.tcl, run on the released
-# final database with nothing edited, so that make eco-nets can tell the
-# nets that the router takes again on its own from those that an ECO's new
-# wiring displaces.
+# The routing steps and settings of flow/eco_metal.tcl without its hold of
+# the untouched nets, run on the released final database with nothing
+# edited. make eco-nets then lists the nets that the router takes again on
+# its own, anywhere on the die, which is why the ECO stage holds every net
+# that it did not touch as fixed wiring (flow/hold_wires.tcl).
 
 set ::clock_tree_built 1
 set stage_input base.odb
