@@ -360,10 +360,12 @@ revision that such a fix moves. The ID register reads 0x50435220 in release
 Registers). The metal-only ECO stage is run by ``make eco-trial`` on the
 released final database and is described in the specification, section ECO
 resources. It maps each added gate onto a free spare, joins the changed
-nets and the revision ties, and routes the touched nets again, so that only
-the metal and via masks change. Its trial change on the release's database
-(run 17, ``runs/13_eco_trial.rst``) ended in SIGNOFF PASS with the base
-layers, ports, pins and outline unchanged, and ID then reads 0x50435221. The chip's routing over the block is not
+nets and the revision ties, and routes the touched nets again while every
+other net is held as it is, so that only the metal and via masks of the
+touched nets change. Its trial change on the release's database (run 18,
+``runs/14_eco_hold.rst``) ended in SIGNOFF PASS with the base layers,
+ports, pins and outline unchanged and no untouched net changed, and ID
+then reads 0x50435221. The chip's routing over the block is not
 affected, because the ECO stays on Metal1 to Metal5 like the block.
 
 The table below is generated from the final database of the release.

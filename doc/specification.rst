@@ -813,7 +813,11 @@ Metal-only ECO
 The ECO stage starts from the final database of the base layout and a
 short gate list. It maps each added gate onto the nearest free spare of
 its type, joins the changed nets and the metal revision ties, removes the
-wires of the touched nets alone and routes them again. It adds, removes
+wires of the touched nets alone and routes them again. Every other routed
+net is held as fixed wiring while the router runs: its wire and route
+guides are set aside and its shapes stand in as special wiring, which the
+router neither repairs nor moves, and afterwards it gets its own wire back
+unchanged. It adds, removes
 and moves no other cell, fillers included, and adds no diode, so an
 antenna fault must be mended by a jump to a higher layer. It stops with a
 message when a gate has no free spare of its type within 300 um of the

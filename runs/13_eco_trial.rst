@@ -170,6 +170,10 @@ net is a fixed special net and a splice of the touched nets' wiring into
 the ECO database. Neither is built, and marking the untouched wires FIXED
 ahead of the router was not tried.
 
+Run 18 (``14_eco_hold.rst``) repeats the trial with the second of these
+built into the stage: every untouched net is held as fixed special
+wiring while the touched nets are routed, and ``make eco-nets`` passes.
+
 Sign-off
 ========
 
@@ -352,7 +356,7 @@ Not checked
 ===========
 
 - The stage's detailed route is not held to the touched nets (Routing);
-  ``make eco-nets`` fails on the result.
+  ``make eco-nets`` fails on the result. Run 18 holds them.
 - No hand-off views and no IR drop map were made for the ECO result; an
   ECO gets views when it is released. Sign-off's ``ir`` check passed on it.
 - Test patterns were not generated again; the scan shift check passes

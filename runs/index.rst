@@ -9,12 +9,13 @@ Runs
 
 The table lists every run that reached a stage worth recording. Timing is
 at the slow corner (1.08 V, 125 C) in mode func with 5% OCV and 3% setup
-uncertainty, ideal clocks before the tree. Runs 5 to 8, 10 to 12, 14, 16
-and 17 are whole sign-off runs with extracted parasitics; their hold figure is the
+uncertainty, ideal clocks before the tree. Runs 5 to 8, 10 to 12, 14, 16,
+17 and 18 are whole sign-off runs with extracted parasitics; their hold figure is the
 worst over every mode and corner. Run 8 is the first to end in SIGNOFF
 PASS, run 14, the layout of release 1.0, the first with the release bars,
-run 16 the layout of release 1.1 with 1,328 spare cells, and run 17 the
-metal-only ECO trial on run 16's final database. Run
+run 16 the layout of release 1.1 with 1,328 spare cells, run 17 the
+metal-only ECO trial on run 16's final database, and run 18 the same trial
+with the stage holding every net that it did not touch. Run
 9's sign-off run was stopped once its one failing check was understood, so
 its figures are the flow's own extraction; run 10 is run 9's trim and final
 stages again with the commit shown. Area is the standard-cell area
@@ -51,6 +52,8 @@ No  Run              Commit   Stage       WNS (ns) TNS (ns)  Hold (ns) Overflow 
     clean build      c8a8006  (release)
 17  ECO trial on     b413bb4  ECO sign-   +0.265   0.000     +0.026    none      0 (drc, router)   812,250
     run 16                    off
+18  ECO trial, other b32ae28  ECO sign-   +0.265   0.000     +0.026    none      0 (drc, router)   812,250
+    nets held                 off
 === ================ ======== =========== ======== ========= ========= ========= ================= =========================
 
 Records
@@ -89,3 +92,6 @@ Records
 - ``13_eco_trial.rst``: run 17, the metal-only ECO trial on run 16's final
   database: the change, the spares taken, the nets routed again, its
   sign-off and own checks, and timing before and after.
+- ``14_eco_hold.rst``: run 18, the ECO trial again with every untouched net
+  held as fixed wiring: the hold, the nets routed again, its sign-off and
+  own checks, and timing before and after.

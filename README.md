@@ -27,20 +27,16 @@ Release 1.1 is signed off: the layout of run 16 (`runs/index.rst`), built
 from a clean clone of commit `96ebd12` and judged at commit `c8a8006` with the
 lock folder beside it, ended in **SIGNOFF PASS** with the release bars
 (`--release`), and every own check passed (`runs/12_release_1_1.rst`).
-The metal-only ECO trial on run 16's final database is signed off too: run 17 (`runs/13_eco_trial.rst`), `make
-eco-trial` in a clean clone of commit `b413bb4`, mapped the trial change
+The metal-only ECO trial on run 16's final database is signed off too: run 18 (`runs/14_eco_hold.rst`), `make
+eco-trial` in a clean clone of commit `b32ae28`, mapped the trial change
 onto 13 spares from four clusters, spliced its spare flop into a scan
-chain, moved the metal revision to 1 and routed 42 nets again, and the
-sign-off of its result ended in **SIGNOFF PASS** (frozen base layers,
-equivalence with the changed RTL, DRC, LVS, antenna and timing in every
-mode at both corners), and every own check of `make eco-checks` passed.
-One requirement of the ECO stage is not met and stands in `signoff/pending`
-(key `eco-nets`): the stage destroys only the touched nets, but its
-detailed route changed the wiring of 45 more nets, which the check
-`eco-nets`, added after run 17, shows. 43 of them the router changes on
-run 16's database alone, to clear 148 Metal spacing markers of its own
-checker that sign-off's DRC deck passes (`make eco-null`). The figures below are of run 16
-unless a row names run 17.
+chain, moved the metal revision to 1 and routed the 42 touched nets again
+while every other net was held as fixed wiring, and the sign-off of its
+result ended in **SIGNOFF PASS** (frozen base layers, equivalence with the
+changed RTL, DRC, LVS, antenna and timing in every mode at both corners),
+and every own check of `make eco-checks` passed, `eco-nets` among them:
+no net that the stage did not touch has new wiring. `signoff/pending` is
+empty. The figures below are of run 16 unless a row names run 18.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -67,8 +63,8 @@ unless a row names run 17.
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no TopMetal2 in the block | `make check-topmetal2`, run 16 | met |
 | Spare cells | at least 1% of logic cells, at least 24 clusters, no point over about 150 um from one | 1,328 spares (1,174 gates, flops and clock gates, 154 free ties) in 74 clusters, 2.9% of 40,787 logic cells; farthest row point 149.2 um | `make spare-check`, `make spare-table`, run 16 | met |
 | Metal revision | base revision one step above 1.0, metal revision 0, each bit a tie cell | ID 0x50435220 (base 2, metal 0); four ties each beside a spare tie of the other value | bench `test=regs`, unit bench of `pcr_regs`, `make spare-check`, run 16 | met |
-| Metal-only ECO trial | SIGNOFF PASS with frozen base layers and equivalence; at least five spare gates from two clusters and one spare flop; metal revision moved by one | SIGNOFF PASS (30 checks passed; lock, rebuilt, levels and faults N/A in the copy); 12 gates and one flop from four clusters, metal revision 1 (ID 0x50435221); 42 nets routed again in 24 minutes; setup +0.265 ns, hold +0.026 ns, as on run 16; the own checks of `make eco-checks` at `b413bb4` pass, and `eco-nets`, added later, fails (next row); an unmappable change is refused (`make eco-unmappable`: no free xor2 within 300 um, nearest at 326.5 um) | `make eco-trial`, run 17; `make eco-unmappable` on run 16 | met |
-| ECO stage routes only the touched nets | the other nets keep their wiring | 45 untouched nets have new wiring: 14 clock tree nets (stubs at a pin, three over 32 to 66 um), `s_axi_aclk` and 21 nets by the `s_axi_awaddr[3]` pin, 9 more; special nets unchanged. 43 of them change with no ECO at all (`make eco-null` on run 16: 148 router spacing markers) | `make eco-nets` on run 17's result, `make eco-null` on run 16 | open |
+| Metal-only ECO trial | SIGNOFF PASS with frozen base layers and equivalence; at least five spare gates from two clusters and one spare flop; metal revision moved by one | SIGNOFF PASS (30 checks passed; lock, rebuilt, levels and faults N/A in the copy); 12 gates and one flop from four clusters, metal revision 1 (ID 0x50435221); 42 nets routed again, stage 103 s; setup +0.265 ns, hold +0.026 ns, as on run 16; every own check of `make eco-checks` passes; an unmappable change is refused (`make eco-unmappable`: no free xor2 within 300 um, nearest at 326.5 um) | `make eco-trial`, run 18; `make eco-unmappable` on run 16 | met |
+| ECO stage routes only the touched nets | the other nets keep their wiring | 0 untouched nets changed: 42 touched (14 new, 28 changed), 51,588 other nets held as fixed wiring; special nets unchanged; sign-off's `nets_rerouted` 42 (86 in run 17, before the hold) | `make eco-nets` in `make eco-checks`, run 18 | met |
 | Utilization | 52% sets the outline | 55.8% routed with the spares (sign-off), die held at 2172.00 x 1228.50 um; 51.2% placed without the spares, 52.1% with them | sign-off, `make check-floorplan`, run 16 | see the specification, RTL freeze |
 | Cells | about 32,000 planned | 40,787 logic cells and 43,168 with synthesis buffers (specification, Size) | sign-off `size`, run 16 | see the specification |
 | Coverage, mutants, gate-level bench, equivalence, crossings | sign-off checks | pass (lines 99.7%, branches 97.7%, mutants 28 of 30 and 16 of 20) | sign-off, run 16 | met |
@@ -110,10 +106,13 @@ What changed since release 1.0:
 - The metal-only ECO stage (`flow/eco_metal.tcl`, `make eco-trial`,
   `make eco-unmappable`) and the sign-off configuration of its result
   (`signoff/toyon_pcr_eco.toml`), with the trial change under
-  `tests/cases/eco_trial/`. The trial on run 16's database is run 17: its
-  result ended in SIGNOFF PASS and passed every own check of `make
-  eco-checks` (`runs/13_eco_trial.rst`). The stage's detailed route also
-  changed 45 nets that it did not touch (Open items).
+  `tests/cases/eco_trial/`. The stage holds every net that it does not
+  touch as fixed wiring while it routes (`flow/hold_wires.tcl`). The
+  trial on run 16's database is run 18: its result ended in SIGNOFF PASS
+  and passed every own check of `make eco-checks`, `eco-nets` among them
+  (`runs/14_eco_hold.rst`). Run 17, the trial before the hold, also
+  passed sign-off, but its router changed 45 nets that the stage had not
+  touched (`runs/13_eco_trial.rst`).
 - Own checks: `spare-check` (the final layout against the spare rules, with
   `spare-check-bad`), `spare-table`, and spare rules in `check-floorplan`,
   the scan trace and the gating share.
@@ -133,28 +132,33 @@ corner, static drop 0.61%, power 46.8 mW at full load, idle 8.6%, half load
 the spare flops counted without a gate, no gate flagged by the strict
 antenna reading, and the die held at 2172.00 x 1228.50 um. The commits
 after `c8a8006` add records, documents, the word-cluster rule of
-`spare-check`, the ECO stage's files and the own checks' rules for an ECO
-result (a taken spare flop in the scan trace, a moved revision tie in the
-spare check), and change no input of the flow. A separate sign-off run with `--record` on
+`spare-check`, the ECO stage's files with its hold of the untouched nets and the own
+checks' rules for an ECO result (a taken spare flop in the scan trace, a
+moved revision tie in the spare check, the nets routed again), and change
+no input of the flow. A separate sign-off run with `--record` on
 the same layout also ended in SIGNOFF PASS and wrote `runs/signoff.csv`.
 
-The ECO trial, run 17, is `make eco-trial` in a clean clone of `b413bb4` on
+The ECO trial, run 18, is `make eco-trial` in a clean clone of `b32ae28` on
 run 16's final database. Its change reports a dropped BIST request in
 STATUS bit 5 and moves the metal revision from 0 to 1. The stage took 13
 spares (12 gates and one scan flop) from the clusters `spare_l08`,
 `spare_l09`, `spare_l10` and `spare_bist`, moved revision bit 0 onto its
-partner tie and routed 42 nets again in 1,435 s, with no router or antenna
-violation. The sign-off of the result (`signoff/toyon_pcr_eco.toml`) ended
-in SIGNOFF PASS: frozen (base layers, ports, pins, pin order and outline of
+partner tie, held the 51,588 other routed nets as fixed wiring and routed
+the 42 touched nets again in 103 s, with no router or antenna violation.
+The sign-off of the result (`signoff/toyon_pcr_eco.toml`) ended in
+SIGNOFF PASS: frozen (base layers, ports, pins, pin order and outline of
 run 16 kept), equivalence and RTL match with the changed RTL, gate-level
-bench with the changed bench, DRC, LVS, antenna and timing in every mode at
-both corners (setup +0.265 ns and hold +0.026 ns, as on run 16), and the
-record check against release 1.1's figures. `make eco-checks` then passed
-on the result: spare check (metal revision 1), scan trace and shift with
-the taken flop on chain 6, reset, BIST, SRAM observation, clock report,
-TopMetal2, strict antenna reading and power checks. The check `eco-nets`,
-added to `make eco-checks` after run 17 and run alone on its result,
-fails: 45 nets that the stage did not touch have new wiring.
+bench with the changed bench, DRC, LVS, antenna and timing in every mode
+at both corners (setup +0.265 ns and hold +0.026 ns, as on run 16), and
+the record check against release 1.1's figures. `make eco-checks` then
+passed on the result: the nets routed again (`eco-nets`: no untouched net
+changed), spare check (metal revision 1), scan trace and shift with the
+taken flop on chain 6, reset, BIST, SRAM observation, clock report (SRAM
+leads 0.924 to 0.987 ns at slow, worst crossing -0.204 ns), TopMetal2,
+strict antenna reading and power checks (`runs/14_eco_hold.rst`). Run 17,
+the same trial before the stage held the untouched nets, also ended in
+SIGNOFF PASS, but its router changed 45 nets that the stage had not
+touched (`runs/13_eco_trial.rst`).
 
 The ECO resources are 1,328 spare cells in 74 clusters with a table of
 every spare in the integration notes, the four metal revision ties with
@@ -244,17 +248,19 @@ once it is bypassed). It fails if the sign-off or any own check fails.
 with the ECO's DEF. The sign-off configuration keeps the block's name, so it
 must never run with `--record`. `make eco-unmappable` shows the stage
 refusing a change that it cannot map onto free spares. `make eco-null`
-runs the stage's routing on the base with nothing changed and lists, by
-`eco-nets`, the nets that the router draws again on its own.
+runs the stage's routing without its hold on the base with nothing
+changed and lists, by `eco-nets`, the nets that the router would draw
+again on its own (43 on run 16), which is why the stage holds them.
 
 In run 16 the layout stages took 3 hours 8 minutes on eight threads, with
 other runs on the machine for most of it (82 minutes in detailed routing,
 37 in the trim stage, 17 in the tree stage and 16 each in the ECO and tune
 stages), `make views` 6 minutes and the sign-off run about 55 minutes.
-`make eco-trial THREADS=4` (run 17) took about 2 hours 25 minutes: 24
-minutes in the ECO stage on its four pinned threads, 56 in the sign-off of
-the result and about an hour in `make eco-checks`, most of it in the strict
-antenna reading and the power simulations.
+`make eco-trial THREADS=8` (run 18) took 1 hour 43 minutes: under two
+minutes in the ECO stage on its four pinned threads, about 50 in the
+sign-off of the result (most of it in DRC) and about 50 in `make
+eco-checks`, most of it in the strict antenna reading and the power
+simulations.
 Stages follow the content of their scripts, not their dates.
 
 ## Layout of the repository
@@ -275,29 +281,25 @@ Stages follow the content of their scripts, not their dates.
 
 ## Open items
 
-`signoff/pending` holds one row, `eco-nets`. The items below are open or
-are weaknesses of release 1.1.
+`signoff/pending` is empty. The items below are weaknesses of release 1.1.
 
-- The metal-only ECO stage destroys the wires of the touched nets only,
-  but its detailed route changed the wiring of 45 more nets in run 17
-  (`runs/13_eco_trial.rst`, Routing): 14 clock tree nets, the bus clock
-  net `s_axi_aclk` and 21 nets by the `s_axi_awaddr[3]` pin, and 9 more.
-  `make eco-nets` fails on the result, and so would `make eco-trial`.
-  Sign-off judged the changed nets with the rest and passed. 43 of the 45
-  change with no ECO at all: `make eco-null` runs the stage's routing on
-  run 16's database unchanged, and the router's checker reads 148 Metal
-  spacing markers there (129 between clock tree nets and the Metal1 rails,
-  19 by the bus clock's balance buffers near the `s_axi_awaddr[3]` pin),
-  which sign-off's DRC deck passes in release 1.1's layout. Whether the
-  deck or the router's checker is right on these spacings was not
-  settled. Holding the other nets needs a base that the router reads as
-  clean, or a routing session in which they are fixed special nets and a
-  splice of the touched nets' wiring into the ECO database; neither is
-  built.
+- The router's checker reads 148 Metal spacing markers in run 16's
+  routing (129 between clock tree nets and the Metal1 rails, 19 by the
+  bus clock's balance buffers near the `s_axi_awaddr[3]` pin; `make
+  eco-null`), which sign-off's DRC deck passes. Whether the deck or the
+  router's checker is right on these spacings was not settled. The ECO
+  stage holds those nets as they are, so an ECO neither mends nor
+  changes them.
+- The ECO stage's router takes the pin access points that the base's
+  routing stored (`-no_pin_access`), because working them out again with
+  held nets crashes its write-back. A spare pin whose stored access
+  point the new wiring cannot reach would leave a touched net unrouted,
+  and the stage then stops on its check of touched nets without a wire;
+  the trial did not meet that case.
 
 - The base keeps every spare flop off the chains, so an untaken spare is
   not tested by scan, and the spares themselves are not covered by any
-  test until used. A taken flop joins a chain (run 17), but test patterns
+  test until used. A taken flop joins a chain (runs 17 and 18), but test patterns
   are not generated again for an ECO, so the stuck-at coverage of the new
   gates is not counted.
 - The ECO trial's sign-off runs in the copy, where no lock folder lies
