@@ -32,7 +32,7 @@ def fail(message):
 LIBERTY_TOKEN = re.compile(r"""
     (?P<open>\w+)\s*\((?P<args>[^)]*)\)\s*\{
   | (?P<close>\})
-  | (?P<key>\w+)\s*:\s*(?P<value>"(?:[^"\\]|\\.)*"|[^;]*?)\s*;
+  | (?P<key>\w+)\s*:\s*(?P<value>"(?:[^"\\]|\\.)*"|[^;\n{}]*[^;\n{}\s])\s*;?
   | (?P<call>\w+)\s*\([^)]*\)\s*;
   | (?P<comment>/\*.*?\*/)
   | (?P<skip>\\\n|\s+|.)
@@ -48,6 +48,7 @@ class Cell:
         self.gate_clock = None
         self.gate_output = None
         self.sequential = False
+        self.capacitance = {}
 
     def kind(self):
         if self.gate_clock and self.gate_output:
@@ -102,6 +103,8 @@ def read_liberty(path, cells):
                 cell.gate_clock = pin
             elif key == "clock_gate_out_pin" and value == "true":
                 cell.gate_output = pin
+            elif key == "capacitance":
+                cell.capacitance[pin] = float(value)
     if stack:
         fail(f"{path}: unbalanced groups")
 
@@ -168,8 +171,9 @@ def unit_of(instance):
     return re.split(r"[./]", instance, maxsplit=1)[0] if re.search(r"[./]", instance) else "(top)"
 
 
-def trace_clocks(instances, inputs, aliases, cells):
+def connect(instances, cells):
     drivers = {}
+    loads = defaultdict(list)
     for name, (master, connections) in instances.items():
         cell = cells.get(master)
         if cell is None:
@@ -179,6 +183,13 @@ def trace_clocks(instances, inputs, aliases, cells):
         for pin, net in connections.items():
             if cell.direction.get(pin) == "output":
                 drivers[net] = (name, pin)
+            elif cell.direction.get(pin) == "input":
+                loads[net].append((name, pin))
+    return drivers, loads
+
+
+def trace_clocks(instances, inputs, aliases, cells):
+    drivers, _ = connect(instances, cells)
 
     traces = {}
 
@@ -229,64 +240,74 @@ def trace_clocks(instances, inputs, aliases, cells):
 # Report
 # -----------------------------------------------------------------------------
 
-parser = argparse.ArgumentParser()
-parser.add_argument("netlist")
-parser.add_argument("--liberty", action="append", default=None)
-arguments = parser.parse_args()
 
-if not Path(arguments.netlist).is_file():
-    fail(f"no netlist {arguments.netlist}")
-cells = {}
-for path in arguments.liberty or LIBERTY:
-    read_liberty(path, cells)
-instances, inputs, aliases = read_netlist(arguments.netlist)
-flops = trace_clocks(instances, inputs, aliases, cells)
-if not flops:
-    fail("no flip-flops found")
+# -----------------------------------------------------------------------------
+# Share
+# -----------------------------------------------------------------------------
 
-spares = [flop for flop in flops if flop[0].startswith(SPARE_PREFIX) and flop[2] == TIED and not flop[3]]
-unresolved = [flop for flop in flops if (flop[2] is None or flop[2] == TIED) and flop not in spares]
-for name, master, root, gates, passed, end in unresolved[:20]:
-    print(f"FAIL clock of {name} does not reach a port: {end or 'tie cell'}")
-if unresolved:
-    fail(f"{len(unresolved)} flip-flops with a clock that cannot be traced to a port")
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("--liberty", action="append", default=None)
+    arguments = parser.parse_args()
 
-print(f"netlist {arguments.netlist}")
-print(f"cells   {len(instances)}, flip-flops {len(flops)}, "
-      f"clock gates {sum(1 for master, _ in instances.values() if master in cells and cells[master].kind() == 'gate')}")
-print()
+    if not Path(arguments.netlist).is_file():
+        fail(f"no netlist {arguments.netlist}")
+    cells = {}
+    for path in arguments.liberty or LIBERTY:
+        read_liberty(path, cells)
+    instances, inputs, aliases = read_netlist(arguments.netlist)
+    flops = trace_clocks(instances, inputs, aliases, cells)
+    if not flops:
+        fail("no flip-flops found")
 
-units = defaultdict(lambda: [0, 0, Counter()])
-for name, master, root, gates, passed, end in flops:
-    unit = units["(spare)" if root == TIED else unit_of(name)]
-    unit[0] += 1
-    unit[1] += 1 if gates else 0
-    unit[2][len(gates)] += 1
+    spares = [flop for flop in flops if flop[0].startswith(SPARE_PREFIX) and flop[2] == TIED and not flop[3]]
+    unresolved = [flop for flop in flops if (flop[2] is None or flop[2] == TIED) and flop not in spares]
+    for name, master, root, gates, passed, end in unresolved[:20]:
+        print(f"FAIL clock of {name} does not reach a port: {end or 'tie cell'}")
+    if unresolved:
+        fail(f"{len(unresolved)} flip-flops with a clock that cannot be traced to a port")
 
-depths = sorted({depth for unit in units.values() for depth in unit[2]})
-print(f"{'unit':<16} {'flops':>7} {'gated':>7} {'share':>8}  " +
-      "  ".join(f"{str(depth) + ' gates':>8}" for depth in depths))
-for unit_name in sorted(units):
-    total, gated, counts = units[unit_name]
-    print(f"{unit_name:<16} {total:>7} {gated:>7} {100.0 * gated / total:>7.1f}%  " +
-          "  ".join(f"{counts[depth]:>8}" for depth in depths))
-gated_total = sum(1 for flop in flops if flop[3])
-share = 100.0 * gated_total / len(flops)
-print(f"{'total':<16} {len(flops):>7} {gated_total:>7} {share:>7.1f}%")
-print(f"spare flip-flops {len(spares)}, clock pin on a tie cell, counted without a clock gate")
-print()
+    print(f"netlist {arguments.netlist}")
+    print(f"cells   {len(instances)}, flip-flops {len(flops)}, "
+          f"clock gates {sum(1 for master, _ in instances.values() if master in cells and cells[master].kind() == 'gate')}")
+    print()
 
-groups = Counter((root, gates) for name, master, root, gates, passed, end in flops)
-passed_cells = Counter(cell for flop in flops for cell in set(flop[4]))
-print(f"{'clock':<12} {'gates':>5} {'flops':>7}  chain from the root")
-for (root, gates), count in sorted(groups.items(), key=lambda item: (item[0][0], len(item[0][1]), item[0][1])):
-    chain = " > ".join(gates) if gates else "ungated"
-    print(f"{root:<12} {len(gates):>5} {count:>7}  {chain}")
-print()
-if passed_cells:
-    print("cells passed on clock paths: " + ", ".join(f"{cell} ({count} flops)" for cell, count in sorted(passed_cells.items())))
+    units = defaultdict(lambda: [0, 0, Counter()])
+    for name, master, root, gates, passed, end in flops:
+        unit = units["(spare)" if root == TIED else unit_of(name)]
+        unit[0] += 1
+        unit[1] += 1 if gates else 0
+        unit[2][len(gates)] += 1
 
-print(f"FIGURE clock_gating_share_pct {share:.2f}")
-if share < SHARE_MIN_PCT:
-    fail(f"{share:.1f}% of flip-flops behind a clock gate, below {SHARE_MIN_PCT:.0f}%")
-print(f"PASS {share:.1f}% of flip-flops behind a clock gate (at least {SHARE_MIN_PCT:.0f}%)")
+    depths = sorted({depth for unit in units.values() for depth in unit[2]})
+    print(f"{'unit':<16} {'flops':>7} {'gated':>7} {'share':>8}  " +
+          "  ".join(f"{str(depth) + ' gates':>8}" for depth in depths))
+    for unit_name in sorted(units):
+        total, gated, counts = units[unit_name]
+        print(f"{unit_name:<16} {total:>7} {gated:>7} {100.0 * gated / total:>7.1f}%  " +
+              "  ".join(f"{counts[depth]:>8}" for depth in depths))
+    gated_total = sum(1 for flop in flops if flop[3])
+    share = 100.0 * gated_total / len(flops)
+    print(f"{'total':<16} {len(flops):>7} {gated_total:>7} {share:>7.1f}%")
+    print(f"spare flip-flops {len(spares)}, clock pin on a tie cell, counted without a clock gate")
+    print()
+
+    groups = Counter((root, gates) for name, master, root, gates, passed, end in flops)
+    passed_cells = Counter(cell for flop in flops for cell in set(flop[4]))
+    print(f"{'clock':<12} {'gates':>5} {'flops':>7}  chain from the root")
+    for (root, gates), count in sorted(groups.items(), key=lambda item: (item[0][0], len(item[0][1]), item[0][1])):
+        chain = " > ".join(gates) if gates else "ungated"
+        print(f"{root:<12} {len(gates):>5} {count:>7}  {chain}")
+    print()
+    if passed_cells:
+        print("cells passed on clock paths: " + ", ".join(f"{cell} ({count} flops)" for cell, count in sorted(passed_cells.items())))
+
+    print(f"FIGURE clock_gating_share_pct {share:.2f}")
+    if share < SHARE_MIN_PCT:
+        fail(f"{share:.1f}% of flip-flops behind a clock gate, below {SHARE_MIN_PCT:.0f}%")
+    print(f"PASS {share:.1f}% of flip-flops behind a clock gate (at least {SHARE_MIN_PCT:.0f}%)")
+
+
+if __name__ == "__main__":
+    main()

@@ -282,14 +282,18 @@ def connection(pins, pin):
     return match.group(1)
 
 
+# A spare gate drives nothing and stays as it is.
 def ungate(match):
     indent, name, pins = match.groups()
+    if not re.search(r"\.GCLK\s*\(\s*\S", pins):
+        return match.group(0)
     return f"{indent}sg13g2_buf_1 {name} (.A({connection(pins, 'CLK')} ), .X({connection(pins, 'GCLK')} ));"
 
 
 # Every clock gate becomes a buffer, so no flip-flop is behind a gate.
 def write_ungated(netlist, output):
-    text, count = GATE_CELL.subn(ungate, Path(netlist).read_text())
+    text = GATE_CELL.sub(ungate, Path(netlist).read_text())
+    count = len(re.findall(r"sg13g2_buf_1 \S+ \(\.A\([^()]*\), \.X\(", text))
     if count == 0:
         fail(f"no clock gate in {netlist}")
     Path(output).write_text(text)

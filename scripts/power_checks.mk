@@ -29,7 +29,7 @@ POWER_SIM   := $(POWER_BUILD)/sim
 POWER_RUNS  := $(POWER_BUILD)/runs
 POWER_BENCH := $(POWER_SIM)/obj/bench
 
-.PHONY: gating-share sram-enables load-power load-power-bad power-checks
+.PHONY: gating-share gating-share-bad sram-enables load-power load-power-bad power-checks power-breakdown power-breakdown-bad
 .SECONDARY:
 
 power-checks: gating-share sram-enables load-power
@@ -133,6 +133,44 @@ load-power-bad: $(POWER_REPORTS)
 	echo "load-power-bad: the tripled BIST report is rejected"
 
 # -----------------------------------------------------------------------------
+# Power breakdown
+# -----------------------------------------------------------------------------
+
+# Power of every cell in the full-load, half-load and idle runs, summed by
+# group, unit and idle source. It reads the final netlist with its SPEF.
+BREAKDOWN_RUNS := $(POWER_FULL) halfload $(POWER_IDLE)
+BREAKDOWN_DIR  := $(POWER_BUILD)/breakdown
+BREAKDOWN_ARGS  = $(foreach run,$(BREAKDOWN_RUNS),--activity $(run)=$(POWER_BUILD)/power/$(run).tcl)
+
+$(BREAKDOWN_DIR)/%.rpt: $(POWER_BUILD)/power/%.tcl scripts/power_breakdown.tcl scripts/load_power.tcl $(POWER_SDC) $(POWER_NETLIST) $(POWER_SPEF)
+	@if [ -n "$(POWER_ODB)" ]; then echo "power-breakdown: reads the final netlist and SPEF, not POWER_ODB"; exit 1; fi
+	mkdir -p $(BREAKDOWN_DIR)
+	POWER_NETLIST=$(POWER_NETLIST) POWER_SPEF=$(POWER_SPEF) POWER_ODB= POWER_SDC=$(POWER_SDC) \
+	POWER_ACTIVITY=$< FLOW_HOME=$(FLOW_HOME) \
+	  sta -no_init -no_splash -exit scripts/power_breakdown.tcl > $@.tmp 2>&1 || (tail -20 $@.tmp; exit 1)
+	mv $@.tmp $@
+
+BREAKDOWN_REPORTS := $(foreach run,$(BREAKDOWN_RUNS),$(BREAKDOWN_DIR)/$(run).rpt)
+
+power-breakdown: $(BREAKDOWN_REPORTS) scripts/power_breakdown.py scripts/gating_share.py
+	$(PYTHON) scripts/power_breakdown.py $(POWER_NETLIST) $(BREAKDOWN_DIR)/tables.rst $(BREAKDOWN_ARGS) \
+	  $(foreach run,$(BREAKDOWN_RUNS),--report $(run)=$(BREAKDOWN_DIR)/$(run).rpt) | tee $(BREAKDOWN_DIR)/breakdown.log; \
+	exit $${PIPESTATUS[0]}
+
+# The full-load report without the rows of the result unit must be refused.
+power-breakdown-bad: $(BREAKDOWN_REPORTS)
+	mkdir -p $(FAULT_BUILD)
+	grep -v 'u_result' $(BREAKDOWN_DIR)/$(POWER_FULL).rpt > $(FAULT_BUILD)/breakdown_no_result.rpt
+	status=0; $(PYTHON) scripts/power_breakdown.py $(POWER_NETLIST) $(FAULT_BUILD)/breakdown_bad.rst $(BREAKDOWN_ARGS) \
+	  --report $(POWER_FULL)=$(FAULT_BUILD)/breakdown_no_result.rpt \
+	  $(foreach run,$(filter-out $(POWER_FULL),$(BREAKDOWN_RUNS)),--report $(run)=$(BREAKDOWN_DIR)/$(run).rpt) \
+	  > $(FAULT_BUILD)/breakdown_bad.log || status=$$?; \
+	grep '^FAIL\|^PASS' $(FAULT_BUILD)/breakdown_bad.log; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL' $(FAULT_BUILD)/breakdown_bad.log; then \
+	  echo "power-breakdown-bad: the damaged report was not refused"; exit 1; fi; \
+	echo "power-breakdown-bad: the damaged report is refused"
+
+# -----------------------------------------------------------------------------
 # Faulty inputs
 # -----------------------------------------------------------------------------
 
@@ -147,6 +185,14 @@ FAULT_BUILD  := $(BUILD)/powercheck/faults
 $(FAULT_BUILD)/ungated.v: $(FAULT_SOURCE) scripts/netlist_sim.py
 	mkdir -p $(FAULT_BUILD)
 	$(PYTHON) scripts/netlist_sim.py ungated $< $@
+
+# The copy with every gate replaced by a buffer must fail the share.
+gating-share-bad: $(FAULT_BUILD)/ungated.v
+	status=0; $(PYTHON) scripts/gating_share.py $< > $(FAULT_BUILD)/gating_share_bad.log || status=$$?; \
+	tail -1 $(FAULT_BUILD)/gating_share_bad.log; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL .* below' $(FAULT_BUILD)/gating_share_bad.log; then \
+	  echo "gating-share-bad: the ungated copy was not rejected"; exit 1; fi; \
+	echo "gating-share-bad: the ungated copy is rejected"
 
 $(FAULT_BUILD)/enable_high.v: $(FAULT_SOURCE) scripts/netlist_sim.py
 	mkdir -p $(FAULT_BUILD)
