@@ -136,12 +136,13 @@ E1   S   The clock pins of the 86 spare flops and Every input of a spare but the
          signal type SIGNAL: 154 floating gate                                               sign-off structure and constrained checks
          inputs, failing the early and structure                                             of run 16
          checks
-E2   S   A taken spare flop is the ninth load on  The flow repairs to a fanout of 7 and      Run 17 (runs/13_eco_trial.rst): the
-         a clock leaf, reset or scan enable net   builds leaves of 7 sinks; sign-off holds   trial's spare flop joins a clock leaf, a
-         already at the fanout limit of 8, and    the limit of 8                             reset leaf and a scan enable net, and the
-         the base layers allow no new buffer                                                 ECO result passes sign-off's electrical
+E2   S   A taken spare flop is the ninth load on  The flow repairs to a fanout of 7 and      Run 18 (runs/14_eco_hold.rst): the
+         a clock leaf, reset or scan enable net   builds leaves of 7 sinks; sign-off holds   trial's spare flop joins a clock leaf
+         already at the fanout limit of 8, and    the limit of 8                             (``clknet_5_20_0_clk_regs``), a reset
+         the base layers allow no new buffer                                                 leaf and a scan enable net, and the ECO
+                                                                                             result passes sign-off's electrical
                                                                                              check (37 of 37 items)
-E3   S   A register added by an ECO is on no      The ECO stage splices a taken flop into    Run 17: ``make eco-checks`` traces 4,861
+E3   S   A register added by an ECO is on no      The ECO stage splices a taken flop into    Run 18: ``make eco-checks`` traces 4,861
          chain, so the fixed logic is the part    the nearest chain of its clock and joins   scan flops on the ECO netlist, the taken
          that production test does not cover      its scan enable to ``scan_en``             spare among them, and shifts every chain;
                                                                                              ``eco-scan-bad`` fails once the flop is
@@ -154,6 +155,45 @@ E5   M   Release 1.0's ID 0x50435201 decodes as   The interface description name
          base revision 0 with metal revision 1,   0x50435201 as release 1.0 and base         (test=regs and the unit bench of
          a fix of a base that never existed       revision 0 as never issued; release 1.1    pcr_regs)
                                                   has base revision 2
+==== === ======================================== ========================================== ==========================================
+
+Power recovery
+==============
+
+The power recovery plan of release 1.2 (specification, Power recovery) was
+reviewed in the same way, with the requirements and the specification, by
+working cases through the new gates, the tree changes and the estimates.
+Each finding is below with the fix now in the plan and the test or run
+that will show it fixed in release 1.2.
+
+==== === ======================================== ========================================== ==========================================
+Id   Sev Failing case                             Fix                                        Covered by
+==== === ======================================== ========================================== ==========================================
+P1   S   A bank gate enabled by the address       The enable is the merged request of every  test=workload and test=quiet_port on RTL
+         generator's request stays closed for the client, the D input of the bank's A_MEN    and the final netlist; an assertion in
+         window's writes (beat 528 of tile A,     register; its gate setup must close at     pcr_sram_bank that the enable is high
+         buffer 0, bank 2, word 8), so the macro  slow with OCV; per-buffer gates from the   whenever A_MEN loads 1; sign-off gate
+         writes stale data and every record is    sequencer's phase flops if it does not     setup at slow
+         wrong
+P2   M   The estimate counted the leaf input load The three lines are corrected to -1.0,     ``make power-breakdown`` on the final
+         at 1.5 mW (1.02 by the leaves' rate),    -0.49 and -0.30 mW; estimate 25.8, 13.9    netlist of release 1.2
+         the record edges with the slot counters  and 0.86 mW
+         (0.49 mW, not 0.73) and the port branch
+         above the gate (0.30 mW, not 0.42)
+P3   M   Full load at 24.9 mW and half load at    The half-load target is held as a ratio    ``make load-power`` on release 1.2
+         16.1 mW meet both absolute targets but   too, at most 57% of the rebuild's full
+         give 64.7%                               load
+P4   M   A bank gate enable stuck at 0 passes     Each wrapper's new enables join its SRAM   ``make sram-observe`` with planted stuck-
+         scan (the gate is open in test mode),    pin parity inputs; the port, record and    at faults on every new gate enable
+         BIST and the SRAM pin observation, and   bus gates get observation flops
+         corrupts every record
+P5   M   A spare flop 150 um from a ``buf_4``     The ECO stage drives a taken flop more     ``make eco-trial`` on release 1.2 with the
+         leaf raises its slew to about 0.41 ns    than 40 um from its leaf from its          spare flop farthest from a leaf; sign-off
+         and moves its sinks by 77 ps at slow,    cluster's spare ``buf_8``                  clock slew and hold at fast
+         which metal alone cannot rebalance
+P6   M   Release 1.2 reads ID 0x50435220 like     Base revision 3, metal revision 0          bench test=regs with the release constants
+         release 1.1, so software cannot tell the                                            file; netlist simulation
+         bases apart
 ==== === ======================================== ========================================== ==========================================
 
 Changes found during design

@@ -852,6 +852,288 @@ those gates. ``px_ready`` comes straight from a flip-flop and has the same
 outputs leave flip-flops with 7.299 - 3.65 - 0.219 = 3.43 ns. The resets are
 asynchronous inputs bounded by one core period to their synchronizers.
 
+Power recovery
+==============
+
+Release 1.2 lowers the standard-cell power at the three loads of the
+specification. The block runs continuously in orbit, mostly well below
+peak rate, so idle and partial-load power set the payload's thermal budget.
+The measures below are weighed against the breakdown of run 16 (power
+description, section Breakdown). Everything else stays as in release 1.1:
+the function, the latency of 18,960 cycles and the back-to-back period of
+18,867 cycles, positive setup and hold in every mode at both corners with
+extracted parasitics, the SRAM clock lead of 0.9 to 1.0 ns, the static IR
+drop, at least 90% of flops behind gates, no SRAM enable without an access,
+BIST power within full load, the spares, the metal revision, the ECO stage
+and the die of 2172.00 x 1228.50 um. The base revision in the ID register
+moves to 3 with metal revision 0, because release 1.2 changes the base
+layers (section ECO resources, Metal revision).
+
+Basis of the estimates
+----------------------
+
+The estimates scale lines of the breakdown by the activity or the cell
+energy that a measure changes. They are first-order figures, and the
+rebuild's own breakdown is the measurement. The figures used are given
+below, from run 16 at the typical corner.
+
+=================================== =========================================
+Figure                              Value
+=================================== =========================================
+Flop clock edges at full load       2.711 x 10\ :sup:`11` per second
+Clock pin cost of a flop edge       46.5 fJ (12.618 mW over those edges)
+Leaf buffer cost of a flop edge     42.3 fJ with ``buf_16`` leaves
+Internal energy per transition      0.078 / 0.039 / 0.019 / 0.010 pJ
+                                    (``buf_16`` / ``buf_8`` / ``buf_4`` /
+                                    ``buf_2``, typical Liberty)
+Input load                          17.0 / 8.6 / 3.7 fF (``buf_16`` /
+                                    ``buf_8`` / ``buf_4``)
+Edge cost after the tree measure    about 66 fJ (46.5 at the pin, 19.4 at a
+                                    ``buf_4`` leaf)
+=================================== =========================================
+
+The measures are taken in the order of the table in section Proposed
+targets, and each estimate is made on the design left by the ones before
+it, so that no saving is counted twice.
+
+Clock tree
+----------
+
+The clock network and the flop clock pins take 77% of the standard-cell
+power at full load (33.4 of 43.2 mW) and 99% at idle. The largest single
+line is the leaf buffers, 11.47 mW at full load, all 972 of them
+``sg13g2_buf_16``. The tree builder was given ``buf_4``, ``buf_8`` and
+``buf_16`` and chose the largest for every leaf and almost every inner
+buffer and balance delay. A leaf drives at most seven clock pins of 2.9 fF
+and some 50 um of wire, about 60 fF, which ``buf_4`` drives with a slew of
+about 0.12 ns at the slow corner (the kit's slow Liberty), so three
+quarters of a ``buf_16`` leaf's internal power buys nothing.
+
+The tree stage will build the leaves of ``sg13g2_buf_4``
+(``-sink_clustering_buffer``), the inner levels of ``buf_8`` with ``buf_16``
+kept for the root and the long trunk segments (``-tree_buf``), the balance
+delays of ``buf_4`` or ``dlygate4sd3_1`` instead of ``buf_16``
+(``-delay_buffer_derate`` and the delay cell list), and no dummy loads
+(``-dont_use_dummy_load``). The leaf fanout limit of 7 stays, because each
+leaf keeps one load of room for a spare flop. A larger clustering diameter
+(80 um instead of 50 um) fills the leaves, of which 457 now drive four
+sinks or fewer. The SRAM lead and trim cells, the SRAM leaf buffers and the
+bus balance buffers (0.32 mW together) stay as they are, since they set the
+SRAM lead and the crossing skew.
+
+The block gate and the SRAM gate are placed next to the root buffer, so the
+free-running trunk carries the clock only to them, to the sequencer's idle
+detection, the synchronizers and the pixel port branch. The unit gates stay
+below the block gate.
+
+The estimate takes a quarter of the leaf buffers' internal power
+(8.29 mW, so -6.2 mW), the inner nets' loss of 13.3 fF of input load at each
+leaf at the leaves' own rate of 5.31 x 10\ :sup:`10` cycles a second
+(-1.0 mW), half of the inner buffers' internal power (-1.1 mW), three
+quarters of the balance delays (-1.2 mW) and the dummy loads (-0.5 mW),
+-10.0 mW in all. At half load each line scales by its half-load power
+(-5.6 mW). At idle the trunk, the sequencer's branch and the bus
+tree shrink by the same cell ratio (-0.9 mW) and the pixel port branch by
+0.8 mW.
+
+The cost is in timing and hold. Smaller buffers give slower clock slews and
+more insertion delay, so the clock slew must be read at every tree pin at
+the slow corner, and the skew that the dummy loads absorbed must be taken by
+the balance delays. The SRAM lead is tuned after the tree as now, and the
+bus balance chain is set again to the core arrival at the crossings. Hold
+repair at the fast corner may add buffers where skew grows. The tree's area
+falls by about 0.03 mm\ :sup:`2`. Scan and BIST are not affected, since the
+tree's gates and structure are unchanged.
+
+A ``buf_4`` leaf leaves less drive for a metal-only fix. A spare flop that
+joins a leaf from 150 um away adds about 120 fF of wire, which raises the
+leaf's slew to about 0.41 ns at the slow corner and moves its other sinks
+late by about 77 ps (40 ps at fast), against 17 ps with a ``buf_16`` leaf.
+The ECO stage will therefore drive a taken flop that lies more than 40 um
+from its leaf from its cluster's spare ``buf_8``, on a branch of its own
+that sign-off times. This measure changes no RTL.
+
+Pixel port gate
+---------------
+
+The 114 flops of the pixel port register, input skid register and beat
+counter run on the free-running core clock. With their 56 leaf and branch
+buffers they take 1.93 mW at idle, 51.7% of it, and as much at full load,
+where the port is busy for about 1,024 of every 20,480 cycles.
+
+A clock gate (``pcr_clock_gate``) in ``pcr_window`` will clock the port
+register, the skid register and the beat counter. It opens in every cycle
+in which ``px_valid`` is high, the port register holds a taken beat, the
+skid register holds a beat or the beat counter is between the first and the
+last beat of a pair. ``px_ready`` and ``wake`` stay on the free-running
+clock, because their next value must follow the core without a beat at the
+port. The enable takes ``px_valid`` straight from the port, so the register
+takes the first beat in the cycle in which it is offered, as the interface
+description states, even after a long quiet spell. This gate is the one
+exception to the rule that every gate enable comes from a flip-flop.
+
+The gate is placed by the port register at the west edge, below the trunk,
+so its clock arrives about one leaf level (0.2 ns) before the register's.
+``px_valid`` then has 7.299 - 2.9 - 0.219 - 0.2 = 3.98 ns for the port
+buffer, the wire from the pin, one OR gate and the gate's enable setup, of
+the 4.18 ns that it has today. At the fast corner, the enable's hold check
+at the gate is met by the input delay, which is counted from the later
+register arrival. The gate's test enable is ``test_mode``, as at every
+other gate, so scan shift and capture see the registers as today.
+
+The estimate, taken after the tree measure, is the port branch's flops
+(0.67 mW) and the leaves below the gate (0.30 mW) in every cycle but the
+busy ones, less the gate's own 0.01 mW. The branch above the gate keeps
+running, because it clocks the gate. The saving is -0.91 mW at full load,
+-0.94 mW at half load and -0.96 mW at idle. The cost is one gate, about six
+cells of enable logic and an observation flop on a core chain that
+captures the gate's enable, so that a stuck enable is seen in scan
+capture. The bench's
+``quiet_port`` run offers a pair's first beat in each of the first cycles
+after long quiet spells and after reset, and stops pairs mid-tile for
+spells of every power of two up to 512 cycles. This measure changes the
+RTL.
+
+Bus-domain gate
+---------------
+
+The bus domain takes 0.41 mW at idle (11.1%), 0.31 mW of it in the bus
+clock's tree to the 32 ungated handshake flops, the two bus gates and the
+balance chain. A gate in ``pcr_regs`` will clock the handshake flops while a
+request is offered (``s_axi_awvalid``, ``s_axi_wvalid`` or ``s_axi_arvalid``
+high) or a response is pending. Each AXI input has 14.598 - 6.6 - 0.438 =
+7.56 ns inside, so the enable settles early. The estimate is -0.15 mW at
+every load, after the tree measure. The cost is one gate, a few cells and
+an observation flop for its enable on the bus clock's chain,
+and the bench's ``quiet_port`` run issues reads and a write in each of the
+first bus cycles after a long quiet spell. This measure changes the RTL.
+
+Finer enables
+-------------
+
+Within the banks' active phases, every bank register but the read data is
+clocked in every cycle. The 384 write data flops (``din_q``) see 5.12 x
+10\ :sup:`10` clock edges per second and take new data on 6.7% of them, the
+96 address flops (``addr_q``) see 1.28 x 10\ :sup:`10` and change on 8.9%,
+and the 96 BIST address flops (``bist_addr_q``) are clocked as often and
+never change outside BIST. The result unit's 56 record flops (``res_data``)
+see 7.49 x 10\ :sup:`9` edges and no change, and its 30 slot counter flops
+change on 6% of theirs. The bank registers and their tree are the largest
+unit line of the breakdown (18.0% and 24.0% of the standard-cell power).
+
+Each bank wrapper will clock its write data and address registers through
+a gate that opens on an access of that bank, and its BIST address registers
+through a gate that opens while BIST runs on its buffer. The result unit
+will clock its record registers only in the cycle that forms a record. The
+bank gate's enable must be the merged and mapped request of every client
+(window, transform, cross-power, peak and re-estimator) for that bank,
+which is the D input of the bank's ``A_MEN`` register, because those
+registers are the first after the merge. That enable crosses the bank
+multiplexer, so it does not settle early. Its clock-gating setup at the
+gate, whose clock leads the registers' by one leaf level, must close at the
+slow corner with OCV. No stage can be added in front of it, since the read
+latency and the latency of the block are fixed. If the enable does not
+close, each buffer is gated instead from the sequencer's phase flip-flops,
+which removes about 35% of the edges instead of 70%. The BIST run flag and
+the result deadline counter are flip-flops one cycle ahead, so those two
+enables settle early. The gates sit at the leaf level, since each serves 32
+to 56 flops.
+
+At 66 fJ an edge, removing 70% of the write data and address edges saves
+3.0 mW (1.5 mW with the per-buffer gates), the BIST address edges 0.85 mW
+and the record edges 0.49 mW: -4.34 mW at full load, -2.17 mW at half load
+and none at idle. In BIST, the write data and address registers of the
+functional port stay closed, which also lowers the BIST power. The cost is
+twelve to fourteen gates (about 40 cells with their enable logic), and one
+more clock gate level at those registers, which adds the gate's delay to
+their insertion and is balanced by the tree builder. A gate that opens a
+cycle late loses a write, which the bench's records show. Each wrapper's
+two new enables join the inputs of its SRAM pin parity register, and the
+record gate's enable gets an observation flop, so that a stuck enable is
+seen in scan capture. This measure changes the RTL.
+
+Operand holding
+---------------
+
+The complex multiplier takes 6.52 mW at full load (15.1%), 3.75 mW of it
+in logic. The butterfly already sets the multiplier's operands to zero when
+no point is valid, and the valid signal toggles only 180 times in the
+workload window (about 30 bursts a tile), so holding instead of zeroing
+would save under 0.05 mW. It is not taken.
+
+In a 32-point radix-2 transform, 46 of the 80 butterflies use W\
+:sup:`0` = 32767 or W\ :sup:`8` = -32767 j. Their product is exactly
+(x << 15) - x on each part, with the parts swapped and one negated for W\
+:sup:`8`, so a shift-and-subtract path can form it while the multiplier's
+operand registers hold their last value. The estimate is the multiplier's
+logic (3.75 mW) times 57.5% of its butterfly products, times the share of
+butterflies among its products (15,360 butterflies in a pair's three
+transforms against 1,024 cross-power and 1,792 re-estimation products, so
+84.5%), less 0.3 mW for the subtractors and the select: -1.5 mW at full
+load, -0.75 mW at half load and none at idle. The cost is about 400
+cells, a 2:1 select on the product path in the multiplier's last stage,
+and an exactness proof: the bypass must equal the multiplier's product bit
+for bit for every operand, which an equivalence check of ``pcr_cmul``
+against the bypassed unit shows, and the unit bench of ``pcr_butterfly``
+compares with the model.
+
+The cross-power unit, the re-estimator and the peak unit take 0.53 mW of
+logic in all. Their multipliers and dividers are already stopped with
+their units outside their phases, and holding operands inside the phases
+would save under 0.1 mW. It is not taken. This measure changes the RTL.
+
+Flow
+----
+
+Combinational logic takes 6.87 mW at full load (15.9%). The repair buffers
+of the placement stage take 1.9 mW (5,426 ``buf_1`` and 584 larger), and
+1,709 logic cells of drive 2 take 0.23 mW. The buffers that the post-route
+stages leave (rebuffer and hold buffers) take 0.07 mW and are not worth a
+stage. The fanout limit of 7 on data nets stays for the spares.
+
+Synthesis will map with an area script (ABC's area recovery on, no
+speed-oriented duplication), and the placement and tree stages will resize
+cells down on paths with more than 0.3 ns of setup slack after timing
+repair, keeping the 0.3 ns margin that global routing takes. The estimate
+is -0.5 mW at full load, -0.25 mW at half load and none at idle. Downsized
+drivers slow their paths, so setup slack falls towards the margin, and hold
+at the fast corner is read again after the resizing. This measure changes
+no RTL.
+
+Proposed targets
+----------------
+
+The table gives each measure's estimated saving in standard-cell power at
+the typical corner, in the order in which they are counted, and the result.
+
+============================ ========= ========= ========= ===========
+Measure                      Full load Half load Idle      RTL change
+============================ ========= ========= ========= ===========
+Release 1.1 (run 16)         43.18     23.75     3.73
+Clock tree                   -10.0     -5.6      -1.76     no
+Pixel port gate              -0.91     -0.94     -0.96     yes
+Bus-domain gate              -0.15     -0.15     -0.15     yes
+Finer enables                -4.34     -2.17     0         yes
+Operand holding (W0, W8)     -1.5      -0.75     0         yes
+Flow                         -0.5      -0.25     0         no
+Estimate                     25.8      13.9      0.86
+Proposed target              30.0      17.0      1.2
+============================ ========= ========= ========= ===========
+
+The figures are in mW of standard cells at the typical corner, in the
+``workload``, ``halfload`` and ``idle`` runs. The full-load target leaves
+16% for error in the estimate, and the per-buffer bank gates alone would
+take 1.5 mW of it. The half-load target is also held as a ratio, at most
+57% of the rebuild's own full load, since two absolute figures could meet
+their targets and still break the specification's 60% (16.1 mW against
+24.9 mW is 64.7%). The estimate gives 53.9%. At the targets, idle is 4.0%
+of full load, within the specification's 15%. BIST power must stay within full load: BIST draws 30.39 mW,
+23.97 mW of it in standard cells, mostly the bank registers' clocks, so the
+tree measure and the finer enables lower it to about 9.5 mW of cells and
+16 mW in all, against about 30 mW at full load. If the finer enables are
+not built, BIST at about 20 mW in all would still be within a full load of
+about 34 mW.
+
 RTL freeze
 ==========
 
@@ -892,6 +1174,15 @@ move, because synthesis folded the ID value into the read logic. The ID
 register now takes its metal revision from four tie cells, and the layout
 carries 1,328 spare cells in 74 clusters (section ECO resources). Function,
 latency, tile period, ports, pin positions and the outline are unchanged.
+
+Release 1.2 will change the RTL after the freeze again, for power. The
+breakdown of run 16 (power description, section Breakdown) shows that the
+free-running pixel port branch takes half of the idle power and that bank
+and result registers are clocked in cycles that bring them no new data,
+which no flow setting can recover. The pixel port gate, the bus-domain
+gate, the finer enables and the bypass of trivial twiddles change the RTL
+(section Power recovery). Function, latency, tile period, ports, pin
+positions and the outline stay as frozen.
 
 Verification
 ============

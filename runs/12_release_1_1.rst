@@ -174,3 +174,19 @@ The hold slack fell by 6 ps to +0.026 ns, on a scan data input of the
 cross-power unit at the fast corner, which the flow's hold repair had
 left at its margin. The spare flops count as flops without a gate, so the
 gating share falls by 1.7 points with no change to the function's gating.
+
+The mutant draw of run 16's sign-off caught 28 of 30 mutants over all
+modules, with one proved equivalent and one set aside, and 16 of 20 in
+control logic, with one proved equivalent (bars 26 and 14). The survivors
+are a bit of the bank address mask in ``pcr_banks`` (the address generator
+never issues the pattern that shows it), the FFT and bank gate-hold terms
+(the sequencer's enables already cover their cycles), the BIST command
+edge detector (it delays BIST by one cycle, which the specification does
+not fix), ``take_short`` in ``pcr_window``, and the idle match of the
+sequencer's written-pair flag inverted (``pcr_seq.sv``, line 157). The
+written-pair mutant differs only for a pair that ends while the sequencer
+is busy, which ``px_ready`` never allows, so it is equivalent at the
+ports; a simulation of the twelve bench runs and of 24 million cycles of
+random traffic gave identical port values on every edge
+(``runs/11_release.rst``). The bench's ``bist_busy`` run checks one fault
+kind in one address order.
