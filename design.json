@@ -65,7 +65,7 @@
       "+test=idle",
       "+test=halfload +phase=1",
       "+test=framing +seed=3",
-      "+test=extremes +phase=1 +seed=4",
+      "+test=quiet_port +phase=1 +seed=11",
       "+test=reset_core +seed=5",
       "+test=reset_bus +phase=1 +seed=6",
       "+test=reset_both +seed=7",

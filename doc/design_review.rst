@@ -48,8 +48,9 @@ R11  M   BIST reads on A_BIST_CLK had no Liberty  A_BIST_CLK and A_CLK share one
 R12  M   Bus and core trees differed by 1.2 ns    Trees balanced at the crossing registers   hold in sign-off; own skew report
 R13  M   Ungated flops near 10%                   Register file gated by its write strobe    own clock gating share check
 R14  M   A beat offered while waking from idle    Two-beat skid register                     test=workload and test=idle (first beat
-         was lost                                                                            offered in the first cycle after idle)
-R15  M   Peak-on-edge flag fired for every shift  Neighbours read modulo 32, LIMIT on the    test=extremes (shifts 0, -1 and 15.5 px)
+         was lost                                                                            offered in the first cycle after idle);
+                                                                                             test=quiet_port (after quiet spells)
+R15  M   Peak-on-edge flag fired for every shift  Neighbours read modulo 32, LIMIT on the    test=quiet_port (shifts 0, -1 and 15.5 px)
          near zero                                signed shift -16
 R16  M   Full load taken back to back loosened    Workload is one pair per 20,480-cycle      power at three loads from the final
          the power ratios                         slot; separate back-to-back run            netlist

@@ -69,9 +69,10 @@ A tile pair is 1,024 beats in row-major order, beat k being pixel (row k/32,
 column k mod 32) of both bands. A beat is taken in every cycle in which
 ``px_valid`` and ``px_ready`` are both high. The source may leave gaps.
 ``px_ready`` is driven from a flip-flop and is high when the block can take
-the current or the next pair. It goes low after the 1,024th beat of a pair
-and rises again when the block can take the next pair, which is no later
-than 17,950 cycles after the last beat of the previous pair. It is low while
+the current or the next pair. It is low in the cycle after a 1,024th beat
+that carries ``px_last`` and rises again when the block can take the next
+pair, not before the second re-estimation pass of the pair before starts
+and no later than 17,950 cycles after that pair's last beat. It is low while
 the core is in reset, and while BIST is requested or running, except that a
 pair already partly received is always completed.
 
@@ -185,6 +186,9 @@ All fields reset to 0 except ID and LATENCY. The fields behave as follows.
 - IRQ_STATUS: a bit is set by its event and cleared by writing 1 to it.
   ``irq`` is high while any bit is set whose enable in CTRL is 1.
 - Counters: 32 bits, wrapping, each cleared by any write to it.
+- A record sets its IRQ_STATUS bit within three bus cycles of the cycle in
+  which ``res_valid`` is high, whether or not the bus is in use, and
+  ``irq`` follows in the same cycle when its enable is set.
 - A write applies only the bytes whose strobe is set. CMD acts when
   ``s_axi_wstrb[0]`` is set.
 

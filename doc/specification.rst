@@ -1189,7 +1189,114 @@ Verification
 
 The bit-accurate Python model (``model/pcr_model.py``) implements every
 formula above and generates the test pairs and expected records in
-``tests/cases/``. The self-checking testbench (``tb/toyon_pcr_tb.sv``) checks
-every record against the model, measures the tile period and the latency,
-and drives the sustained workload used for power. Unit benches under
-``tb/unit/`` compare each datapath unit with the model bit by bit.
+``tests/cases/``. Unit benches under ``tb/unit/`` compare each datapath unit
+with the model bit by bit. The self-checking testbench
+(``tb/toyon_pcr_tb.sv``) drives the block at its ports alone, checks every
+record against the model, measures the tile period and the latency, and
+drives the sustained workload used for power.
+
+Testbench checks
+----------------
+
+Every record must equal the expected record of its pair, with the sequence
+number and FRAME flag that the bench derives from the framing rules, and
+must leave exactly LATENCY cycles after the cycle in which the pair's last
+beat was taken. ``px_ready`` must be low in the cycle after the last beat of
+a short pair and in the two cycles after the last beat of a pair. A beat
+that the port loses turns the pair into a short pair and a beat that it
+takes twice starts a discard, so either fails the run at the pair's end.
+Bus responses must be held until they are taken. A watchdog stops a run
+after 240,000 cycles.
+
+Release constants
+-----------------
+
+The values that a release may move are read at run time from
+``tests/cases/release.hex``, one hexadecimal value a line, so a release
+moves a revision in that file and changes no check. The unit bench of
+``pcr_regs`` reads the same file. A missing or extra value, or one wider
+than its field, fails every run. The file holds the values below, in this
+order.
+
+=========== ============ =====================================================
+Value       Release 1.1  Checked against
+=========== ============ =====================================================
+DEVICE      0x504352     ID[31:8]
+BASE_REV    2            ID[7:4]
+METAL_REV   0            ID[3:0]
+LATENCY     18,960       the LATENCY register and every record of every run
+Tile period 18,867       the last beats of consecutive pairs of ``back2back``
+=========== ============ =====================================================
+
+Runs
+----
+
+The sign-off command runs the bench once for each entry of ``design.json``,
+at most twelve, on the RTL and on the synthesized and final netlists. The
+runs are listed below with their length in core cycles.
+
+=========== ========== ======== =========================================================
+Run         Plusargs   Cycles   Content
+=========== ========== ======== =========================================================
+workload               61,612   three pairs in slots of 20,480 cycles, full-load window
+back2back   phase 1    57,823   three pairs as fast as ``px_ready`` allows, tile period
+idle                   4,110    4,096 idle cycles, idle load window
+halfload    phase 1    61,105   one pair in two slots, half-load window
+framing     seed 3     79,412   short pairs, late and missing ``px_last``, FRAME,
+                                ERROR_COUNT and irq
+quiet_port  phase 1,   136,507  quiet spells of the pixel port, with the all-zero,
+            seed 11             constant, clipped, integer and edge cases
+reset_core  seed 5     49,334   core reset in processing and in input, accesses during
+                                it, a pair and a command in the first cycle after it
+reset_bus   phase 1,   40,441   bus reset in input, in processing and with the core idle,
+            seed 6              a pair and accesses in the first cycle after it
+reset_both  seed 7     24,482   both resets in processing, a core reset in each cycle of
+                                a command, a pair and accesses in the first cycle after
+                                both resets
+regs        phase 1,   65,490   every register on both bus phases, bus quiet spells with
+            seed 8              the core idle and with a pair in flight
+bist_idle   seed 9     53,106   BIST by register, by a held pin and by a pin pulse of one
+                                cycle, each after 3,000 quiet cycles, BIST load window
+bist_busy   phase 1,   74,813   BIST during input and during processing with a fault in
+            seed 10             every macro
+=========== ========== ======== =========================================================
+
+Quiet spells
+------------
+
+The power work of release 1.2 may stop clocks while the pixel port or the
+bus is quiet. The runs below show that the first transfer after a quiet
+spell is taken as any other. They pass on the RTL of release 1.1 and on the
+final netlist of run 16.
+
+``quiet_port`` offers the first beat of a pair while both resets are held at
+power-up, 0 to 4 cycles after ``px_ready`` rises after a core reset, and 0
+to 3 cycles after it rises 17,843 quiet cycles after the last beat of the
+pair before. Each first beat must be taken in the cycle in which it is
+offered. The pairs after a core reset are dropped by the next reset once the
+port has counted them, and the last of them is processed. Inside the pairs
+the port is quiet for 1 to 9, 15 to 17, 31 to 33 and so on up to 511 to 513
+cycles, before beats 1, 2, 3, 32, 255, 512, 700, 1,022 and 1,023. One pair
+has no ``px_last``, and the beats dropped after it resume after 300 quiet
+cycles. With the block idle, a short pair of one beat follows 3,000 quiet
+cycles and a pair follows 700 more.
+
+``regs`` reads ID and STATUS and writes and reads back CTRL after 300 quiet
+bus cycles, with the read or the write first and the other 0 to 4 bus cycles
+later, after quiet spells of 1 to 513 bus cycles on both sides of every
+power of two, and after 2,500 quiet bus cycles. It does so with the core
+idle, again while a pair is processed, when STATUS must read BUSY, and once
+more on the other phase of the bus clock. A record then arrives while the
+bus is quiet, and ``irq`` must rise within three bus cycles.
+
+``bist_idle`` makes each BIST request after 3,000 cycles in which the bus,
+the port and the core are quiet. ``reset_bus`` and ``reset_both`` offer a
+pair, read ID and write CTRL in the first cycle after a bus reset alone and
+after both resets, as ``reset_core`` does after a core reset and
+``quiet_port`` at power-up.
+
+The testbench, the fault reference that it imports
+(``tb/models/sram_fault_reference.sv``), its runs in ``design.json`` and the
+data that it reads (``tests/cases/pairs.hex``, ``records.hex`` and
+``release.hex``) are frozen for release 1.2. The release constants file
+stays open, so that release 1.2 can move the base revision to 3.

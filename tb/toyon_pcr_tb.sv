@@ -39,9 +39,6 @@ module toyon_pcr_tb;
   localparam logic [11:0] ADDR_BIST_ADDR    = 12'h02C;
   localparam logic [11:0] ADDR_LATENCY      = 12'h030;
 
-  localparam logic [23:0] ID_DEVICE         = 24'h50_4352;
-  localparam logic [3:0]  ID_BASE_REVISION  = 4'd2;
-  localparam logic [3:0]  ID_METAL_REVISION = 4'd0;
   localparam logic [31:0] CTRL_HOLD         = 32'h01;
   localparam logic [31:0] CTRL_IRQ_RESULT   = 32'h02;
   localparam logic [31:0] CTRL_IRQ_BIST     = 32'h04;
@@ -249,6 +246,38 @@ module toyon_pcr_tb;
   end
 
   // ===========================================================================
+  // Release constants
+  // ===========================================================================
+
+  // Lines of tests/cases/release.hex. A release moves its revisions there and
+  // leaves every check of this bench as it is.
+  localparam int          RELEASE_DEVICE      = 0;
+  localparam int          RELEASE_BASE_REV    = 1;
+  localparam int          RELEASE_METAL_REV   = 2;
+  localparam int          RELEASE_LATENCY     = 3;
+  localparam int          RELEASE_TILE_PERIOD = 4;
+  localparam int          RELEASE_LINES       = 5;
+
+  // one slot more than the file has lines, to see a line too many
+  logic [31:0] release_data [0:RELEASE_LINES];
+  logic [23:0] id_device         = '0;
+  logic [3:0]  id_base_revision  = '0;
+  logic [3:0]  id_metal_revision = '0;
+  int          release_latency   = 0;
+  int          release_period    = 0;
+
+  initial begin
+    foreach (release_data[index])
+      release_data[index] = '1;
+    $readmemh("tests/cases/release.hex", release_data);
+    id_device         = release_data[RELEASE_DEVICE][23:0];
+    id_base_revision  = release_data[RELEASE_BASE_REV][3:0];
+    id_metal_revision = release_data[RELEASE_METAL_REV][3:0];
+    release_latency   = int'(release_data[RELEASE_LATENCY]);
+    release_period    = int'(release_data[RELEASE_TILE_PERIOD]);
+  end
+
+  // ===========================================================================
   // Error reporting
   // ===========================================================================
 
@@ -285,6 +314,8 @@ module toyon_pcr_tb;
   longint      last_accept_cycle = 0;
   longint      pair_start_cycle  = 0;
   int          pairs_ended       = 0;
+  longint      ready_low_from    = 0;
+  longint      ready_low_until   = -1;
 
   // records due
   longint      due_accept   [$];
@@ -335,6 +366,11 @@ module toyon_pcr_tb;
       pair_mixed = 1'b1;
     end
     frame_count = frame_count + 1;
+
+    if (last) begin
+      ready_low_from  = cycle + 1;
+      ready_low_until = cycle + ((frame_count < BEATS) ? 1 : 2);
+    end
 
     if (last && frame_count < BEATS) begin
       frame_pending  = 1'b1;
@@ -390,6 +426,9 @@ module toyon_pcr_tb;
       fail($sformatf("record of case %0d after %0d cycles, expected %0d", index, latency, latency_reference));
     if (latency > LATENCY_MAX)
       fail($sformatf("latency %0d above %0d", latency, LATENCY_MAX));
+    if (latency != release_latency)
+      fail($sformatf("record of case %0d after %0d cycles, the release's latency is %0d", index, latency,
+                     release_latency));
 
     if (res_data[63:48] !== expected[63:48])
       fail($sformatf("case %0d dx: expected %h, got %h", index, expected[63:48], res_data[63:48]));
@@ -413,14 +452,15 @@ module toyon_pcr_tb;
   // Monitors
   // ===========================================================================
 
-  bit          core_judge       = 1'b0;
-  bit          bus_judge        = 1'b0;
-  longint      core_reset_cycle = 0;
-  longint      bus_reset_cycle  = 0;
-  int          bist_rises       = 0;
-  longint      bist_rise_cycle  = 0;
-  bit          bist_done_before = 1'b0;
-  bit          bist_expect_fail = 1'b0;
+  bit          core_judge         = 1'b0;
+  bit          bus_judge          = 1'b0;
+  longint      core_reset_cycle   = 0;
+  longint      core_release_cycle = 0;
+  longint      bus_reset_cycle    = 0;
+  int          bist_rises         = 0;
+  longint      bist_rise_cycle    = 0;
+  bit          bist_done_before   = 1'b0;
+  bit          bist_expect_fail   = 1'b0;
 
   // core outputs, a quarter period after the falling edge
   always @(negedge clk) begin
@@ -457,6 +497,13 @@ module toyon_pcr_tb;
         void'(due_frame.pop_front());
         void'(due_sequence.pop_front());
       end
+
+      // px_ready is low in the cycle after a short pair and in the two cycles
+      // after the last beat of a pair, so a beat that the port lost or took
+      // twice shows at the pair's end
+      if (cycle >= ready_low_from && cycle <= ready_low_until && px_ready !== 1'b0)
+        fail($sformatf("px_ready high %0d cycles after a beat with px_last: the port counted other beats",
+                       cycle - ready_low_from + 1));
 
       // BIST pins
       if (bist_done === 1'b1 && !bist_done_before) begin
@@ -582,6 +629,31 @@ module toyon_pcr_tb;
   int          pair_extra_in = 0;
   int          pair_gap_in   = 0;
 
+  // Quiet cycles planned before each beat of the next pair, -1 for a random
+  // gap. The plan is cleared when the pair has been sent.
+  int          gap_plan [BEATS];
+
+  initial
+    foreach (gap_plan[beat])
+      gap_plan[beat] = -1;
+
+  // Quiet spells on both sides of every power of two up to 512 cycles, and the
+  // beats that a plan puts them before (after the first beat, across a row,
+  // at the middle and before the last beat)
+  localparam int SPELLS                = 27;
+  localparam int SPELL_CYCLES [SPELLS] = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 15, 16, 17, 31, 32, 33, 63, 64, 65,
+                                           127, 128, 129, 255, 256, 257, 511, 512, 513};
+  localparam int PLANNED               = 9;
+  localparam int PLANNED_BEAT [PLANNED] = '{1, 2, 3, 32, 255, 512, 700, 1022, 1023};
+
+  // Nine spells from the list, starting at `first`. The first beat goes out
+  // without a gap, so the caller decides when the pair starts.
+  task automatic plan_spells(input int first);
+    gap_plan[0] = 0;
+    for (int index = 0; index < PLANNED; index++)
+      gap_plan[PLANNED_BEAT[index]] = SPELL_CYCLES[(first + index) % SPELLS];
+  endtask
+
   task automatic send_pair(input int case_index, input int shape, input int extra, input int gap_max);
     wait (pairs_sent == pair_requests);
     pair_case_in  = case_index;
@@ -603,13 +675,18 @@ module toyon_pcr_tb;
               (pair_shape_in == SHAPE_LATE)  ? BEATS + pair_extra_in : BEATS;
       align();
       for (int beat = 0; beat < total && !feed_abort; beat++) begin
-        gap  = (pair_gap_in > 0 && random_below(6) == 0) ? 1 + random_below(pair_gap_in) : 0;
+        if (beat < BEATS && gap_plan[beat] >= 0)
+          gap = gap_plan[beat];
+        else
+          gap = (pair_gap_in > 0 && random_below(6) == 0) ? 1 + random_below(pair_gap_in) : 0;
         last = (beat == total - 1) && (pair_shape_in != SHAPE_NO_LAST);
         send_beat(pair_data[pair_case_in * BEATS + (beat % BEATS)], last,
                   (beat < BEATS) ? pair_case_in : CASE_JUNK, beat, gap);
       end
       px_valid   = 1'b0;
       px_last    = 1'b0;
+      foreach (gap_plan[beat])
+        gap_plan[beat] = -1;
       pairs_sent = pairs_sent + 1;
     end
   end
@@ -874,12 +951,12 @@ module toyon_pcr_tb;
   task automatic check_id(input string name);
     logic [31:0] data;
     read_register(ADDR_ID, data);
-    if (data[31:8] !== ID_DEVICE)
-      fail($sformatf("%s: device %h, expected %h", name, data[31:8], ID_DEVICE));
-    if (data[7:4] !== ID_BASE_REVISION)
-      fail($sformatf("%s: base revision %h, expected %h", name, data[7:4], ID_BASE_REVISION));
-    if (data[3:0] !== ID_METAL_REVISION)
-      fail($sformatf("%s: metal revision %h, expected %h", name, data[3:0], ID_METAL_REVISION));
+    if (data[31:8] !== id_device)
+      fail($sformatf("%s: device %h, expected %h", name, data[31:8], id_device));
+    if (data[7:4] !== id_base_revision)
+      fail($sformatf("%s: base revision %h, expected %h", name, data[7:4], id_base_revision));
+    if (data[3:0] !== id_metal_revision)
+      fail($sformatf("%s: metal revision %h, expected %h", name, data[3:0], id_metal_revision));
   endtask
 
   task automatic check_slverr_read(input logic [11:0] address);
@@ -910,6 +987,8 @@ module toyon_pcr_tb;
     latency_register = int'(data);
     if (data == 0 || data > LATENCY_MAX)
       fail($sformatf("LATENCY register %0d outside 1..%0d", data, LATENCY_MAX));
+    if (data != release_latency)
+      fail($sformatf("LATENCY register %0d, the release's latency is %0d", data, release_latency));
     if (latency_reference >= 0 && latency_reference != latency_register)
       fail($sformatf("LATENCY register %0d, records came after %0d", latency_register, latency_reference));
     latency_reference = latency_register;
@@ -966,8 +1045,9 @@ module toyon_pcr_tb;
   task automatic release_core_reset();
     repeat (CORE_RESET_MIN) @(posedge clk);
     #(quarter_ns);
-    rst_n        = 1'b1;
-    model_frozen = 1'b0;
+    rst_n              = 1'b1;
+    model_frozen       = 1'b0;
+    core_release_cycle = cycle;
   endtask
 
   task automatic pulse_core_reset();
@@ -1017,25 +1097,47 @@ module toyon_pcr_tb;
     reset_framing();
     repeat (CORE_RESET_MIN) @(posedge clk);
     #(quarter_ns);
-    rst_n         = 1'b1;
-    s_axi_aresetn = 1'b1;
-    model_frozen  = 1'b0;
-    bus_abort     = 1'b0;
+    rst_n              = 1'b1;
+    s_axi_aresetn      = 1'b1;
+    model_frozen       = 1'b0;
+    bus_abort          = 1'b0;
+    core_release_cycle = cycle;
+  endtask
+
+  task automatic check_test_data();
+    if (case_count < CASES_NEEDED)
+      fail($sformatf("tests/cases/records.hex holds %0d cases, %0d needed", case_count, CASES_NEEDED));
+    for (int line = 0; line < RELEASE_LINES; line++)
+      if (release_data[line] == '1)
+        fail($sformatf("tests/cases/release.hex: value %0d of %0d missing", line + 1, RELEASE_LINES));
+    if (release_data[RELEASE_LINES] != '1)
+      fail($sformatf("tests/cases/release.hex holds more than %0d values", RELEASE_LINES));
+    if (release_data[RELEASE_DEVICE] > 32'hFF_FFFF || release_data[RELEASE_BASE_REV] > 15 ||
+        release_data[RELEASE_METAL_REV] > 15)
+      fail("tests/cases/release.hex: an ID field is wider than its register field");
+    if (release_latency <= 0 || release_latency > LATENCY_MAX)
+      fail($sformatf("tests/cases/release.hex: latency %0d outside 1..%0d", release_latency, LATENCY_MAX));
+    if (release_period <= 0 || release_period > SLOT_CYCLES)
+      fail($sformatf("tests/cases/release.hex: tile period %0d outside 1..%0d", release_period, SLOT_CYCLES));
   endtask
 
   // Every run starts from power-up with both resets held for their minimum length.
-  task automatic start_run();
+  task automatic release_power_up();
     wait (settings_ready);
     core_reset_cycle = 0;
     bus_reset_cycle  = 0;
     repeat (CORE_RESET_MIN) @(posedge clk);
     #(quarter_ns);
-    rst_n         = 1'b1;
-    s_axi_aresetn = 1'b1;
-    model_frozen  = 1'b0;
+    rst_n              = 1'b1;
+    s_axi_aresetn      = 1'b1;
+    model_frozen       = 1'b0;
+    core_release_cycle = cycle;
+    check_test_data();
+  endtask
+
+  task automatic start_run();
+    release_power_up();
     wait_cycles(8);
-    if (case_count < CASES_NEEDED)
-      fail($sformatf("tests/cases/records.hex holds %0d cases, %0d needed", case_count, CASES_NEEDED));
     if (px_ready !== 1'b1) begin
       wait_cycles(32);
       if (px_ready !== 1'b1)
@@ -1186,6 +1288,8 @@ module toyon_pcr_tb;
     for (int pair = 1; pair < BACK2BACK_PAIRS; pair++) begin
       period = ends[pair] - ends[pair - 1];
       note($sformatf("last beats %0d cycles apart", period));
+      if (period != release_period)
+        fail($sformatf("last beats %0d cycles apart, the release's tile period is %0d", period, release_period));
       if (period > worst)
         worst = period;
     end
@@ -1303,19 +1407,106 @@ module toyon_pcr_tb;
   endtask
 
   // ===========================================================================
-  // Run: extremes
+  // Run: quiet_port
   // ===========================================================================
 
-  task automatic run_extremes();
-    int cases [6] = '{CASE_ALL_ZERO, CASE_CONSTANT, CASE_BRIGHT, CASE_ZERO_SHIFT, CASE_MINUS_ONE, CASE_EDGE_X};
+  // px_ready must be high from the second cycle after the synchronized reset
+  // ends, three cycles after rst_n rises. The bound leaves margin over that.
+  localparam int READY_AFTER_RESET = 8;
+  localparam int RESET_OFFSETS     = 5;
+  localparam int RISE_OFFSETS      = 4;
+  localparam int IDLE_QUIET        = 3000;
+  localparam int SHORT_QUIET       = 700;
+  localparam int DISCARD_QUIET     = 300;
 
-    start_run();
+  task automatic wait_ready_rise(output longint risen);
+    align();
+    while (px_ready !== 1'b0)
+      @(negedge clk);
+    while (px_ready !== 1'b1)
+      @(negedge clk);
+    risen = cycle;
+  endtask
+
+  // The first beat is offered `offset` cycles after px_ready rises, with quiet
+  // spells inside the pair, and must be taken in the cycle it is offered.
+  task automatic send_after_rise(input int case_index, input int shape, input int offset, input int first_spell,
+                                 input bit after_reset);
+    longint risen;
+    longint quiet;
+    string  when;
+
+    when = after_reset ? "after core reset" : "after a pair";
+    wait_ready_rise(risen);
+    quiet = risen - last_accept_cycle;
+    if (after_reset && risen - core_release_cycle > READY_AFTER_RESET)
+      fail($sformatf("px_ready rose %0d cycles after core reset", risen - core_release_cycle));
+    wait_cycles(offset);
+    plan_spells(first_spell);
+    send_pair(case_index, shape, 0, 2);
+    if (pair_start_cycle != risen + offset)
+      fail($sformatf("first beat %s offered %0d cycles after px_ready rose was taken %0d cycles after",
+                     when, offset, pair_start_cycle - risen));
+    note($sformatf("pair %s: px_ready rose after %0d quiet cycles, first beat %0d cycles later", when,
+                   quiet, offset));
+  endtask
+
+  task automatic run_quiet_port();
+    int reset_cases  [RESET_OFFSETS] = '{CASE_TEXTURE_3, CASE_TEXTURE_4, CASE_TEXTURE_5, CASE_TEXTURE_6, CASE_EDGE_X};
+    int reset_spells [RESET_OFFSETS] = '{0, 9, 18, 0, 18};
+    int rise_cases   [RISE_OFFSETS]  = '{CASE_ZERO_SHIFT, CASE_MINUS_ONE, CASE_BRIGHT, CASE_CONSTANT};
+    int rise_spells  [RISE_OFFSETS]  = '{0, 9, 18, 9};
+
+    // first beat offered while both resets are held, taken as px_ready rises
+    fork
+      release_power_up();
+      begin
+        plan_spells(0);
+        send_pair(CASE_TEXTURE_2, SHAPE_NORMAL, 0, 2);
+      end
+    join
+    if (pair_start_cycle - core_release_cycle > READY_AFTER_RESET)
+      fail($sformatf("first beat after power-up taken %0d cycles after reset", pair_start_cycle - core_release_cycle));
+    note($sformatf("pair at power-up: first beat taken %0d cycles after reset", pair_start_cycle - core_release_cycle));
+
+    // After each core reset the first beat comes 0 to 4 cycles after px_ready
+    // rises. The pairs are dropped by the next reset once the port has counted
+    // them, and the last one is processed.
+    for (int offset = 0; offset < RESET_OFFSETS; offset++) begin
+      wait_cycles(32);
+      pulse_core_reset();
+      send_after_rise(reset_cases[offset], SHAPE_NORMAL, offset, reset_spells[offset], 1'b1);
+    end
     read_latency();
-    foreach (cases[index])
-      send_pair(cases[index], SHAPE_NORMAL, 0, 2);
+    clear_counters();
+
+    // After each pair has been processed the first beat of the next comes 0 to
+    // 3 cycles after px_ready rises. The last pair has no px_last, and the
+    // beats dropped up to the next px_last resume after a quiet spell.
+    for (int offset = 0; offset < RISE_OFFSETS; offset++)
+      send_after_rise(rise_cases[offset], (offset == RISE_OFFSETS - 1) ? SHAPE_NO_LAST : SHAPE_NORMAL, offset,
+                      rise_spells[offset], 1'b0);
+    wait_cycles(DISCARD_QUIET);
+    for (int beat = 0; beat < 20; beat++)
+      send_beat(pair_data[beat], beat == 19, CASE_JUNK, beat, (beat % 4 == 1) ? SPELL_CYCLES[beat] : 0);
+    px_valid = 1'b0;
+    px_last  = 1'b0;
+
+    // with the block idle: a one-beat short pair after a long quiet spell, and
+    // the pair that carries its FRAME flag after a shorter one
+    wait_records();
+    wait_cycles(IDLE_QUIET);
+    send_pair(CASE_TEXTURE_1, SHAPE_SHORT, 1, 0);
+    wait_cycles(SHORT_QUIET);
+    plan_spells(0);
+    send_pair(CASE_ALL_ZERO, SHAPE_NORMAL, 0, 2);
+
     wait_records();
     wait_cycles(64);
+    if (framing_errors != 2)
+      fail($sformatf("bench fault: %0d framing errors made, 2 planned", framing_errors));
     check_counters("at end");
+    check_register(ADDR_STATUS, 32'h0, STATUS_MASK, "STATUS at end");
     finish_run();
   endtask
 
@@ -1484,6 +1675,34 @@ module toyon_pcr_tb;
     check_register(ADDR_IRQ_STATUS, 32'h0, IRQ_MASK, {"IRQ_STATUS after ", name});
   endtask
 
+  // A pair is offered, ID read and CTRL written in the first cycle after a reset
+  // ends.
+  task automatic use_after_reset(input int case_index, input string name);
+    logic [31:0] data;
+    logic [1:0]  read_response;
+    logic [1:0]  write_response;
+    longint      released;
+
+    released = cycle;
+    fork
+      send_pair(case_index, SHAPE_NORMAL, 0, 0);
+      begin
+        bus_align();
+        fork
+          axi_read_timed(ADDR_ID, data, read_response, 0, 0);
+          axi_write_timed(ADDR_CTRL, CTRL_IRQ_RESULT, 4'hF, write_response, 0, 0, 0);
+        join
+        if (read_response !== RESP_OKAY || data !== {id_device, id_base_revision, id_metal_revision})
+          fail($sformatf("ID read in the first cycle after %s answered %b, %h", name, read_response, data));
+        if (write_response !== RESP_OKAY)
+          fail($sformatf("CTRL write in the first cycle after %s answered %b", name, write_response));
+      end
+    join
+    if (pair_start_cycle - released > READY_AFTER_RESET)
+      fail($sformatf("first beat offered at the end of %s taken %0d cycles later", name, pair_start_cycle - released));
+    check_register(ADDR_CTRL, CTRL_IRQ_RESULT, CTRL_MASK, {"CTRL after ", name});
+  endtask
+
   task automatic run_reset_bus();
     start_run();
     bus_jitter = 1;
@@ -1505,6 +1724,16 @@ module toyon_pcr_tb;
     wait_cycles(4000);
     bus_reset_mid_transfer("bus reset in processing");
 
+    wait_records();
+    wait_cycles(64);
+    check_counters("after the pair");
+    check_register(ADDR_IRQ_STATUS, IRQ_RESULT, IRQ_MASK, "IRQ_STATUS after the pair");
+    check_irq(1'b1, "after the pair");
+
+    // bus reset with the core idle
+    assert_bus_reset();
+    release_bus_reset();
+    use_after_reset(CASE_NOISY_2, "a bus reset");
     wait_records();
     wait_cycles(64);
     check_counters("at end");
@@ -1579,8 +1808,9 @@ module toyon_pcr_tb;
     for (int offset = -3; offset <= 5; offset++)
       reset_across_command(offset);
 
-    // a pair after it all
-    send_pair(CASE_EDGE_X, SHAPE_NORMAL, 0, 2);
+    // both resets, then a pair after it all
+    pulse_both_resets();
+    use_after_reset(CASE_EDGE_X, "both resets");
     wait_records();
     wait_cycles(64);
     check_counters("at end");
@@ -1733,23 +1963,109 @@ module toyon_pcr_tb;
     join
   endtask
 
+  // quiet spells of the bus, in bus cycles
+  localparam int BUS_OFFSETS    = 5;
+  localparam int BUS_QUIET      = 300;
+  localparam int BUS_QUIET_LONG = 2500;
+
+  // CTRL values of a sweep set neither HOLD nor IRQ_RESULT_EN
+  function automatic logic [31:0] sweep_control(input int step);
+    return (32'(step) % 16) << 2;
+  endfunction
+
+  // After `quiet` quiet bus cycles, ID and STATUS are read back to back and CTRL
+  // is written. One of the two starts in the first bus cycle and the other
+  // `offset` cycles later. CTRL is then read back.
+  task automatic access_after_quiet(input int quiet, input int offset, input bit write_first,
+                                    input logic [31:0] status, input logic [31:0] control, input string when);
+    logic [31:0] id_value;
+    logic [31:0] status_value;
+    logic [1:0]  id_response;
+    logic [1:0]  status_response;
+    logic [1:0]  write_response;
+    string       spell;
+
+    spell = $sformatf("%s, bus cycle %0d after %0d quiet ones", when, offset, quiet);
+    bus_wait(quiet);
+    fork
+      begin
+        axi_read_timed(ADDR_ID, id_value, id_response, write_first ? offset : 0, 0);
+        axi_read_timed(ADDR_STATUS, status_value, status_response, 0, 0);
+      end
+      axi_write_timed(ADDR_CTRL, control, 4'hF, write_response, write_first ? 0 : offset,
+                      write_first ? 0 : offset, 0);
+    join
+    if (id_response !== RESP_OKAY || id_value !== {id_device, id_base_revision, id_metal_revision})
+      fail($sformatf("ID read %s answered %b, %h", spell, id_response, id_value));
+    if (status_response !== RESP_OKAY || (status_value & STATUS_MASK) !== status)
+      fail($sformatf("STATUS read %s answered %b, %h, expected %h", spell, status_response,
+                     status_value & STATUS_MASK, status));
+    if (write_response !== RESP_OKAY)
+      fail($sformatf("CTRL write %s answered %b", spell, write_response));
+    check_register(ADDR_CTRL, control, CTRL_MASK, {"CTRL read back ", spell});
+  endtask
+
+  task automatic bus_quiet_sweep(input logic [31:0] status, input bit spells, input string when);
+    int step = 0;
+
+    // both orders and every distance of the first two accesses
+    for (int offset = 0; offset < BUS_OFFSETS; offset++)
+      for (int order = 0; order < 2; order++) begin
+        access_after_quiet(BUS_QUIET, offset, order[0], status, sweep_control(step), when);
+        step++;
+      end
+
+    // spells on both sides of every power of two, and a long one
+    if (spells) begin
+      for (int index = 0; index < SPELLS; index++) begin
+        access_after_quiet(SPELL_CYCLES[index], 0, index[0], status, sweep_control(step), when);
+        step++;
+      end
+      access_after_quiet(BUS_QUIET_LONG, 1, 1'b0, status, sweep_control(step), when);
+    end
+  endtask
+
   task automatic run_regs();
     logic [31:0] data;
     logic [31:0] high_before;
     logic [31:0] high_after;
     logic [63:0] record;
+    int          ended;
 
     start_run();
     bus_jitter = 2;
     register_suite($sformatf("on phase %0d", phase));
+    bus_quiet_sweep(32'h0, 1'b1, "core idle");
 
-    // one pair for the result registers, RESULT irq and counters
+    // The sweep again while a pair is processed, then a second pair whose
+    // record comes while the bus is quiet, the result registers, RESULT irq
+    // and counters.
+    write_register(ADDR_CTRL, 32'h0);
     read_register(ADDR_RESULT_LO, data);
     read_register(ADDR_RESULT_HI, high_before);
-    send_pair(CASE_ZERO_SHIFT, SHAPE_NORMAL, 0, 1);
-    wait_cycles(1000);
-    check_register(ADDR_STATUS, STATUS_BUSY, STATUS_MASK, "STATUS while processing");
+    ended = pairs_ended;
+    fork
+      begin
+        send_pair(CASE_ZERO_SHIFT, SHAPE_NORMAL, 0, 1);
+        send_pair(CASE_NOISY_2, SHAPE_NORMAL, 0, 1);
+      end
+      begin
+        while (pairs_ended == ended)
+          wait_cycles(1);
+        bus_quiet_sweep(STATUS_BUSY, 1'b1, "tiles in flight");
+
+        // the second record comes while the bus is quiet and must raise irq
+        while (records_seen == 0 || pairs_ended != ended + 2)
+          wait_cycles(1);
+        write_register(ADDR_IRQ_STATUS, IRQ_RESULT);
+        write_register(ADDR_CTRL, CTRL_IRQ_RESULT);
+        check_irq(1'b0, "before the second record");
+      end
+    join
     wait_records();
+    check_irq(1'b1, "three bus cycles after a record, with the bus quiet");
+    bus_wait(BUS_QUIET);
+    check_register(ADDR_STATUS, 32'h0, STATUS_MASK, "STATUS in the first access after the records");
     record = last_record;
     read_register(ADDR_RESULT_HI, high_after);
     if (high_after !== high_before)
@@ -1774,12 +2090,16 @@ module toyon_pcr_tb;
     release_bus_reset();
     bus_align();
     register_suite($sformatf("on phase %0d", phase));
+    bus_quiet_sweep(32'h0, 1'b0, $sformatf("core idle on phase %0d", phase));
     finish_run();
   endtask
 
   // ===========================================================================
   // Run: bist_idle
   // ===========================================================================
+
+  // Each request follows a quiet spell of the bus, the pixel port and the core.
+  localparam int BIST_QUIET = 3000;
 
   task automatic run_bist_idle();
     longint     requested;
@@ -1791,6 +2111,7 @@ module toyon_pcr_tb;
 
     // by register, address complement order
     write_register(ADDR_CTRL, CTRL_IRQ_BIST | (32'h1 << 4));
+    wait_cycles(BIST_QUIET);
     request_bist_by_register(requested);
     // load window of the BIST power figure; not a bench figure of the record
     $display("WINDOW load_start_ns %0.3f", $realtime);
@@ -1815,7 +2136,7 @@ module toyon_pcr_tb;
 
     // by pin, Gray order; the pin stays high to show that only its edge counts
     write_register(ADDR_CTRL, 32'h2 << 4);
-    wait_cycles(1);
+    wait_cycles(BIST_QUIET);
     bist_start = 1'b1;
     requested  = cycle;
     wait_cycles(32);
@@ -1828,9 +2149,24 @@ module toyon_pcr_tb;
     bist_start = 1'b0;
     check_bist_clean("BIST by pin");
 
-    // a pair afterwards, then a core reset clears bist_done
+    // a pair afterwards, then a pin pulse of one cycle
     send_pair(CASE_MINUS_ONE, SHAPE_NORMAL, 0, 2);
     wait_records();
+    wait_cycles(BIST_QUIET);
+    bist_start = 1'b1;
+    requested  = cycle;
+    wait_cycles(1);
+    bist_start = 1'b0;
+    wait_cycles(32);
+    if (bist_done !== 1'b0)
+      fail("bist_done still high after a pin pulse");
+    wait_bist_done(requested, requested, "BIST by a pin pulse");
+    wait_cycles(200);
+    if (bist_rises != 3)
+      fail("a pin pulse of one cycle started no BIST");
+    check_bist_clean("BIST by a pin pulse");
+
+    // a core reset clears bist_done
     pulse_core_reset();
     wait_cycles(8);
     check_register(ADDR_STATUS, 32'h0, STATUS_BIST_DONE | STATUS_BIST_FAIL, "STATUS BIST bits after core reset");
@@ -1916,7 +2252,7 @@ module toyon_pcr_tb;
       "idle":       run_idle();
       "halfload":   run_halfload();
       "framing":    run_framing();
-      "extremes":   run_extremes();
+      "quiet_port": run_quiet_port();
       "reset_core": run_reset_core();
       "reset_bus":  run_reset_bus();
       "reset_both": run_reset_both();

@@ -128,13 +128,22 @@ module tb_pcr_regs;
   localparam logic [11:0] BIST_ADDR    = 12'h02C;
   localparam logic [11:0] LATENCY      = 12'h030;
 
-  localparam logic [23:0] ID_DEVICE         = 24'h50_4352;
-  localparam logic [3:0]  ID_BASE_REVISION  = 4'd2;
-  localparam logic [3:0]  ID_METAL_REVISION = 4'd0;
-  localparam logic [31:0] LATENCY_VALUE     = pcr_pkg::LATENCY;
-
   localparam logic [1:0] OKAY   = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
+
+  // ID fields and latency from the release file of the top-level bench, read
+  // from this bench's own folder
+  localparam string RELEASE_FILE = "../../../tests/cases/release.hex";
+
+  logic [31:0] release_data [0:4];
+  logic [31:0] latency_value;
+
+  initial begin
+    foreach (release_data[index])
+      release_data[index] = '1;
+    $readmemh(RELEASE_FILE, release_data);
+    latency_value = release_data[3];
+  end
 
   int failures = 0;
   int checks = 0;
@@ -245,9 +254,9 @@ module tb_pcr_regs;
     logic [31:0] data;
     logic [1:0]  response;
     read(ID, data, response);
-    check({"ID device ", when}, 32'(data[31:8]), 32'(ID_DEVICE));
-    check({"ID base revision ", when}, 32'(data[7:4]), 32'(ID_BASE_REVISION));
-    check({"ID metal revision ", when}, 32'(data[3:0]), 32'(ID_METAL_REVISION));
+    check({"ID device ", when}, 32'(data[31:8]), release_data[0]);
+    check({"ID base revision ", when}, 32'(data[7:4]), release_data[1]);
+    check({"ID metal revision ", when}, 32'(data[3:0]), release_data[2]);
     check({"rresp of ID read ", when}, 32'(response), 32'(OKAY));
   endtask
 
@@ -345,7 +354,7 @@ module tb_pcr_regs;
     read_check(RESULT_HI, 32'h0);
     read_check(BIST_MAP, 32'h0);
     read_check(BIST_ADDR, 32'h0);
-    read_check(LATENCY, LATENCY_VALUE);
+    read_check(LATENCY, latency_value);
     check("irq after reset", 32'(irq), 32'h0);
     check("hold after reset", 32'(hold), 32'h0);
   endtask
@@ -381,7 +390,7 @@ module tb_pcr_regs;
     write(STATUS, 32'hFFFF_FFFF, 4'b1111, OKAY);
     write(RESULT_HI, 32'hFFFF_FFFF, 4'b1111, OKAY);
     read_check_id("after write");
-    read_check(LATENCY, LATENCY_VALUE);
+    read_check(LATENCY, latency_value);
     read_check(STATUS, 32'h0);
   endtask
 
@@ -789,6 +798,11 @@ module tb_pcr_regs;
   initial begin
     bus_cycles(8);
     rst_n = 1'b1;
+    foreach (release_data[index])
+      if (release_data[index] == '1) begin
+        $display("FAIL %s: value %0d missing", RELEASE_FILE, index + 1);
+        failures++;
+      end
 
     test_reset_values();
     test_ctrl();
