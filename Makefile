@@ -96,6 +96,7 @@ FLOW_THREADS ?= $(THREADS)
 -include scripts/bist_sim.mk
 -include scripts/observe.mk
 -include scripts/spares.mk
+-include scripts/router_check.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -914,7 +914,11 @@ The tree stage will build the leaves of ``sg13g2_buf_4``
 kept for the root and the long trunk segments (``-tree_buf``), the balance
 delays of ``buf_4`` or ``dlygate4sd3_1`` instead of ``buf_16``
 (``-delay_buffer_derate`` and the delay cell list), and no dummy loads
-(``-dont_use_dummy_load``). The leaf fanout limit of 7 stays, because each
+(``-dont_use_dummy_load``). The trees are built without nondefault rules
+(``-apply_ndr none``), because the router reads the doubled spacing of the
+builder's rules at vias that an earlier session drew on pins
+(``runs/15_router_markers.rst``); this adds about 0.1 mW of coupling. The
+leaf fanout limit of 7 stays, because each
 leaf keeps one load of room for a spare flop. A larger clustering diameter
 (80 um instead of 50 um) fills the leaves, of which 457 now drive four
 sinks or fewer. The SRAM lead and trim cells, the SRAM leaf buffers and the

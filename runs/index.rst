@@ -95,3 +95,7 @@ Records
 - ``14_eco_hold.rst``: run 18, the ECO trial again with every untouched net
   held as fixed wiring: the hold, the nets routed again, its sign-off and
   own checks, and timing before and after.
+- ``15_router_markers.rst``: the router's 148 Metal spacing markers on run
+  16's routing, which sign-off's deck passes: the clock nets' nondefault
+  spacing rule, the kinds and their rules, the stages that leave them, and
+  the tree stage's change for release 1.2.
