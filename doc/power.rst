@@ -49,7 +49,8 @@ The checks and their make targets are listed below.
 +------------------+-----------------------------------------------+----------------------------+
 
 Every check also fails when an input is missing, the bench does not pass,
-the window run does not finish or less than 95% of the pins have activity. ``make gating-share-bad`` replaces every clock gate of the design by a
+the window run does not finish or less than 95% of the pins have activity.
+``make gating-share-bad`` replaces every clock gate of the design by a
 buffer and must see the share check fail (0.0% on run 16's netlist).
 
 Loads
@@ -118,8 +119,9 @@ flip-flops behind a gate, 41.5 mW of cells at full load, 8.8% idle and
 Breakdown
 =========
 
-``make power-breakdown`` splits the power of the ``workload``, ``halfload``
-and ``idle`` runs over every cell of the final netlist. It takes the
+``make power-breakdown`` splits the power of the ``workload``, ``halfload``,
+``idle`` and ``bist_idle`` runs (the last over its first BIST) over every
+cell of the final netlist. It takes the
 activity files of the load power check, reports the power of every cell
 with the typical SPEF (``scripts/power_breakdown.tcl``) and sums the rows
 by group, unit and idle source (``scripts/power_breakdown.py``). The sums
@@ -144,30 +146,30 @@ part is measured in a second report of every flop in which all pins but the
 clock are held quiet. Flop internals are the rest of the flops' internal
 power and the switching of their output nets. Combinational logic is every
 other standard cell, repair, hold and tap buffers included. The table gives
-the power of each group in the three runs.
+the power of each group in the four runs of run 16.
 
-+--------------------------------+---------------+---------------+----------+--------------------+
-| Group                          | Full load, mW | Half load, mW | Idle, mW | Share of full load |
-+================================+===============+===============+==========+====================+
-| clock network                  | 20.773        | 11.735        | 2.697    | 48.1%              |
-+--------------------------------+---------------+---------------+----------+--------------------+
-| clock pins of flops and macros | 12.618        | 6.805         | 0.992    | 29.2%              |
-+--------------------------------+---------------+---------------+----------+--------------------+
-| flop internals                 | 2.915         | 1.777         | 0.022    | 6.7%               |
-+--------------------------------+---------------+---------------+----------+--------------------+
-| combinational logic            | 6.869         | 3.426         | 0.007    | 15.9%              |
-+--------------------------------+---------------+---------------+----------+--------------------+
-| SRAM macros                    | 3.947         | 0.641         | 0.002    | (macros)           |
-+--------------------------------+---------------+---------------+----------+--------------------+
-| leakage, standard cells        | 0.011         | 0.011         | 0.011    | 0.0%               |
-+--------------------------------+---------------+---------------+----------+--------------------+
-| leakage, SRAM macros           | 0.001         | 0.001         | 0.001    | (macros)           |
-+--------------------------------+---------------+---------------+----------+--------------------+
-| total                          | 47.131        | 24.396        | 3.733    |                    |
-+--------------------------------+---------------+---------------+----------+--------------------+
++--------------------------------+---------------+---------------+----------+----------+--------------------+
+| Group                          | Full load, mW | Half load, mW | Idle, mW | BIST, mW | Share of full load |
++================================+===============+===============+==========+==========+====================+
+| clock network                  | 20.773        | 11.735        | 2.697    | 14.928   | 48.1%              |
++--------------------------------+---------------+---------------+----------+----------+--------------------+
+| clock pins of flops and macros | 12.618        | 6.805         | 0.992    | 7.529    | 29.2%              |
++--------------------------------+---------------+---------------+----------+----------+--------------------+
+| flop internals                 | 2.915         | 1.777         | 0.022    | 0.707    | 6.7%               |
++--------------------------------+---------------+---------------+----------+----------+--------------------+
+| combinational logic            | 6.869         | 3.426         | 0.007    | 0.800    | 15.9%              |
++--------------------------------+---------------+---------------+----------+----------+--------------------+
+| SRAM macros                    | 3.947         | 0.641         | 0.002    | 6.418    | (macros)           |
++--------------------------------+---------------+---------------+----------+----------+--------------------+
+| leakage, standard cells        | 0.011         | 0.011         | 0.011    | 0.011    | 0.0%               |
++--------------------------------+---------------+---------------+----------+----------+--------------------+
+| leakage, SRAM macros           | 0.001         | 0.001         | 0.001    | 0.001    | (macros)           |
++--------------------------------+---------------+---------------+----------+----------+--------------------+
+| total                          | 47.131        | 24.396        | 3.733    | 30.392   |                    |
++--------------------------------+---------------+---------------+----------+----------+--------------------+
 
-The clock takes 77% of the standard-cell power at full load and 99% at
-idle. Leakage is below 0.1% at the typical corner.
+The clock takes 77% of the standard-cell power at full load, 99% at idle
+and 94% in BIST. Leakage is below 0.1% at the typical corner.
 
 Units
 -----
@@ -177,114 +179,114 @@ lie in one unit is counted as that unit's clock tree, and a tree cell that
 feeds more than one unit as the shared tree. Repair and port buffers at the
 top level take the unit of the cell that drives them. The macros are left
 out. The table gives the standard-cell power of every instance of the top
-level with its clock tree, and the split between flops (clock pin
+level with its clock tree in run 16, and the split between flops (clock pin
 included) and other cells at full load.
 
-+------------------------+---------------+-----------+-----------------+---------------+----------+--------------------+
-| Unit                   | Full load, mW | Flops, mW | Other cells, mW | Half load, mW | Idle, mW | Share of full load |
-+========================+===============+===========+=================+===============+==========+====================+
-| clock tree of u_banks  | 10.360        |           |                 | 5.188         | 0.015    | 24.0%              |
-+------------------------+---------------+-----------+-----------------+---------------+----------+--------------------+
-| u_fft                  | 9.432         | 4.846     | 4.586           | 4.873         | 0.004    | 21.8%              |
-+------------------------+---------------+-----------+-----------------+---------------+----------+--------------------+
-| u_banks                | 7.760         | 6.143     | 1.617           | 3.967         | 0.003    | 18.0%              |
-+------------------------+---------------+-----------+-----------------+---------------+----------+--------------------+
-| clock tree of u_fft    | 5.019         |           |                 | 2.510         | 0.000    | 11.6%              |
-+------------------------+---------------+-----------+-----------------+---------------+----------+--------------------+
-| clock tree, shared     | 2.467         |           |                 | 1.837         | 1.208    | 5.7%               |
-+------------------------+---------------+-----------+-----------------+---------------+----------+--------------------+
-| clock tree of u_window | 1.438         |           |                 | 1.346         | 1.253    | 3.3%               |
-+------------------------+---------------+-----------+-----------------+---------------+----------+--------------------+
-| clock tree of u_result | 1.093         |           |                 | 0.547         | 0.000    | 2.5%               |
-+------------------------+---------------+-----------+-----------------+---------------+----------+--------------------+
-| u_xpower               | 0.934         | 0.676     | 0.258           | 0.466         | 0.002    | 2.2%               |
-+------------------------+---------------+-----------+-----------------+---------------+----------+--------------------+
-| u_window               | 0.896         | 0.779     | 0.117           | 0.821         | 0.676    | 2.1%               |
-+------------------------+---------------+-----------+-----------------+---------------+----------+--------------------+
-| u_result               | 0.872         | 0.862     | 0.009           | 0.455         | 0.000    | 2.0%               |
-+------------------------+---------------+-----------+-----------------+---------------+----------+--------------------+
-| u_refine               | 0.828         | 0.586     | 0.242           | 0.423         | 0.002    | 1.9%               |
-+------------------------+---------------+-----------+-----------------+---------------+----------+--------------------+
-| clock tree of u_refine | 0.588         |           |                 | 0.294         | 0.000    | 1.4%               |
-+------------------------+---------------+-----------+-----------------+---------------+----------+--------------------+
-| clock tree of u_seq    | 0.444         |           |                 | 0.311         | 0.178    | 1.0%               |
-+------------------------+---------------+-----------+-----------------+---------------+----------+--------------------+
-| clock tree of u_xpower | 0.349         |           |                 | 0.175         | 0.000    | 0.8%               |
-+------------------------+---------------+-----------+-----------------+---------------+----------+--------------------+
-| u_seq                  | 0.314         | 0.314     | 0.000           | 0.222         | 0.136    | 0.7%               |
-+------------------------+---------------+-----------+-----------------+---------------+----------+--------------------+
-| clock tree of u_regs   | 0.135         |           |                 | 0.135         | 0.135    | 0.3%               |
-+------------------------+---------------+-----------+-----------------+---------------+----------+--------------------+
-| u_regs                 | 0.095         | 0.095     | 0.000           | 0.095         | 0.096    | 0.2%               |
-+------------------------+---------------+-----------+-----------------+---------------+----------+--------------------+
-| u_peak                 | 0.080         | 0.046     | 0.034           | 0.041         | 0.001    | 0.2%               |
-+------------------------+---------------+-----------+-----------------+---------------+----------+--------------------+
-| clock tree of u_peak   | 0.044         |           |                 | 0.022         | 0.000    | 0.1%               |
-+------------------------+---------------+-----------+-----------------+---------------+----------+--------------------+
-| u_sync_core            | 0.012         | 0.012     | 0.000           | 0.012         | 0.012    | 0.0%               |
-+------------------------+---------------+-----------+-----------------+---------------+----------+--------------------+
-| top level              | 0.010         | 0.005     | 0.006           | 0.006         | 0.001    | 0.0%               |
-+------------------------+---------------+-----------+-----------------+---------------+----------+--------------------+
-| u_sync_bus             | 0.006         | 0.006     | 0.000           | 0.006         | 0.006    | 0.0%               |
-+------------------------+---------------+-----------+-----------------+---------------+----------+--------------------+
-| port buffers           | 0.005         | 0.000     | 0.005           | 0.003         | 0.000    | 0.0%               |
-+------------------------+---------------+-----------+-----------------+---------------+----------+--------------------+
-| clock tree of u_bist   | 0.002         |           |                 | 0.001         | 0.000    | 0.0%               |
-+------------------------+---------------+-----------+-----------------+---------------+----------+--------------------+
-| spare cells            | 0.000         | 0.000     | 0.000           | 0.000         | 0.000    | 0.0%               |
-+------------------------+---------------+-----------+-----------------+---------------+----------+--------------------+
-| u_bist                 | 0.000         | 0.000     | 0.000           | 0.000         | 0.000    | 0.0%               |
-+------------------------+---------------+-----------+-----------------+---------------+----------+--------------------+
++------------------------+---------------+-----------+-----------------+---------------+----------+----------+--------------------+
+| Unit                   | Full load, mW | Flops, mW | Other cells, mW | Half load, mW | Idle, mW | BIST, mW | Share of full load |
++========================+===============+===========+=================+===============+==========+==========+====================+
+| clock tree of u_banks  | 10.360        |           |                 | 5.188         | 0.015    | 10.117   | 24.0%              |
++------------------------+---------------+-----------+-----------------+---------------+----------+----------+--------------------+
+| u_fft                  | 9.432         | 4.846     | 4.586           | 4.873         | 0.004    | 0.003    | 21.8%              |
++------------------------+---------------+-----------+-----------------+---------------+----------+----------+--------------------+
+| u_banks                | 7.760         | 6.143     | 1.617           | 3.967         | 0.003    | 6.213    | 18.0%              |
++------------------------+---------------+-----------+-----------------+---------------+----------+----------+--------------------+
+| clock tree of u_fft    | 5.019         |           |                 | 2.510         | 0.000    | 0.002    | 11.6%              |
++------------------------+---------------+-----------+-----------------+---------------+----------+----------+--------------------+
+| clock tree, shared     | 2.467         |           |                 | 1.837         | 1.208    | 2.498    | 5.7%               |
++------------------------+---------------+-----------+-----------------+---------------+----------+----------+--------------------+
+| clock tree of u_window | 1.438         |           |                 | 1.346         | 1.253    | 1.309    | 3.3%               |
++------------------------+---------------+-----------+-----------------+---------------+----------+----------+--------------------+
+| clock tree of u_result | 1.093         |           |                 | 0.547         | 0.000    | 0.002    | 2.5%               |
++------------------------+---------------+-----------+-----------------+---------------+----------+----------+--------------------+
+| u_xpower               | 0.934         | 0.676     | 0.258           | 0.466         | 0.002    | 0.010    | 2.2%               |
++------------------------+---------------+-----------+-----------------+---------------+----------+----------+--------------------+
+| u_window               | 0.896         | 0.779     | 0.117           | 0.821         | 0.676    | 0.676    | 2.1%               |
++------------------------+---------------+-----------+-----------------+---------------+----------+----------+--------------------+
+| u_result               | 0.872         | 0.862     | 0.009           | 0.455         | 0.000    | 0.006    | 2.0%               |
++------------------------+---------------+-----------+-----------------+---------------+----------+----------+--------------------+
+| u_refine               | 0.828         | 0.586     | 0.242           | 0.423         | 0.002    | 0.008    | 1.9%               |
++------------------------+---------------+-----------+-----------------+---------------+----------+----------+--------------------+
+| clock tree of u_refine | 0.588         |           |                 | 0.294         | 0.000    | 0.002    | 1.4%               |
++------------------------+---------------+-----------+-----------------+---------------+----------+----------+--------------------+
+| clock tree of u_seq    | 0.444         |           |                 | 0.311         | 0.178    | 0.451    | 1.0%               |
++------------------------+---------------+-----------+-----------------+---------------+----------+----------+--------------------+
+| clock tree of u_xpower | 0.349         |           |                 | 0.175         | 0.000    | 0.002    | 0.8%               |
++------------------------+---------------+-----------+-----------------+---------------+----------+----------+--------------------+
+| u_seq                  | 0.314         | 0.314     | 0.000           | 0.222         | 0.136    | 0.344    | 0.7%               |
++------------------------+---------------+-----------+-----------------+---------------+----------+----------+--------------------+
+| clock tree of u_regs   | 0.135         |           |                 | 0.135         | 0.135    | 0.135    | 0.3%               |
++------------------------+---------------+-----------+-----------------+---------------+----------+----------+--------------------+
+| u_regs                 | 0.095         | 0.095     | 0.000           | 0.095         | 0.096    | 0.096    | 0.2%               |
++------------------------+---------------+-----------+-----------------+---------------+----------+----------+--------------------+
+| u_peak                 | 0.080         | 0.046     | 0.034           | 0.041         | 0.001    | 0.001    | 0.2%               |
++------------------------+---------------+-----------+-----------------+---------------+----------+----------+--------------------+
+| clock tree of u_peak   | 0.044         |           |                 | 0.022         | 0.000    | 0.002    | 0.1%               |
++------------------------+---------------+-----------+-----------------+---------------+----------+----------+--------------------+
+| u_sync_core            | 0.012         | 0.012     | 0.000           | 0.012         | 0.012    | 0.012    | 0.0%               |
++------------------------+---------------+-----------+-----------------+---------------+----------+----------+--------------------+
+| top level              | 0.010         | 0.005     | 0.006           | 0.006         | 0.001    | 0.006    | 0.0%               |
++------------------------+---------------+-----------+-----------------+---------------+----------+----------+--------------------+
+| u_sync_bus             | 0.006         | 0.006     | 0.000           | 0.006         | 0.006    | 0.006    | 0.0%               |
++------------------------+---------------+-----------+-----------------+---------------+----------+----------+--------------------+
+| port buffers           | 0.005         | 0.000     | 0.005           | 0.003         | 0.000    | 0.000    | 0.0%               |
++------------------------+---------------+-----------+-----------------+---------------+----------+----------+--------------------+
+| clock tree of u_bist   | 0.002         |           |                 | 0.001         | 0.000    | 1.111    | 0.0%               |
++------------------------+---------------+-----------+-----------------+---------------+----------+----------+--------------------+
+| spare cells            | 0.000         | 0.000     | 0.000           | 0.000         | 0.000    | 0.000    | 0.0%               |
++------------------------+---------------+-----------+-----------------+---------------+----------+----------+--------------------+
+| u_bist                 | 0.000         | 0.000     | 0.000           | 0.000         | 0.000    | 0.962    | 0.0%               |
++------------------------+---------------+-----------+-----------------+---------------+----------+----------+--------------------+
 
-The bank registers and their clock tree take 42% of the standard-cell
-power at full load, more than the FFT engine with its tree (33%). The table
-below splits the FFT engine into its parts.
+The bank registers and their clock tree take 42% of the standard-cell power
+at full load, more than the FFT engine with its tree (33%). The table below
+splits the FFT engine of run 16 into its parts.
 
-+-----------------------------------+---------------+-----------+-----------------+---------------+----------+--------------------+
-| Part                              | Full load, mW | Flops, mW | Other cells, mW | Half load, mW | Idle, mW | Share of full load |
-+===================================+===============+===========+=================+===============+==========+====================+
-| complex multiplier                | 6.518         | 2.768     | 3.750           | 3.349         | 0.003    | 15.1%              |
-+-----------------------------------+---------------+-----------+-----------------+---------------+----------+--------------------+
-| butterfly, without the multiplier | 1.936         | 1.388     | 0.547           | 1.014         | 0.001    | 4.5%               |
-+-----------------------------------+---------------+-----------+-----------------+---------------+----------+--------------------+
-| address generator                 | 0.552         | 0.516     | 0.036           | 0.294         | 0.000    | 1.3%               |
-+-----------------------------------+---------------+-----------+-----------------+---------------+----------+--------------------+
-| FFT control and registers         | 0.392         | 0.174     | 0.218           | 0.198         | 0.000    | 0.9%               |
-+-----------------------------------+---------------+-----------+-----------------+---------------+----------+--------------------+
-| twiddle table                     | 0.034         | 0.000     | 0.034           | 0.017         | 0.000    | 0.1%               |
-+-----------------------------------+---------------+-----------+-----------------+---------------+----------+--------------------+
++-----------------------------------+---------------+-----------+-----------------+---------------+----------+----------+--------------------+
+| Part                              | Full load, mW | Flops, mW | Other cells, mW | Half load, mW | Idle, mW | BIST, mW | Share of full load |
++===================================+===============+===========+=================+===============+==========+==========+====================+
+| complex multiplier                | 6.518         | 2.768     | 3.750           | 3.349         | 0.003    | 0.003    | 15.1%              |
++-----------------------------------+---------------+-----------+-----------------+---------------+----------+----------+--------------------+
+| butterfly, without the multiplier | 1.936         | 1.388     | 0.547           | 1.014         | 0.001    | 0.000    | 4.5%               |
++-----------------------------------+---------------+-----------+-----------------+---------------+----------+----------+--------------------+
+| address generator                 | 0.552         | 0.516     | 0.036           | 0.294         | 0.000    | 0.000    | 1.3%               |
++-----------------------------------+---------------+-----------+-----------------+---------------+----------+----------+--------------------+
+| FFT control and registers         | 0.392         | 0.174     | 0.218           | 0.198         | 0.000    | 0.000    | 0.9%               |
++-----------------------------------+---------------+-----------+-----------------+---------------+----------+----------+--------------------+
+| twiddle table                     | 0.034         | 0.000     | 0.034           | 0.017         | 0.000    | 0.000    | 0.1%               |
++-----------------------------------+---------------+-----------+-----------------+---------------+----------+----------+--------------------+
 
 Clock network by role
 ---------------------
 
-The table below sorts the tree cells by role, with each cell's own power
-(pin load of its net included). Every leaf buffer and almost every inner
-buffer and balance delay of the tree builder is ``sg13g2_buf_16``, whose
-internal energy per transition is four times that of ``sg13g2_buf_4`` and
-whose input load is 17.0 fF against 3.7 fF. Of the 972 leaf buffers, 457
-drive four sinks or fewer, and 362 drive seven.
+The table below sorts the tree cells of run 16 by role, with each cell's
+own power (pin load of its net included). Every leaf buffer and almost
+every inner buffer and balance delay of the tree builder is
+``sg13g2_buf_16``, whose internal energy per transition is four times that
+of ``sg13g2_buf_4`` and whose input load is 17.0 fF against 3.7 fF. Of the
+972 leaf buffers, 457 drive four sinks or fewer, and 362 drive seven.
 
-+---------------------+-------+------------------------------------------------------------------------+---------------+---------------+----------+
-| Role                | Cells | Cell types                                                             | Full load, mW | Half load, mW | Idle, mW |
-+=====================+=======+========================================================================+===============+===============+==========+
-| clock gates         | 30    | 30 slgcp_1                                                             | 0.122         | 0.064         | 0.006    |
-+---------------------+-------+------------------------------------------------------------------------+---------------+---------------+----------+
-| leaf buffers        | 972   | 972 buf_16                                                             | 11.466        | 6.258         | 1.049    |
-+---------------------+-------+------------------------------------------------------------------------+---------------+---------------+----------+
-| inner buffers       | 435   | 429 buf_16, 4 buf_2, 2 buf_8                                           | 7.578         | 4.301         | 1.023    |
-+---------------------+-------+------------------------------------------------------------------------+---------------+---------------+----------+
-| SRAM lead delay     | 3     | 2 dlygate4sd1_1, 1 buf_2                                               | 0.012         | 0.012         | 0.012    |
-+---------------------+-------+------------------------------------------------------------------------+---------------+---------------+----------+
-| SRAM leaf buffers   | 12    | 11 buf_8, 1 buf_16                                                     | 0.151         | 0.076         | 0.000    |
-+---------------------+-------+------------------------------------------------------------------------+---------------+---------------+----------+
-| SRAM lead trim      | 22    | 18 buf_2, 3 buf_1, 1 buf_8                                             | 0.092         | 0.046         | 0.000    |
-+---------------------+-------+------------------------------------------------------------------------+---------------+---------------+----------+
-| bus clock balance   | 18    | 18 buf_4                                                               | 0.064         | 0.064         | 0.064    |
-+---------------------+-------+------------------------------------------------------------------------+---------------+---------------+----------+
-| tree balance delays | 79    | 79 buf_16                                                              | 1.906         | 1.265         | 0.623    |
-+---------------------+-------+------------------------------------------------------------------------+---------------+---------------+----------+
-| dummy loads         | 395   | 148 inv_1, 112 inv_4, 56 buf_8, 55 inv_2, 18 buf_16, 4 inv_8, 2 inv_16 | 0.545         | 0.278         | 0.010    |
-+---------------------+-------+------------------------------------------------------------------------+---------------+---------------+----------+
++---------------------+-------+------------------------------------------------------------------------+---------------+---------------+----------+----------+
+| Role                | Cells | Cell types                                                             | Full load, mW | Half load, mW | Idle, mW | BIST, mW |
++=====================+=======+========================================================================+===============+===============+==========+==========+
+| clock gates         | 30    | 30 slgcp_1                                                             | 0.122         | 0.064         | 0.006    | 0.120    |
++---------------------+-------+------------------------------------------------------------------------+---------------+---------------+----------+----------+
+| leaf buffers        | 972   | 972 buf_16                                                             | 11.466        | 6.258         | 1.049    | 7.471    |
++---------------------+-------+------------------------------------------------------------------------+---------------+---------------+----------+----------+
+| inner buffers       | 435   | 429 buf_16, 4 buf_2, 2 buf_8                                           | 7.578         | 4.301         | 1.023    | 5.406    |
++---------------------+-------+------------------------------------------------------------------------+---------------+---------------+----------+----------+
+| SRAM lead delay     | 3     | 2 dlygate4sd1_1, 1 buf_2                                               | 0.012         | 0.012         | 0.012    | 0.012    |
++---------------------+-------+------------------------------------------------------------------------+---------------+---------------+----------+----------+
+| SRAM leaf buffers   | 12    | 11 buf_8, 1 buf_16                                                     | 0.151         | 0.076         | 0.000    | 0.155    |
++---------------------+-------+------------------------------------------------------------------------+---------------+---------------+----------+----------+
+| SRAM lead trim      | 22    | 18 buf_2, 3 buf_1, 1 buf_8                                             | 0.092         | 0.046         | 0.000    | 0.095    |
++---------------------+-------+------------------------------------------------------------------------+---------------+---------------+----------+----------+
+| bus clock balance   | 18    | 18 buf_4                                                               | 0.064         | 0.064         | 0.064    | 0.064    |
++---------------------+-------+------------------------------------------------------------------------+---------------+---------------+----------+----------+
+| tree balance delays | 79    | 79 buf_16                                                              | 1.906         | 1.265         | 0.623    | 1.939    |
++---------------------+-------+------------------------------------------------------------------------+---------------+---------------+----------+----------+
+| dummy loads         | 395   | 148 inv_1, 112 inv_4, 56 buf_8, 55 inv_2, 18 buf_16, 4 inv_8, 2 inv_16 | 0.545         | 0.278         | 0.010    | 0.368    |
++---------------------+-------+------------------------------------------------------------------------+---------------+---------------+----------+----------+
 
 Idle
 ----
@@ -293,10 +295,10 @@ With no tile and a quiet bus, the clock still reaches the cells on the
 free-running clocks. The table groups every cell that switches at idle by
 what it serves: a tree cell by the sinks that it reaches, a flop by its
 clock and unit. The shared trunk is the part of the core tree above the
-block gate that feeds more than one group. The SAIF trace gives many
-pins a single toggle at the start of the window; a cell with no more than
-two toggles on any pin and no free-running clock is counted on that row.
-Shares are of the idle standard-cell power of 3.730 mW.
+block gate that feeds more than one group. The SAIF trace gives many pins a
+single toggle at the start of the window; a cell with no more than two
+toggles on any pin and no free-running clock is counted on that row. Shares
+are of run 16's idle standard-cell power of 3.730 mW.
 
 +-----------------------------------------------------+-------+------------+----------+----------------+---------------+
 | What switches                                       | Cells | Tree cells | Idle, mW | Tree cells, mW | Share of idle |

@@ -1129,13 +1129,15 @@ The figures are in mW of standard cells at the typical corner, in the
 16% for error in the estimate, and the per-buffer bank gates alone would
 take 1.5 mW of it. The half-load target is also held as a ratio, at most
 57% of the rebuild's own full load, since two absolute figures could meet
-their targets and still break the specification's 60% (16.1 mW against
-24.9 mW is 64.7%). The estimate gives 53.9%. At the targets, idle is 4.0%
-of full load, within the specification's 15%. BIST power must stay within full load: BIST draws 30.39 mW,
+their targets and still break the specification's 60% (16.1 mW against 24.9
+mW is 64.7%). The estimate gives 53.9%. At the targets, idle is 4.0% of
+full load, within the specification's 15%.
+
+BIST power must stay within full load. In run 16, BIST draws 30.39 mW,
 23.97 mW of it in standard cells, mostly the bank registers' clocks, so the
-tree measure and the finer enables lower it to about 9.5 mW of cells and
-16 mW in all, against about 30 mW at full load. If the finer enables are
-not built, BIST at about 20 mW in all would still be within a full load of
+tree measure and the finer enables lower it to about 9.5 mW of cells and 16
+mW in all, against about 30 mW at full load. If the finer enables are not
+built, BIST at about 20 mW in all would still be within a full load of
 about 34 mW.
 
 RTL freeze

@@ -11,6 +11,7 @@ from pathlib import Path
 from gating_share import LIBERTY, connect, read_liberty, read_netlist, trace_clocks
 
 RUNS = ("workload", "halfload", "idle")
+BIST_RUN = "bist_idle"
 MACRO_PREFIX = "RM_IHPSG13"
 SPARE_PREFIX = "spare_"
 SUM_TOLERANCE = 0.002
@@ -314,7 +315,7 @@ def role_table(design, results):
         entry = table[tree_role(design, name)]
         entry[0] += 1
         entry[1][design.instances[name][0].replace("sg13g2_", "")] += 1
-        for run in RUNS:
+        for run in results:
             internal, switching = results[run][4][name][:2]
             entry[2][run] += internal + switching
     return table
@@ -422,6 +423,10 @@ for run in RUNS:
         fail(f"no report or activity for the {run} run")
 if not Path(arguments.netlist).is_file():
     fail(f"no netlist {arguments.netlist}")
+shown = RUNS + ((BIST_RUN,) if BIST_RUN in reports else ())
+if BIST_RUN in reports and BIST_RUN not in activities:
+    fail(f"no activity for the {BIST_RUN} run")
+run_columns = ["Full load, mW", "Half load, mW", "Idle, mW"] + (["BIST, mW"] if BIST_RUN in reports else [])
 
 cells = {}
 for path in LIBERTY:
@@ -440,7 +445,7 @@ print(f"netlist {arguments.netlist}: {len(design.tree)} tree cells, {len(design.
 listed = {name for name, (master, _) in design.instances.items() if not master.startswith("sg13g2_fill")}
 units = unit_table(design)
 results = {}
-for run in RUNS:
+for run in shown:
     total, rows, densities, clock_only = read_report(reports[run])
     if set(rows) != listed:
         fail(f"{reports[run]}: {len(listed - set(rows))} cells without a row, {len(set(rows) - listed)} unknown rows")
@@ -471,13 +476,13 @@ for run in RUNS:
 full_cells = sum(value for key, value in results["workload"][1].items() if "SRAM" not in key)
 text = []
 
-header = ["Group", "Full load, mW", "Half load, mW", "Idle, mW", "Share of full load"]
+header = ["Group"] + run_columns + ["Share of full load"]
 body = []
 for group in GROUPS:
-    values = [results[run][1][group] for run in RUNS]
+    values = [results[run][1][group] for run in shown]
     share = f"{100 * values[0] / full_cells:.1f}%" if "SRAM" not in group else "(macros)"
     body.append([group] + [milliwatts(value) for value in values] + [share])
-body.append(["total"] + [milliwatts(results[run][0]) for run in RUNS] + [""])
+body.append(["total"] + [milliwatts(results[run][0]) for run in shown] + [""])
 text += ["Power by group", "", rst_table(header, body), ""]
 
 def unit_rows(key):
@@ -487,12 +492,12 @@ def unit_rows(key):
         full = results["workload"][key][unit]
         split = [milliwatts(full[1]), milliwatts(full[2])] if not unit.startswith("clock tree") else ["", ""]
         body.append([unit, milliwatts(full[0])] + split +
-                    [milliwatts(results[run][key][unit][0]) for run in RUNS[1:]] +
+                    [milliwatts(results[run][key][unit][0]) for run in shown[1:]] +
                     [f"{100 * full[0] / full_cells:.1f}%"])
     return body
 
 
-header = ["Unit", "Full load, mW", "Flops, mW", "Other cells, mW", "Half load, mW", "Idle, mW", "Share of full load"]
+header = ["Unit", "Full load, mW", "Flops, mW", "Other cells, mW"] + run_columns[1:] + ["Share of full load"]
 text += ["Standard-cell power by unit", "", rst_table(header, unit_rows(2)), ""]
 text += ["FFT engine by part", "", rst_table(["Part"] + header[1:], unit_rows(3)), ""]
 
@@ -512,9 +517,8 @@ text += ["Idle switching", "", rst_table(["What switches", "Cells", "Tree cells"
 roles = role_table(design, results)
 body = [[role, str(roles[role][0]), ", ".join(f"{count} {master}" for master, count in
                                                sorted(roles[role][1].items(), key=lambda item: -item[1]))] +
-        [milliwatts(roles[role][2][run]) for run in RUNS] for role in ROLE_ORDER if role in roles]
-text += ["Clock network by role", "", rst_table(["Role", "Cells", "Cell types", "Full load, mW", "Half load, mW",
-                                                "Idle, mW"], body), ""]
+        [milliwatts(roles[role][2][run]) for run in shown] for role in ROLE_ORDER if role in roles]
+text += ["Clock network by role", "", rst_table(["Role", "Cells", "Cell types"] + run_columns, body), ""]
 
 fanouts = defaultdict(int)
 for name in design.tree:
@@ -524,6 +528,6 @@ text += ["Leaf buffers by sinks driven: " + ", ".join(f"{count} drive {sinks}" f
 
 Path(arguments.output).write_text("\n".join(text) + "\n")
 print("\n".join(text))
-for run in RUNS:
+for run in shown:
     print(f"FIGURE power_{run}_cells_mw {1e3 * (results[run][0] - results[run][1]['SRAM macros'] - results[run][1]['leakage, SRAM macros']):.3f}")
-print(f"PASS breakdown of {len(listed)} cells in {len(RUNS)} runs adds to each report's total")
+print(f"PASS breakdown of {len(listed)} cells in {len(shown)} runs adds to each report's total")

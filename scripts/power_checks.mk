@@ -136,9 +136,9 @@ load-power-bad: $(POWER_REPORTS)
 # Power breakdown
 # -----------------------------------------------------------------------------
 
-# Power of every cell in the full-load, half-load and idle runs, summed by
-# group, unit and idle source. It reads the final netlist with its SPEF.
-BREAKDOWN_RUNS := $(POWER_FULL) halfload $(POWER_IDLE)
+# Power of every cell in the full-load, half-load, idle and BIST runs,
+# summed by group, unit and idle source. It reads the final netlist with its SPEF.
+BREAKDOWN_RUNS := $(POWER_FULL) halfload $(POWER_IDLE) $(POWER_BIST)
 BREAKDOWN_DIR  := $(POWER_BUILD)/breakdown
 BREAKDOWN_ARGS  = $(foreach run,$(BREAKDOWN_RUNS),--activity $(run)=$(POWER_BUILD)/power/$(run).tcl)
 
