@@ -80,7 +80,7 @@ of the standard-cell power at full load and 99% at idle. The 972 leaf
 buffers of the tree, all `sg13g2_buf_16`, take 11.5 mW at full load, and
 the free-running pixel port branch takes half of the idle power (1.93 of
 3.73 mW). The plan proposes standard-cell targets of 30.0 mW at full load,
-17.0 mW at half load and 1.2 mW at idle, against estimates of 24.9, 13.4
+17.0 mW at half load and 1.2 mW at idle, against estimates of 25.8, 13.9
 and 0.86 mW (half load also at most 57% of full load). The review's six
 findings are in `doc/design_review.rst`, section Power recovery. The
 top-level testbench and the data that it reads are frozen for the
