@@ -58,17 +58,41 @@ SIGNOFF_FLAGS ?=
 # The whole run rebuilds the layout to GDS, builds the hand-off views (which
 # the sign-off run compares with the committed ones in views/), then runs the
 # sign-off command and the project's own checks side by side, and the IR map
-# from the sign-off run's IR outputs last. Every check runs, and any failure
-# fails the target.
+# from the sign-off run's IR outputs last. The own checks run in four groups
+# side by side, each group in order into its own log (OWN_LOGS), since the
+# checks of a group share their simulation runs or cell models; the logs are
+# printed in group order at the end. Every check runs, and any failure fails
+# the target.
 OWN_CHECKS := views bypass-proof-bad scan-sim reset-sim bist-sim sram-observe clock-report check-topmetal2 antenna-strict power-checks power-breakdown spare-check router-check ir-map
+OWN_GROUPS := power-checks,power-breakdown antenna-strict scan-sim,reset-sim,sram-observe \
+              bist-sim,bypass-proof-bad,clock-report,check-topmetal2,spare-check,router-check
+OWN_LOGS   := $(BUILD)/own_logs
+comma      := ,
+comma_list  = $(subst $(comma), ,$(1))
+
+# Every own check but the views and the IR map stands in exactly one group.
+ifneq ($(sort $(filter-out views ir-map,$(OWN_CHECKS))),$(sort $(foreach group,$(OWN_GROUPS),$(call comma_list,$(group)))))
+$(error OWN_GROUPS does not hold each own check once)
+endif
 
 signoff: gds
 	status=0; \
 	$(MAKE) views || { echo "OWN CHECK FAILED: views"; status=1; }; \
-	mkdir -p $(BUILD)/signoff; \
+	mkdir -p $(BUILD)/signoff $(OWN_LOGS); \
 	signoff run signoff/toyon_pcr.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full > $(BUILD)/signoff/full.log 2>&1 & \
 	signoff_pid=$$!; \
-	for check in $(filter-out views ir-map,$(OWN_CHECKS)); do $(MAKE) $$check || { echo "OWN CHECK FAILED: $$check"; status=1; }; done; \
+	pids=""; index=0; \
+	for group in $(OWN_GROUPS); do \
+	  index=$$((index + 1)); \
+	  ( group_status=0; \
+	    for check in $${group//,/ }; do \
+	      echo "== own check $$check, $$(date -u +%H:%M:%S)"; \
+	      $(MAKE) $$check || { echo "OWN CHECK FAILED: $$check"; group_status=1; }; \
+	    done; exit $$group_status ) > $(OWN_LOGS)/group$$index.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for log in $(OWN_LOGS)/group*.log; do cat $$log; done; \
 	wait $$signoff_pid || status=1; \
 	cat $(BUILD)/signoff/full.log; \
 	$(MAKE) ir-map || { echo "OWN CHECK FAILED: ir-map"; status=1; }; \

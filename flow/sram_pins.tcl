@@ -71,12 +71,63 @@ proc buffer_tree_nets {net buffer_masters} {
   return $nets
 }
 
-# Gates whose enable net at the GATE pin has no observer.
+# Nets that carry a net's value after it through buffers only: the net and
+# every buffer output below it. A stuck-at on the net holds all of them, so
+# an observer on any of them reads the net.
+proc downstream_nets {net buffer_masters} {
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach load [[lindex $nets $index] getITerms] {
+      set inst [$load getInst]
+      if {[$load isInputSignal] && [[$inst getMaster] getName] in $buffer_masters} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL" && $output ni $nets} { lappend nets $output }
+      }
+    }
+  }
+  return $nets
+}
+
+# Observer inputs that read a gate's enable at or after its GATE net
+proc gate_enable_taps {iterm prefix buffer_masters} {
+  set taps {}
+  foreach net [downstream_nets [$iterm getNet] $buffer_masters] {
+    lappend taps {*}[enable_taps $net $prefix]
+  }
+  return $taps
+}
+
+# Moves onto each GATE net the observer inputs that read its enable on
+# another net of the enable's buffer tree, for every gate that has no
+# observer at or after its GATE net. Returns a dict from each GATE iterm
+# whose observer moved to the moved inputs.
+proc move_enable_taps {buffer_masters} {
+  set moved {}
+  foreach gate [enable_gates] {
+    lassign $gate iterm prefix
+    if {[llength [gate_enable_taps $iterm $prefix $buffer_masters]] > 0} continue
+    set net [$iterm getNet]
+    set after [downstream_nets $net $buffer_masters]
+    foreach other [buffer_tree_nets $net $buffer_masters] {
+      if {$other in $after} continue
+      foreach tap [enable_taps $other $prefix] {
+        $tap disconnect
+        $tap connect $net
+        dict lappend moved $iterm $tap
+      }
+    }
+  }
+  return $moved
+}
+
+# Gates whose enable has no observer at or after the GATE net
 proc missing_enable_taps {} {
+  set buffer_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+                      sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
   set missing {}
   foreach gate [enable_gates] {
     lassign $gate iterm prefix
-    if {[llength [enable_taps [$iterm getNet] $prefix]] == 0} {
+    if {[llength [gate_enable_taps $iterm $prefix $buffer_masters]] == 0} {
       lappend missing [pin_name $iterm]
     }
   }

@@ -154,6 +154,30 @@ foreach iterm $margin_pins {
 puts "SRAM PINS: $margin_buffers buffers at pins near their limit"
 
 # -----------------------------------------------------------------------------
+# Gate enable taps
+# -----------------------------------------------------------------------------
+
+# A gate enable is observed where the gate latches it. Repair may have split
+# an enable into a buffer tree whose branches reach the gate and its observer
+# apart, and a stuck-at on the gate's branch would then pass scan. An
+# observer input on another net of the tree moves onto the GATE pin's net;
+# one on the GATE net or on a buffer below it reads the gate's enable and
+# stays. The moves come before the repairs below, so that the fanout they
+# add and the later arrival at the observer (a bank's enable enters its
+# 58-input parity tree) are repaired with the rest: moved after the repair,
+# in run 23, one branch of the BIST run flag drove 9 loads against the limit
+# of 8, and a bank parity flop missed setup by 7 ps at sign-off.
+set buffer_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+                    sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set moved_enable_taps [move_enable_taps $buffer_masters]
+set moved_count 0
+dict for {iterm taps} $moved_enable_taps {
+  puts "ENABLE TAP [pin_name $iterm]: [llength $taps] moved onto the GATE net"
+  incr moved_count [llength $taps]
+}
+puts "ENABLE TAPS: $moved_count moved onto their GATE nets of [llength [enable_gates]] gates"
+
+# -----------------------------------------------------------------------------
 # Electrical and timing repair
 # -----------------------------------------------------------------------------
 
@@ -164,6 +188,39 @@ puts "SRAM PINS: $margin_buffers buffers at pins near their limit"
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.08
 repair_timing -hold -hold_margin 0.03
+
+# Repair may buffer a GATE net again and leave its observer on another
+# branch. Such an observer moves onto the GATE net once more; where the net
+# then drives more than the library's fanout limit of 8, the moved inputs
+# take a buffer of their own beside the gate, which keeps them below the GATE
+# net, and the setup repair runs again for the paths through them.
+set fanout_limit 8
+set moved_again [move_enable_taps $buffer_masters]
+set tap_split 0
+dict for {iterm taps} $moved_again {
+  set loads 0
+  foreach load [[$iterm getNet] getITerms] {
+    if {[$load isInputSignal]} { incr loads }
+  }
+  puts "ENABLE TAP [pin_name $iterm]: [llength $taps] moved onto the GATE net after repair, $loads loads"
+  if {$loads > $fanout_limit} {
+    set pins {}
+    foreach tap $taps { lappend pins [sta::find_pin [pin_name $tap]] }
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins -buffer_name enable_tap \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    incr tap_split
+  }
+}
+puts "ENABLE TAPS: [dict size $moved_again] gates moved after repair, $tap_split tap buffers"
+if {[dict size $moved_again] > 0} {
+  repair_timing -setup -setup_margin 0.08
+  repair_timing -hold -hold_margin 0.03
+}
+set missing_taps [missing_enable_taps]
+if {[llength [enable_gates]] != 27 || [llength $missing_taps] > 0} {
+  error "ENABLE TAPS: [llength [enable_gates]] gates, no tap at [llength $missing_taps]: [lrange $missing_taps 0 9]"
+}
 
 # -----------------------------------------------------------------------------
 # Parity taps
@@ -178,8 +235,6 @@ repair_timing -hold -hold_margin 0.03
 # A_BIST_DIN is one signal on 32 pins, which repair splits into branches
 # that one tap cannot all see. BIST writes both backgrounds through every
 # branch and compares every bit, so those pins are left out.
-set buffer_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
-                    sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set moved_taps 0
 set missing_taps {}
 foreach macro [sram_macros] {
@@ -211,29 +266,6 @@ foreach macro [sram_macros] {
 puts "PARITY TAPS: $moved_taps moved onto their pin nets"
 if {[llength $missing_taps] > 0} {
   error "PARITY TAPS: no tap for [llength $missing_taps] macro pins: [lrange $missing_taps 0 9]"
-}
-
-# A gate enable is observed where the gate latches it. Repair may have split
-# an enable into a buffer tree whose branches reach the gate and its observer
-# apart, and a stuck-at on the gate's branch would then pass scan. Every
-# observer input on the tree moves onto the GATE pin's net.
-set moved_enable_taps 0
-foreach gate [enable_gates] {
-  lassign $gate iterm prefix
-  set net [$iterm getNet]
-  foreach other [buffer_tree_nets $net $buffer_masters] {
-    if {$other eq $net} continue
-    foreach tap [enable_taps $other $prefix] {
-      $tap disconnect
-      $tap connect $net
-      incr moved_enable_taps
-    }
-  }
-}
-puts "ENABLE TAPS: $moved_enable_taps moved onto their GATE nets of [llength [enable_gates]] gates"
-set missing_taps [missing_enable_taps]
-if {[llength [enable_gates]] != 27 || [llength $missing_taps] > 0} {
-  error "ENABLE TAPS: [llength [enable_gates]] gates, no tap at [llength $missing_taps]: [lrange $missing_taps 0 9]"
 }
 
 # A tap moved onto a pin net, or taken along by a pin buffer, can lie far from
