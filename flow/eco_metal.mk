@@ -112,9 +112,10 @@ ECO_CHECK_VARS = NETLIST=$(ECO_RESULT)/6_final.v SIM_BUILD=$(ECO_CHECKS)/sim \
   VIEWS_SPEF_fast=$(ECO_RESULT)/6_final.fast.spef \
   POWER_BUILD=$(ECO_CHECKS)/power POWER_NETLIST=$(ECO_RESULT)/6_final.v POWER_SPEF=$(ECO_RESULT)/6_final.typ.spef \
   SPARE_ODB=$(ECO_RESULT)/6_final.odb SPARE_REFERENCE=$(abspath $(dir $(ECO_BASE)))/2_4_spares.odb \
-  SPARE_BUILD=$(ECO_CHECKS)/spares ECO_NETS_BASE=$(abspath $(dir $(ECO_BASE)))/6_final.def
-ECO_OWN_CHECKS := eco-nets spare-check scan-sim eco-scan-bad reset-sim-gate bist-sim sram-observe clock-report \
-                  check-topmetal2 antenna-strict power-checks
+  SPARE_BUILD=$(ECO_CHECKS)/spares ECO_NETS_BASE=$(abspath $(dir $(ECO_BASE)))/6_final.def \
+  ROUTER_CHECK_ODB=$(ECO_RESULT)/6_final.odb ROUTER_CHECK_OUT=$(ECO_CHECKS)/router_check
+ECO_OWN_CHECKS := eco-nets spare-check router-check scan-sim eco-scan-bad reset-sim-gate bist-sim sram-observe \
+                  clock-report check-topmetal2 antenna-strict power-checks
 
 eco-checks:
 	@test -d $(ECO_TREE)/$(ECO_RESULT) || { echo "ECO CHECKS: no ECO result in $(ECO_TREE)/$(ECO_RESULT)"; exit 1; }
