@@ -151,6 +151,52 @@ proc bus_chain {} {
 puts [format "CROSSINGS: %d register pairs, bus less clk %.3f to %.3f ns, %d chain cells" \
   [llength $pairs] {*}[crossing_range $pairs] [llength [bus_chain]]]
 
+# The chain moves every bus register at once, so it cannot close pairs whose
+# clk registers spread more than 0.6 ns. In run 24 the record registers
+# (u_result/res_data, behind the record gate) took their clock at 3.31 ns
+# and the sequencer's status flops at up to 3.79 ns, so the pairs spanned
+# 0.60 ns (bus less clk -0.398 to +0.206 ns here, -0.337 to +0.249 ns at
+# sign-off). While the span exceeds 0.48 ns, the clk registers of the pairs
+# within 0.1 ns of the highest value, the earliest clk registers, take a
+# clock buffer for each leaf net that drives them, beside them; the chain
+# then centres the pairs, and the repairs below time every path through the
+# delayed registers.
+set span_limit       0.48
+set crossing_buffers 0
+for {set round 0} {$round < 2} {incr round} {
+  lassign [crossing_range $pairs] low high
+  if {$high - $low <= $span_limit} break
+  set leaf_loads [dict create]
+  set seen [dict create]
+  foreach pair $pairs {
+    lassign $pair clk_pin bus_pin
+    set value [expr {[slow_arrival $bus_pin s_axi_aclk] - [slow_arrival $clk_pin clk]}]
+    if {$value < $high - 0.1} continue
+    set iterm [sta::sta_to_db_pin $clk_pin]
+    if {[dict exists $seen $iterm]} continue
+    dict set seen $iterm 1
+    dict lappend leaf_loads [[$iterm getNet] getName] $iterm
+  }
+  dict for {name iterms} $leaf_loads {
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      lappend pins [sta::find_pin [pin_name $iterm]]
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $iterms]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -buffer_name crossing_delay \
+      -location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]]
+    incr crossing_buffers
+    puts "CROSSING DELAY $name: $count clk registers"
+  }
+  puts [format "CROSSINGS round %d: bus less clk %.3f to %.3f ns, %d leaf buffers" $round \
+    {*}[crossing_range $pairs] $crossing_buffers]
+}
+
 # Whole steps first: a buffer like the chain's own (0.12 ns at the slow
 # corner) goes in at the chain's head while the pairs' midpoint lies more than
 # half a step from zero. Its short new net is timed without a wire.
@@ -372,6 +418,87 @@ foreach iterm $dout_pins {
 }
 puts "TUNE: $sized drivers sized, $buffered buffers inserted"
 
+# -----------------------------------------------------------------------------
+# Timing repair
+# -----------------------------------------------------------------------------
+
+# The bus tree moved against clk, and larger drivers speed their paths up.
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.03
+
+# -----------------------------------------------------------------------------
+# Observer taps after the repair
+# -----------------------------------------------------------------------------
+
+# The hold repair puts delay cells between a bank's registers and its macro
+# pins, and leaves each pin's parity tap on the register's net: in run 24,
+# 17 A_DIN pins of five macros read so in make sram-observe. As in the trim
+# stage, every tap on a net up the buffer chain of a macro pin moves onto the
+# pin's net, a moved tap farther than 20 um from its pin is fed from a small
+# buffer beside it, and the gate enables' observers are settled again. Setup
+# is repaired once more if the moves took it under the margin.
+set buffer_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+                    sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+proc move_pin_taps {buffer_masters dbu} {
+  set moved 0
+  set tap_buffers 0
+  foreach macro [sram_macros] {
+    foreach iterm [$macro getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      if {[string match A_BM* $pin] || [string match A_BIST_BM* $pin] || [string match A_BIST_DIN* $pin]
+          || $pin in {A_CLK A_BIST_CLK A_DLY}} continue
+      set upstream $net
+      set far {}
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      while {1} {
+        set driver NULL
+        foreach other [$upstream getITerms] {
+          if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq "NULL" || [[$driver getMaster] getName] ni $buffer_masters} break
+        set upstream [[$driver findITerm A] getNet]
+        foreach tap [parity_taps $iterm $upstream] {
+          $tap disconnect
+          $tap connect $net
+          incr moved
+          lassign [$tap getAvgXY] found x y
+          if {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu) > 20.0} {
+            lappend far [sta::find_pin [pin_name $tap]]
+          }
+        }
+      }
+      if {[llength $far] > 0} {
+        insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $far -buffer_name tap \
+          -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+        incr tap_buffers
+      }
+    }
+  }
+  return [list $moved $tap_buffers]
+}
+lassign [move_pin_taps $buffer_masters $dbu] moved_taps tap_buffers
+puts "PARITY TAPS: $moved_taps moved onto their pin nets after repair, $tap_buffers buffers beside their pins"
+set moved_again [move_enable_taps $buffer_masters]
+dict for {iterm taps} $moved_again {
+  set loads 0
+  foreach load [[$iterm getNet] getITerms] {
+    if {[$load isInputSignal]} { incr loads }
+  }
+  puts "ENABLE TAP [pin_name $iterm]: [llength $taps] moved onto the GATE net after repair, $loads loads"
+  if {$loads > 8} {
+    set pins {}
+    foreach tap $taps { lappend pins [sta::find_pin [pin_name $tap]] }
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins -buffer_name enable_tap \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+}
+if {($moved_taps > 0 || [dict size $moved_again] > 0) && [sta::worst_slack -max -corner slow] < 0.05} {
+  repair_timing -setup -setup_margin 0.05
+}
+
 set missing [missing_parity_taps]
 if {[llength $missing] > 0} {
   error "PARITY TAPS: no tap for [llength $missing] macro pins: [lrange $missing 0 9]"
@@ -380,14 +507,6 @@ set missing [missing_enable_taps]
 if {[llength $missing] > 0} {
   error "ENABLE TAPS: no tap at [llength $missing] gate enables: [lrange $missing 0 9]"
 }
-
-# -----------------------------------------------------------------------------
-# Timing repair
-# -----------------------------------------------------------------------------
-
-# The bus tree moved against clk, and larger drivers speed their paths up.
-repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.03
 
 foreach corner {slow fast} {
   puts [format "TUNE TIMING %s after: setup wns %.3f tns %.3f, hold wns %.3f tns %.3f" $corner \
