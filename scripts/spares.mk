@@ -22,9 +22,10 @@ SPARE_MODELS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2
 # -----------------------------------------------------------------------------
 
 # The committed doc/spare_table.rst is made by this target from the final
-# database.
+# database, whose run must be given, for example SPARE_RUN=25.
 spare-table:
-	$(SPARE_PYTHON) scripts/spare_table.py $(SPARE_ODB) --output doc/spare_table.rst
+	@test -n "$(SPARE_RUN)" || { echo "spare-table: name the run of the database, SPARE_RUN=N"; false; }
+	$(SPARE_PYTHON) scripts/spare_table.py $(SPARE_ODB) --run $(SPARE_RUN) --output doc/spare_table.rst
 
 # -----------------------------------------------------------------------------
 # Check
