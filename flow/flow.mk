@@ -38,11 +38,11 @@ endef
 FORCE:
 
 $(eval $(call stage_digest,synth,$(wildcard rtl/*.sv) $(FLOW_CONFIG) constraints/toyon_pcr_flow.sdc))
-$(eval $(call stage_digest,floorplan,flow/floorplan.tcl flow/pins.tcl $(STAGE_INPUTS)))
+$(eval $(call stage_digest,floorplan,flow/floorplan.tcl flow/pins.tcl constraints/pin_positions.txt $(STAGE_INPUTS)))
 $(eval $(call stage_digest,scan_replace,flow/scan_replace.tcl $(STAGE_INPUTS)))
 $(eval $(call stage_digest,pdn,flow/pdn.tcl $(STAGE_INPUTS)))
 $(eval $(call stage_digest,spares,flow/spares.tcl $(STAGE_INPUTS)))
-$(eval $(call stage_digest,global_place,flow/global_place.tcl flow/scan_stitch.tcl flow/pins.tcl $(STAGE_INPUTS)))
+$(eval $(call stage_digest,global_place,flow/global_place.tcl flow/scan_stitch.tcl flow/pins.tcl constraints/pin_positions.txt $(STAGE_INPUTS)))
 $(eval $(call stage_digest,place,flow/place.tcl $(STAGE_INPUTS)))
 $(eval $(call stage_digest,cts,flow/cts.tcl flow/clock_tune.tcl $(STAGE_INPUTS)))
 $(eval $(call stage_digest,global_route,flow/global_route.tcl flow/clock_tune.tcl $(STAGE_INPUTS)))

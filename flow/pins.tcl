@@ -5,7 +5,48 @@
 set pin_pitch  1.92
 set macro_halo 10.0
 
+# Every signal pin stands where the released view of release 1.1 has it
+# (constraints/pin_positions.txt, made by make pin-positions), so that a
+# rebuild keeps the block's pins for the chip. Release 1.2's first rebuild
+# left the pins to the pin placer, which moved 193 of 226 by up to 1,056 um.
+# A pin of the design that the file lacks, or a line that names no pin of
+# the design, stops the stage.
+set pin_position_file constraints/pin_positions.txt
+
 proc place_block_pins {block} {
+  global pin_position_file
+  if {![file readable $pin_position_file]} {
+    error "PINS: no pin position file $pin_position_file"
+  }
+  set positions [dict create]
+  set file [open $pin_position_file]
+  while {[gets $file line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    if {[llength $line] != 6} { error "PINS: cannot read the line '$line' of $pin_position_file" }
+    lassign $line name layer x y width height
+    dict set positions $name [list $layer $x $y $width $height]
+  }
+  close $file
+  set placed 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {![dict exists $positions $name]} { error "PINS: pin $name has no position in $pin_position_file" }
+    lassign [dict get $positions $name] layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] \
+      -force_to_die_boundary
+    dict unset positions $name
+    incr placed
+  }
+  if {[dict size $positions] > 0} {
+    error "PINS: [dict size $positions] positions name no pin of the design: [lrange [dict keys $positions] 0 9]"
+  }
+  puts "PINS: $placed pins placed from $pin_position_file"
+}
+
+# The pin placer's own choice, by edge and away from the macros, which made
+# the positions of releases 1.0 and 1.1. It is kept for a new pin set.
+proc place_block_pins_free {block} {
   global pin_pitch macro_halo
   set dbu [$block getDbUnitsPerMicron]
   set die_top [expr {[[$block getDieArea] yMax] / double($dbu)}]

@@ -217,3 +217,20 @@ views-cases:
 	@status=0; \
 	$(foreach case,$(VIEW_CASES),$(call VIEW_BAD_CASE,$(case))) \
 	exit $$status
+
+# -----------------------------------------------------------------------------
+# Pin positions
+# -----------------------------------------------------------------------------
+
+# The committed constraints/pin_positions.txt is made by this target from the
+# LEF view of release 1.1, which the floorplan stage then keeps.
+PIN_SOURCE_COMMIT ?= c8a8006
+
+.PHONY: pin-positions
+
+pin-positions:
+	mkdir -p $(BUILD)
+	git show $(PIN_SOURCE_COMMIT):views/toyon_pcr.lef > $(BUILD)/pin_source.lef
+	python3 scripts/pin_positions.py $(BUILD)/pin_source.lef \
+	  --source "views/toyon_pcr.lef of release 1.1 (commit $(PIN_SOURCE_COMMIT), run 16)" > constraints/pin_positions.txt.new
+	mv constraints/pin_positions.txt.new constraints/pin_positions.txt
