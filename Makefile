@@ -63,9 +63,9 @@ SIGNOFF_FLAGS ?=
 # checks of a group share their simulation runs or cell models; the logs are
 # printed in group order at the end. Every check runs, and any failure fails
 # the target.
-OWN_CHECKS := views bypass-proof-bad scan-sim reset-sim bist-sim sram-observe clock-report check-topmetal2 antenna-strict power-checks power-breakdown spare-check router-check ir-map
+OWN_CHECKS := views pin-check bypass-proof-bad scan-sim reset-sim bist-sim sram-observe clock-report check-topmetal2 antenna-strict power-checks power-breakdown spare-check router-check ir-map
 OWN_GROUPS := power-checks,power-breakdown antenna-strict scan-sim,reset-sim,sram-observe \
-              bist-sim,bypass-proof-bad,clock-report,check-topmetal2,spare-check,router-check
+              pin-check,bist-sim,bypass-proof-bad,clock-report,check-topmetal2,spare-check,router-check
 OWN_LOGS   := $(BUILD)/own_logs
 comma      := ,
 comma_list  = $(subst $(comma), ,$(1))

@@ -234,3 +234,23 @@ pin-positions:
 	python3 scripts/pin_positions.py $(BUILD)/pin_source.lef \
 	  --source "views/toyon_pcr.lef of release 1.1 (commit $(PIN_SOURCE_COMMIT), run 16)" > constraints/pin_positions.txt.new
 	mv constraints/pin_positions.txt.new constraints/pin_positions.txt
+
+# Every signal pin of the built LEF view stands where the committed table
+# puts it. The bad case moves one pin of a copy by one pin pitch, which must
+# fail.
+PIN_CHECK_LEF ?= $(VIEWS_BUILD)/toyon_pcr.lef
+
+.PHONY: pin-check pin-check-bad
+
+pin-check:
+	@test -f $(PIN_CHECK_LEF) || { echo "PIN CHECK: no LEF view $(PIN_CHECK_LEF)"; exit 1; }
+	python3 scripts/pin_positions.py $(PIN_CHECK_LEF) --check constraints/pin_positions.txt
+
+pin-check-bad:
+	mkdir -p $(VIEWS_BUILD)/pin_bad
+	python3 scripts/pin_positions.py $(PIN_CHECK_LEF) --moved-copy px_valid 1.92 $(VIEWS_BUILD)/pin_bad/moved.lef
+	@status=0; python3 scripts/pin_positions.py $(VIEWS_BUILD)/pin_bad/moved.lef --check constraints/pin_positions.txt \
+	  > $(VIEWS_BUILD)/pin_bad/moved.log 2>&1 || status=$$?; cat $(VIEWS_BUILD)/pin_bad/moved.log; \
+	if [ $$status -ne 1 ] || ! grep -q '^ERROR px_valid:' $(VIEWS_BUILD)/pin_bad/moved.log; then \
+	  echo "pin-check-bad: the moved pin was not rejected"; exit 1; fi; \
+	echo "pin-check-bad: the moved pin is rejected"
