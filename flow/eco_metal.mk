@@ -117,13 +117,32 @@ ECO_CHECK_VARS = NETLIST=$(ECO_RESULT)/6_final.v SIM_BUILD=$(ECO_CHECKS)/sim \
 ECO_OWN_CHECKS := eco-nets spare-check router-check scan-sim eco-scan-bad reset-sim-gate bist-sim sram-observe \
                   clock-report check-topmetal2 antenna-strict power-checks
 
+# The checks run in four groups side by side, each group in order into its
+# own log, since the checks of a group share their simulation builds; the
+# logs are printed in group order at the end.
+ECO_GROUPS := power-checks antenna-strict eco-nets,spare-check,router-check,check-topmetal2 \
+              scan-sim,eco-scan-bad,reset-sim-gate,sram-observe,bist-sim,clock-report
+ECO_LOGS   := $(ECO_TREE)/$(ECO_CHECKS)/logs
+
+ifneq ($(sort $(ECO_OWN_CHECKS)),$(sort $(foreach group,$(ECO_GROUPS),$(subst $(comma), ,$(group)))))
+$(error ECO_GROUPS does not hold each ECO own check once)
+endif
+
 eco-checks:
 	@test -d $(ECO_TREE)/$(ECO_RESULT) || { echo "ECO CHECKS: no ECO result in $(ECO_TREE)/$(ECO_RESULT)"; exit 1; }
 	@test -f $(dir $(ECO_BASE))2_4_spares.odb || { echo "ECO CHECKS: no spare stage database beside $(ECO_BASE)"; exit 1; }
-	@status=0; \
-	for check in $(ECO_OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory -C $(ECO_TREE) $$check $(ECO_CHECK_VARS) || { echo "ECO OWN CHECK FAILED: $$check"; status=1; }; \
+	@mkdir -p $(ECO_LOGS); status=0; pids=""; index=0; \
+	for group in $(ECO_GROUPS); do \
+	  index=$$((index + 1)); \
+	  ( group_status=0; \
+	    for check in $${group//,/ }; do \
+	      echo "== ECO own check $$check, $$(date -u +%H:%M:%S)"; \
+	      $(MAKE) --no-print-directory -C $(ECO_TREE) $$check $(ECO_CHECK_VARS) || { echo "ECO OWN CHECK FAILED: $$check"; group_status=1; }; \
+	    done; exit $$group_status ) > $(ECO_LOGS)/group$$index.log 2>&1 & \
+	  pids="$$pids $$!"; \
 	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for log in $(ECO_LOGS)/group*.log; do cat $$log; done; \
 	if [ $$status -eq 0 ]; then echo "ECO OWN CHECKS PASS"; else echo "ECO OWN CHECKS FAIL"; fi; \
 	exit $$status
 
