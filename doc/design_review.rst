@@ -170,38 +170,46 @@ shows it fixed in release 1.2, and what is still open.
 ==== === ======================================== ========================================== ==========================================
 Id   Sev Failing case                             Fix                                        Covered by
 ==== === ======================================== ========================================== ==========================================
-P1   S   A bank gate enabled by the address       The enable is the merged request of every  Built: every bench run passes on RTL; the
-         generator's request stays closed for the client, the D input of the bank's A_MEN    assertion in pcr_sram_bank that A_MEN
-         window's writes (beat 528 of tile A,     register; its gate setup must close at     loads 1 only with the enable high; the
-         buffer 0, bank 2, word 8), so the macro  slow with OCV; per-buffer gates from the   sram_bank unit bench fails on a gate one
-         writes stale data and every record is    sequencer's phase flops if it does not     cycle late and on a client left out
-         wrong                                                                               (make gate-faults). Gate setup at slow:
-                                                                                             positive at the tree and global route
-                                                                                             stages of run 23; sign-off of run 24 open
-P2   M   The estimate counted the leaf input load The three lines are corrected to -1.0,     Open: ``make power-breakdown`` on run 24's
-         at 1.5 mW (1.02 by the leaves' rate),    -0.49 and -0.30 mW; estimate 25.8, 13.9    final netlist; the tree databases of runs
-         the record edges with the slot counters  and 0.86 mW                                23 and 24 are measured in
-         (0.49 mW, not 0.73) and the port branch                                             ``runs/17_release_1_2.rst``
-         above the gate (0.30 mW, not 0.42)
-P3   M   Full load at 24.9 mW and half load at    The half-load target is held as a ratio    Built: ``make load-power`` fails above
+P1   S   A bank gate enabled by the address       The enable is the merged request of every  Fixed: every bench run passes on RTL and
+         generator's request stays closed for the client, the D input of the bank's A_MEN    on run 25's final netlist (sign-off's
+         window's writes (beat 528 of tile A,     register; its gate setup must close at     bench and gatesim checks); the assertion
+         buffer 0, bank 2, word 8), so the macro  slow with OCV; per-buffer gates from the   in pcr_sram_bank that A_MEN loads 1 only
+         writes stale data and every record is    sequencer's phase flops if it does not     with the enable high; the sram_bank unit
+         wrong                                                                               bench fails on a gate one cycle late and
+                                                                                             on a client left out (make gate-faults).
+                                                                                             Gate setup on run 25's final extraction
+                                                                                             at slow with the SDC's 5% derates: +1.068
+                                                                                             ns at the worst bank gate, so the
+                                                                                             per-buffer gates are not built
+P2   M   The estimate counted the leaf input load The three lines are corrected to -1.0,     Fixed: ``make power-breakdown`` on run
+         at 1.5 mW (1.02 by the leaves' rate),    -0.49 and -0.30 mW; estimate 25.8, 13.9    25's final netlist reads 24.94, 13.12 and
+         the record edges with the slot counters  and 0.86 mW                                0.86 mW against the estimate's 25.8, 13.9
+         (0.49 mW, not 0.73) and the port branch                                             and 0.86 (power description, section
+         above the gate (0.30 mW, not 0.42)                                                  Release 1.2 after routing)
+P3   M   Full load at 24.9 mW and half load at    The half-load target is held as a ratio    Fixed: ``make load-power`` fails above
          16.1 mW meet both absolute targets but   too, at most 57% of the rebuild's full     57% and above each absolute target, and
          give 64.7%                               load                                       ``make load-power-bad`` shows a doubled
-                                                                                             idle report refused; run 24 open
-P4   M   A bank gate enable stuck at 0 passes     Each wrapper's new enables join its SRAM   Built: ``make sram-observe`` plants
-         scan (the gate is open in test mode),    pin parity inputs; the port, record and    stuck-at-0 and stuck-at-1 on all 27
-         BIST and the SRAM pin observation, and   bus gates get observation flops            enables; the trim stage moves each
-         corrupts every record                                                               observer onto its GATE net (four taps on
-                                                                                             run 23's placement); run 24's final
-                                                                                             netlist open
-P5   M   A spare flop 150 um from a ``buf_4``     The ECO stage drives a taken flop more     Built: a flop 170 um from its leaf on run
-         leaf raises its slew to about 0.41 ns    than 40 um from its leaf from its          16's database got its cluster's buf_8 15
-         and moves its sinks by 77 ps at slow,    cluster's spare ``buf_8``                  um away; the leaf still drives the wire
-         which metal alone cannot rebalance                                                  to that buffer (+21 fF, +12 ps at slow
-                                                                                             on run 16); ``make eco-trial`` on release
-                                                                                             1.2 open
-P6   M   Release 1.2 reads ID 0x50435220 like     Base revision 3, metal revision 0          Built: RTL, release constants file and
-         release 1.1, so software cannot tell the                                            BIST bench; bench test=regs passes on
-         bases apart                                                                         RTL; netlist simulation of run 24 open
+                                                                                             idle report refused; run 25 reads 52.6%
+P4   M   A bank gate enable stuck at 0 passes     Each wrapper's new enables join its SRAM   Fixed: ``make sram-observe`` on run 25's
+         scan (the gate is open in test mode),    pin parity inputs; the port, record and    final netlist plants stuck-at-0 and
+         BIST and the SRAM pin observation, and   bus gates get observation flops            stuck-at-1 on all 27 enables and sees
+         corrupts every record                                                               each caught (structure and simulation
+                                                                                             pass); the trim and tune stages move each
+                                                                                             observer onto its GATE net or below it
+P5   M   A spare flop 150 um from a ``buf_4``     The ECO stage drives a taken flop more     Open: in the ECO trial on run 25 (run 26)
+         leaf raises its slew to about 0.41 ns    than 40 um from its leaf from its          the flop 299 um from its leaf got its
+         and moves its sinks by 77 ps at slow,    cluster's spare ``buf_8``                  cluster's buf_8 12 um away; its own clock
+         which metal alone cannot rebalance                                                  slew is 0.031 ns and sign-off passes, but
+                                                                                             the leaf still drives the wire to the
+                                                                                             buffer (its other sinks +0.05 ns, slew
+                                                                                             0.083 to 0.143 ns) and the flop takes its
+                                                                                             clock 0.16 ns after them, so its crossing
+                                                                                             into s_axi_rdata[5] reads -0.312 ns and
+                                                                                             ``make clock-report`` fails (at most 0.3)
+P6   M   Release 1.2 reads ID 0x50435220 like     Base revision 3, metal revision 0          Fixed: RTL, release constants file and
+         release 1.1, so software cannot tell the                                            BIST bench; bench test=regs passes on RTL
+         bases apart                                                                         and on run 25's final netlist (sign-off's
+                                                                                             gatesim check)
 ==== === ======================================== ========================================== ==========================================
 
 Changes found during design

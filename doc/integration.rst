@@ -17,9 +17,9 @@ and the behaviour at every port are given in the specification
 (toyon-PCR interface). This document gives what the chip needs to place,
 supply, clock, time and test the block.
 
-Every figure below comes from run 16 of the run register, the layout of
-release 1.1, whose sign-off run with the release bars ended in SIGNOFF PASS,
-and names that run.
+Every figure below comes from run 25 of the run register, the layout of
+release 1.2, whose sign-off run with ``--record`` ended in SIGNOFF PASS,
+and names that run (``runs/17_release_1_2.rst``).
 
 Hand-off views
 --------------
@@ -71,7 +71,7 @@ Outline and origin
 ==================
 
 The block is a rectangle of 2172.00 x 1228.50 um (2.668 mm\ :sup:`2`) in
-run 16. Its origin is the lower left corner of the outline, with no offset
+run 25, as in release 1.1. Its origin is the lower left corner of the outline, with no offset
 in the LEF (``ORIGIN`` absent, ``FOREIGN toyon_pcr 0 0``) or in the GDS,
 whose top cell spans (0, 0) to (2172, 1228.5). The core is 2131.68 x
 1183.14 um, starting at (20.16, 22.68) um. The outline was fixed at RTL
@@ -88,48 +88,56 @@ Pins
    :start-after: .. signal pins
    :end-before: .. supply taps
 
-``make pin-table SIGNOFF_RUN=16`` regenerates these tables and the tap table
+``make pin-table SIGNOFF_RUN=25`` regenerates these tables and the tap table
 of section `Supply taps`_ from the committed LEF and the IR outputs of that
 sign-off run. Every signal pin is a rectangle at the edge, so the chip
 connects to it on the same layer from outside the outline.
+
+The signal pins of release 1.2 keep their edges, layers and sizes, but not
+their positions: the pin placer of the floorplan and placement stages
+placed them again for the new netlist, and 193 of the 226 signal pins
+stand elsewhere on their edge than in release 1.1 (median 30 um, up to
+1,056 um, on the bus pins of the south edge). A chip built around release
+1.1's pins must be routed again to these positions. The supply taps have
+not moved. This is an open item (README, Open items).
 
 Abstract and routing over the block
 ===================================
 
 The LEF blocks Metal1 to Metal5 and TopMetal1 over the whole outline, so
 the chip may route over the block only on TopMetal2. The block draws no
-TopMetal2 (``make check-topmetal2`` on the final GDS of run 16 reads 0
+TopMetal2 (``make check-topmetal2`` on the final GDS of run 25 reads 0
 shapes). The chip's own TopMetal2 over the block, power trunk included,
 must therefore keep the kit's rule TM2.bR by itself: 5 um between two
 TopMetal2 lines where one of them is wider than 5 um and they run side by
 side for more than 50 um.
 
 The GDS holds the filler cells of every row but no density fill on any
-layer, and the sign-off DRC of run 16 did not check density. The chip's fill
+layer, and the sign-off DRC of run 25 did not check density. The chip's fill
 step must cover the block's outline.
 
 Power
 =====
 
-Power was measured on the final netlist of run 16 with the activity of the
+Power was measured on the final netlist of run 25 with the activity of the
 testbench's three loads (toyon-PCR power and gating, section Loads) at the
 typical corner (1.20 V, 25 C) with the typical SPEF. Full load is one tile
 pair in every 20,480-cycle slot, half load one pair in two slots, and idle
 no tile and no bus access. BIST is the first test of the ``bist_idle``
 run, from its request to ``bist_done``. The table gives ``make load-power``
-for run 16.
+for run 25.
 
 =========== ============ =========== ============ ==============================
 Load        Total (mW)   SRAM (mW)   Cells (mW)   Cells against full load
 =========== ============ =========== ============ ==============================
-Full        47.13        3.95        43.18        100%
-Half        24.40        0.64        23.75        55.0% (at most 60%)
-Idle        3.73         0.003       3.73         8.6% (at most 15%)
-BIST        30.39        6.42        23.97        64.5% of full load in total
+Full        28.86        3.92        24.94        100%
+Half        13.75        0.63        13.12        52.6% (at most 57%)
+Idle        0.86         0.003       0.86         3.5% (at most 15%)
+BIST        15.95        6.42        9.53         55.3% of full load in total
 =========== ============ =========== ============ ==============================
 
-Sign-off's own power check of run 16 gives 46.78 mW for the full load, and
-its IR analysis draws that power, 38.98 mA per rail at 1.20 V. The SRAM
+Sign-off's own power check of run 25 gives 28.79 mW for the full load, and
+its IR analysis draws that power, 23.99 mA per rail at 1.20 V. The SRAM
 figures rest on the kit's typical Liberty model of the macro. Power in
 memory BIST is given in section `Memory BIST`_.
 
@@ -158,7 +166,7 @@ Share of the IR drop limit
 The limit is a static drop of 2% of the supply per rail at 1.25 times the
 power of the full load (24 mV at 1.20 V), for the block and the chip
 together, since their drops add. Sign-off applies it to the block as 1.6%
-at full load. Sign-off's static analysis of run 16 held
+at full load. Sign-off's static analysis of run 25 held
 the five taps of each rail at the ideal supply, so its worst drop is the
 block's share alone. Static drop scales with current, so the share at
 1.25 times full load is 1.25 times the drop at full load. The table gives
@@ -167,8 +175,8 @@ both and what is left for the chip.
 ====== ================ ================= ================== ==========================
 Rail   Full load        1.25 x full load  Left for the chip  Chip resistance allowed
 ====== ================ ================= ================== ==========================
-VDD    7.32 mV (0.61%)  9.15 mV (0.76%)   14.85 mV (1.24%)   0.30 ohm at 48.72 mA
-VSS    7.16 mV (0.60%)  8.95 mV (0.75%)   15.05 mV (1.25%)   0.31 ohm at 48.72 mA
+VDD    4.66 mV (0.39%)  5.83 mV (0.49%)   18.17 mV (1.51%)   0.61 ohm at 29.98 mA
+VSS    4.27 mV (0.36%)  5.34 mV (0.44%)   18.66 mV (1.56%)   0.62 ohm at 29.98 mA
 ====== ================ ================= ================== ==========================
 
 The chip's share covers everything from its supply pads to the worst of
@@ -189,9 +197,9 @@ between the two ports: both clocks are defined at their ports with no
 source latency, and the paths between the domains are timed with the
 rising edges aligned there. A skew between the ports moves the slack of
 those paths by the same amount, up for one direction and down for the
-other. The worst slack of any path in run 16 is +0.265 ns for setup (slow
-corner) and +0.026 ns for hold (fast corner), and it bounds the crossing
-paths too. A skew of up to 26 ps between the ports is therefore safe, and
+other. The worst slack of any path in run 25 is +0.020 ns for setup (slow
+corner) and +0.025 ns for hold (fast corner), and it bounds the crossing
+paths too. A skew of up to 20 ps between the ports is therefore safe, and
 a larger one must be checked by timing the crossings flat with the netlist
 and SPEF. The table gives the clocks as the constraints define them.
 
@@ -205,30 +213,30 @@ s_axi_aclk  14.598       7.299       clk divided by two, edge aligned
 The insertion delay of each clock, from its port to the clock sinks, is
 read from the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
 the Liberty views that ``make views`` builds from the final database of run
-16. Both clocks are active on the rising edge. The minimum of ``clk`` is the
+25. Both clocks are active on the rising edge. The minimum of ``clk`` is the
 arrival at the earliest SRAM clock pin, since the macros lead the registers
 by design (specification, section SRAM clock lead). The last column gives
-the mean arrival at the registers from sign-off's clock check of run 16,
+the mean arrival at the registers from sign-off's clock check of run 25,
 from which the port budgets count.
 
 =========== ======== ================ ================ ======================
 Clock       Corner   Minimum (ns)     Maximum (ns)     Register mean (ns)
 =========== ======== ================ ================ ======================
-clk         slow     1.941            3.264            3.151
-clk         typ      1.235            2.086            2.013
-clk         fast     0.834            1.461            1.375
-s_axi_aclk  slow     3.273            3.343            3.363
-s_axi_aclk  typ      2.041            2.093            2.101
-s_axi_aclk  fast     1.378            1.415            1.421
+clk         slow     2.141            3.518            3.366
+clk         typ      1.338            2.173            2.076
+clk         fast     0.887            1.460            1.362
+s_axi_aclk  slow     3.530            3.632            3.650
+s_axi_aclk  typ      2.179            2.248            2.256
+s_axi_aclk  fast     1.464            1.500            1.506
 =========== ======== ================ ================ ======================
 
 The model's maximum is not the latest register arrival, which for ``clk``
-is 3.524 ns at the slow corner in run 16 (``make clock-report``). It is the
+is 3.804 ns at the slow corner in run 25 (``make clock-report``). It is the
 latency that the chip's timer applies to the port paths of the model, not
 the spread of the tree. The clock tree keeps every clock pin slew within
-0.15 ns at the typical corner (worst 0.083 ns in run 16), and the arrivals
-at the port registers spread by at most 0.353 ns around the mean (``clk``,
-slow corner, functional mode, run 16).
+0.15 ns at the typical corner (worst 0.117 ns in run 25), and the arrivals
+at the port registers spread by at most 0.442 ns around the mean (``clk``,
+slow corner, functional mode, run 25, ``u_window/wake``).
 
 Resets
 ======
@@ -294,20 +302,20 @@ Scan
 
 Every flip-flop of the block is a scan flip-flop on one of nine chains. No
 chain changes clock, so the chains need no lockup latch. The chain lengths
-below were read from the final netlist of run 16 by ``make scan-sim``, which
+below were read from the final netlist of run 25 by ``make scan-sim``, which
 shifted through every chain. The 89 flip-flops of the spare cells are on no
 chain (section `Spare cells and metal revision`_).
 
 ======= =========== ============ =========== ==========
 Chain   Input       Output       Clock       Flip-flops
 ======= =========== ============ =========== ==========
-0 to 6  scan_in[n]  scan_out[n]  clk         582 each
-7       scan_in[7]  scan_out[7]  clk         580
-8       scan_in[8]  scan_out[8]  s_axi_aclk  206
+0 to 6  scan_in[n]  scan_out[n]  clk         592 each
+7       scan_in[7]  scan_out[7]  clk         587
+8       scan_in[8]  scan_out[8]  s_axi_aclk  207
 ======= =========== ============ =========== ==========
 
-The 4,860 flip-flops shift at 25 MHz on both clocks, so one load or unload
-of the longest chain takes 582 cycles (23.3 us). Capture runs at speed on
+The 4,938 flip-flops shift at 25 MHz on both clocks, so one load or unload
+of the longest chain takes 592 cycles (23.7 us). Capture runs at speed on
 the functional periods. The test pins are held as below.
 
 ============== =========== ========= ================================================
@@ -339,14 +347,14 @@ that a pair already partly received is completed.
 
 ``bist_done`` rises when the test ends and stays high until the next BIST
 or a core reset, with ``bist_fail`` valid while it is high. In the
-gate-level bench of run 16 on the final netlist (``test=bist_idle``),
+gate-level bench of run 25 on the final netlist (``test=bist_idle``),
 ``bist_done`` rose 7,699 cycles after a register request and 7,702 cycles
 after a pin request, about 56.2 us at 137 MHz. After BIST the buffers hold
 no valid data and the block is idle.
 
-BIST keeps the four macros of one buffer active in every cycle. In run 16
-it draws 30.39 mW at the typical corner, 64.5% of the full load's
-47.13 mW, so its supply current stays within the full-load case that the
+BIST keeps the four macros of one buffer active in every cycle. In run 25
+it draws 15.95 mW at the typical corner, 55.3% of the full load's
+28.86 mW, so its supply current stays within the full-load case that the
 specification sets. The macros draw 6.42 mW of it, about 1.6 times their
 share at full load, and the figure rests on the SRAM's typical-only
 Liberty model, so it is an estimate (``make load-power``).
@@ -362,10 +370,13 @@ released final database and is described in the specification, section ECO
 resources. It maps each added gate onto a free spare, joins the changed
 nets and the revision ties, and routes the touched nets again while every
 other net is held as it is, so that only the metal and via masks of the
-touched nets change. Its trial change on the release's database (run 18,
-``runs/14_eco_hold.rst``) ended in SIGNOFF PASS with the base layers,
+touched nets change. Its trial change on release 1.2's database (run 26,
+``runs/18_eco_trial_1_2.rst``) ended in SIGNOFF PASS with the base layers,
 ports, pins and outline unchanged and no untouched net changed, and ID
-then reads 0x50435221. The chip's routing over the block is not
+then reads 0x50435231. The trial's far flop, 299 um from its clock leaf,
+took its clock 0.16 ns late through its cluster's ``buf_8``, so one bus
+crossing read -0.312 ns against the 0.3 ns of ``make clock-report``: an ECO
+that takes a flop that far from its leaf must check that crossing. The chip's routing over the block is not
 affected, because the ECO stays on Metal1 to Metal5 like the block.
 
 The table below is generated from the final database of the release.
@@ -377,29 +388,33 @@ Known limitations
 =================
 
 The open items of the README that concern the chip are listed below, as
-they stand for run 16.
+they stand for run 25.
 
 - Scan observes the functional input pins of the SRAMs through a parity
   register in each wrapper (design review record, finding C4), but not
   ``A_BIST_DIN``, which BIST covers. Two stuck-at faults on the pins of one
-  wrapper can cancel in its parity. In run 16 ``make sram-observe`` found
-  a tap on 55 of the 56 pin nets of every macro, all but ``A_BIST_DIN``, and
-  saw all nine planted faults.
+  wrapper can cancel in its parity. In run 25 ``make sram-observe`` found
+  a tap on every pin net that it reads (all but ``A_BIST_DIN``) and saw all
+  nine planted pin faults, and the stuck-at-0 and stuck-at-1 faults planted
+  on the 27 clock gate enables of release 1.2.
 - A stricter reading of the kit's antenna deck (``make antenna-strict``)
   takes a cumulative ratio of 200 as the limit and lets gates up to 220
-  stand. It flags no gate in run 16. The kit's own deck and sign-off's
+  stand. It flags no gate in run 25. The kit's own deck and sign-off's
   antenna check pass the layout.
 - ``px_valid`` and ``px_last`` select the next ``px_ready`` and ``wake``
   among three values prepared from flip-flops, through five gates, because
   the port must take or refuse the next beat in the cycle after a short
-  pair. In run 16 the worst pixel input (``px_valid`` to ``wake``) meets the
-  2.9 ns input budget with a slack of +1.567 ns at the slow corner.
+  pair. In run 25 ``px_valid`` also enters the pixel port gate's enable;
+  on the flow's slow extraction the worst pixel input (``px_valid`` to the
+  gate's enable) meets the 2.9 ns input budget with a slack of +0.884 ns,
+  and ``px_valid`` to ``wake`` with +1.562 ns.
 - In scan shift at the fast corner, the hold slack from ``rst_n`` to the
-  first stage of the core synchronizer is +0.076 ns, met by the flow's
+  first stage of the core synchronizer is +0.074 ns (run 25, the flow's
+  fast extraction), met by the flow's
   hold repair. Like every input, ``rst_n`` must not change before the mean
   register clock arrival that follows the shift clock edge at the port.
 - The grid has Metal5 straps only over the macros. The static drop is
-  still 0.61% at full load.
+  0.39% at full load in run 25.
 - The re-estimator halves the error of the parabola fit for shifts under
   one pixel but is 4 to 30% worse than the fit for integer shifts and
   shifts of several pixels (specification, section Accuracy).

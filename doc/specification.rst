@@ -877,7 +877,8 @@ the function, the latency of 18,960 cycles and the back-to-back period of
 extracted parasitics, the SRAM clock lead of 0.9 to 1.0 ns, the static IR
 drop, at least 90% of flops behind gates, no SRAM enable without an access,
 BIST power within full load, the spares, the metal revision, the ECO stage
-and the die of 2172.00 x 1228.50 um. The base revision in the ID register
+and the die of 2172.00 x 1228.50 um with its pins where release 1.1 has
+them. The base revision in the ID register
 moves to 3 with metal revision 0, because release 1.2 changes the base
 layers (section ECO resources, Metal revision).
 
@@ -1219,6 +1220,18 @@ tree measure and the finer enables lower it to about 9.5 mW of cells and 16
 mW in all, against about 30 mW at full load. If the finer enables are not
 built, BIST at about 20 mW in all would still be within a full load of
 about 34 mW.
+
+Result of release 1.2
+---------------------
+
+Run 25, the layout of release 1.2, reads 24.94 mW of standard cells at
+full load, 13.12 mW (52.6%) at half load and 0.86 mW (3.5%) at idle, and
+BIST draws 55.3% of the full load, macros included (power description,
+section Release 1.2 after routing), so every power target is met. Every
+other figure of the release holds but one: the signal pins were placed
+again by the flow's pin placer and 193 of 226 moved against release 1.1
+(README, Open items). The floorplan that keeps them at release 1.1's
+positions follows the release commit and needs a rebuild.
 
 RTL freeze
 ==========

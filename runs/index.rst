@@ -9,13 +9,15 @@ Runs
 
 The table lists every run that reached a stage worth recording. Timing is
 at the slow corner (1.08 V, 125 C) in mode func with 5% OCV and 3% setup
-uncertainty, ideal clocks before the tree. Runs 5 to 8, 10 to 12, 14, 16,
-17 and 18 are whole sign-off runs with extracted parasitics; their hold figure is the
-worst over every mode and corner. Run 8 is the first to end in SIGNOFF
+uncertainty, ideal clocks before the tree. Runs 5 to 8, 10 to 12, 14, 16
+to 18 and 24 to 26 are whole sign-off runs with extracted parasitics;
+their hold figure is the worst over every mode and corner. Run 8 is the first to end in SIGNOFF
 PASS, run 14, the layout of release 1.0, the first with the release bars,
 run 16 the layout of release 1.1 with 1,328 spare cells, run 17 the
 metal-only ECO trial on run 16's final database, and run 18 the same trial
-with the stage holding every net that it did not touch. Run
+with the stage holding every net that it did not touch. Run 25 is the
+layout of release 1.2, run 26 the ECO trial on it, and run 27 the fix for
+the moved pins, taken to global routing only. Run
 9's sign-off run was stopped once its one failing check was understood, so
 its figures are the flow's own extraction; run 10 is run 9's trim and final
 stages again with the commit shown. Area is the standard-cell area
@@ -65,8 +67,15 @@ No  Run              Commit   Stage       WNS (ns) TNS (ns)  Hold (ns) Overflow 
     adders
 23  release 1.2,     f5ec21c, tune        +0.057   0.000     +0.030    none      0 (router)        1,373,486 um2 with
     carry-save sums  db7f1ef  (flow)                                                               macros at global rte
-24  release 1.2,     154d1e0  global rte  -0.005   -0.005    +0.027    none      not run           1,369,150 um2 with
-    buf_4 root                (ECO)                                                                macros at global rte
+24  release 1.2,     154d1e0, sign-off    +0.015   0.000     +0.035    none      0 (drc, router)   784,247
+    buf_4 root       6e75668  (views
+                              old)
+25  release 1.2,     63c86ae, sign-off    +0.020   0.000     +0.025    none      0 (drc, router)   784,764
+    tune fixes       0d2fd3d  (release)
+26  ECO trial on     0d2fd3d  ECO sign-   +0.025   0.000     +0.023    none      0 (drc, router)   784,764
+    run 25                    off
+27  fixed pins       01e2106  global rte  -0.007   -0.007    +0.036    none      not run           1,367,321 um2 with
+                                                                                                   macros at global rte
 === ================ ======== =========== ======== ========= ========= ========= ================= =========================
 
 Records
@@ -115,6 +124,11 @@ Records
 - ``16_clock_tree_power.rst``: runs 19 to 21, the tree stage again on run
   16's placement with smaller cells, measured by the power breakdown, and
   the downsizing trial.
-- ``17_release_1_2.rst``: runs 22 to 24, the rebuild of release 1.2 with
-  the power recovery, the multiplier's last stage that stopped run 22, run
-  23 to its tune stage, and run 24's tree of ``buf_4`` balance delays.
+- ``17_release_1_2.rst``: runs 22 to 25 and 27, the rebuild of release 1.2
+  with the power recovery, the multiplier's last stage that stopped run
+  22, run 23's sign-off misses and the trim stage's fix, run 24's sign-off
+  and the tune stage's two fixes, run 25 (the layout of release 1.2) with
+  its sign-off, own checks and release run, the moved pins and their fix
+  judged to global routing in run 27.
+- ``18_eco_trial_1_2.rst``: run 26, the metal-only ECO trial on run 25's
+  final database, with the far spare flop on its cluster's ``buf_8``.

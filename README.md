@@ -15,24 +15,27 @@ ports and registers are in `doc/interface.rst`, and the integration notes
 
 ![Routed layout](doc/layout.png)
 
-Routed layout of run 16 (Metal2, Metal5 and TopMetal1), made by `make
-layout-picture` from the final GDS: buffer 0 along the north edge, buffer 1
+Routed layout of run 25, release 1.2 (Metal2, Metal5 and TopMetal1), made
+by `make layout-picture` from the final GDS: buffer 0 along the north edge, buffer 1
 along the south edge, buffer 2 in pairs at the west and east edges, the
 logic in the middle, and the TopMetal1 straps with the ten supply taps on
 the north edge.
 
 ## Releases
 
-Release 1.1 is signed off (SIGNOFF PASS at the release bars, every own
-check passing). Release 1.2 is in progress: its RTL, flow and checks are
-built. Its rebuild is run 24, which had passed detailed routing with no
-violation and its ECO stage at the commit that this README describes, beside run 23 with the
-earlier tree root, which had passed its last post-route stage at +0.057 ns
-of setup and +0.030 ns of hold. None of their figures is signed off yet.
+Release 1.2 is signed off: its release run, `make signoff
+SIGNOFF_FLAGS=--release` at commit `0d2fd3d` with the lock folder beside
+the clone, ended in SIGNOFF PASS with every own check passing. Its layout
+is run 25, the rebuild with the power recovery: standard-cell power of
+24.94, 13.12 and 0.86 mW at full, half and idle load against the targets
+of 30.0, 17.0 and 1.2 mW.
+The signal pins are not where release 1.1 had them, which release 1.2 was
+to keep (Open items).
 
 | Release | Commit | Layout | Verdict | Main figures |
 |---|---|---|---|---|
-| 1.2, rebuild | this commit (layout from `154d1e0`) | run 24, in its trim stage (run 23 beside it) | not signed off | tree database: +0.152 ns setup, +0.034 ns hold; 22.45 / 11.80 / 0.72 mW of cells at full, half and idle load with placement estimates; routed with no violation and no overflow (`runs/17_release_1_2.rst`) |
+| 1.2 | `0d2fd3d` (layout stages from `154d1e0`, trim `6e75668`, tune `63c86ae`, the same inputs as `0d2fd3d`) | run 25 | SIGNOFF PASS with `--release`, every own check passes | setup +0.020 ns, hold +0.025 ns, 28.9 mW full load; cells 24.94 mW full, 13.12 mW half (52.6%), 0.86 mW idle; 0 router markers; signal pins moved against 1.1 (`runs/17_release_1_2.rst`) |
+| 1.2, ECO trial | `0d2fd3d` | run 26 on run 25 | SIGNOFF PASS; one own check fails (`clock-report`, a crossing at -0.312 ns against 0.3), the others pass | 14 spares from 5 clusters, metal revision 1, 45 nets routed again, 0 untouched nets changed, the far flop 299 um from its leaf on its cluster's `buf_8` (`runs/18_eco_trial_1_2.rst`) |
 | 1.2, first part | after `1cab96f` | run 16 (no rebuild) | measurement and plan only | power breakdown (`doc/power.rst`, Breakdown); recovery plan and targets (`doc/specification.rst`, Power recovery); bench frozen for release 1.2 |
 | 1.1, ECO trial | `b32ae28` | run 18 on run 16 | SIGNOFF PASS, every own check passes | 13 spares from 4 clusters, metal revision 1, 42 nets routed again, 0 untouched nets changed (`runs/14_eco_hold.rst`) |
 | 1.1 | `c8a8006` (layout built from `96ebd12`) | run 16 | SIGNOFF PASS with `--release`, every own check passes | setup +0.265 ns, hold +0.026 ns, 47.1 mW full load, idle 8.6%, half load 55.0% (`runs/12_release_1_1.rst`) |
@@ -43,40 +46,41 @@ lists every run with its figures.
 
 ## Targets and results
 
-The measured figures are of run 16, release 1.1, from sign-off and the own
-checks. Release 1.2 keeps every target and lowers the power targets as the
-third column gives (specification, Power recovery, section Targets of
-release 1.2); its figures come with run 24's sign-off.
+The release 1.2 figures are of run 25, from its sign-off run with
+`--record` and the own checks of its `make signoff`; the release 1.1
+figures are of run 16. Release 1.2 keeps every target and lowers the power
+targets as the third column gives (specification, Power recovery, section
+Targets of release 1.2).
 
-| Target | Specification | Release 1.2 target | Measured, release 1.1 (run 16) |
-|---|---|---|---|
-| Tile period, back to back | at most 20,480 cycles | 18,867 cycles | 18,867 cycles |
-| Latency, last pixel to record | at most 19,500, one constant | 18,960 | 18,960 in every record, RTL and final netlist |
-| Setup, every mode, slow corner | positive | positive | +0.265 ns (func, capture, BIST), +23.56 ns (shift) |
-| Hold, every mode, both corners | positive | positive | +0.026 ns |
-| Port budgets | px 2.9 ns, res 3.65 ns, AXI 6.6 ns | same | in the SDC of every mode |
-| Slew, load, fanout | Liberty and SDC limits | same | no pin over |
-| SRAM clock lead, slow corner | 0.9 to 1.0 ns | same | 0.924 to 0.987 ns |
-| Bus and core trees at crossings | within 0.3 ns | same | -0.185 ns |
-| Static IR drop | 2% per rail at 1.25 x full load, so 1.6% at full load | same | 0.61% at full load (`doc/ir_map.png`) |
-| Full-load standard-cell power | no limit of its own | at most 30.0 mW | 43.18 mW |
-| Half-load standard-cell power | at most 60% of full load | at most 17.0 mW and 57% of full load | 23.75 mW, 55.0% |
-| Idle standard-cell power | at most 15% of full load | at most 1.2 mW | 3.73 mW, 8.6% |
-| BIST power | within full load | within full load | 64.5% (30.39 of 47.13 mW) |
-| Flops behind clock gates | at least 90% | same | 94.7% |
-| SRAM enable without access | none | none | 0 of 717,696 macro edges |
-| DRC, LVS, antenna | no marker | no marker, and none from the router's checker | clean (148 router markers) |
-| BIST on the final netlist | passes, reports faults | same | pass in four orders, faults reported |
-| Scan shift, every chain | shifts | same | nine chains pass |
-| Four-state reset | no control output unknown | same | pass, RTL and netlist |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | same | no TopMetal2 in the block |
-| Spare cells | at least 1%, within about 150 um | same | 2.9% in 74 clusters, 149.2 um |
-| Metal-only ECO | SIGNOFF PASS, only touched nets rerouted | same | run 18: pass, 0 untouched nets changed |
-| Die | 52% utilization sets the outline | 2172.00 x 1228.50 um | 2172.00 x 1228.50 um |
+| Target | Specification | Release 1.2 target | Measured, release 1.1 (run 16) | Measured, release 1.2 (run 25) |
+|---|---|---|---|---|
+| Tile period, back to back | at most 20,480 cycles | 18,867 cycles | 18,867 cycles | 18,867 cycles |
+| Latency, last pixel to record | at most 19,500, one constant | 18,960 | 18,960 in every record, RTL and final netlist | 18,960 in every record, RTL and final netlist |
+| Setup, every mode, slow corner | positive | positive | +0.265 ns (func, capture, BIST), +23.56 ns (shift) | +0.020 ns (func, capture, BIST) |
+| Hold, every mode, both corners | positive | positive | +0.026 ns | +0.025 ns |
+| Port budgets | px 2.9 ns, res 3.65 ns, AXI 6.6 ns | same | in the SDC of every mode | in the SDC of every mode |
+| Slew, load, fanout | Liberty and SDC limits | same | no pin over | no pin over |
+| SRAM clock lead, slow corner | 0.9 to 1.0 ns | same | 0.924 to 0.987 ns | 0.915 to 0.981 ns |
+| Bus and core trees at crossings | within 0.3 ns | same | -0.185 ns | -0.205 ns |
+| Static IR drop | 2% per rail at 1.25 x full load, so 1.6% at full load | same | 0.61% at full load | 0.39% at full load (`doc/ir_map.png`) |
+| Full-load standard-cell power | no limit of its own | at most 30.0 mW | 43.18 mW | 24.94 mW |
+| Half-load standard-cell power | at most 60% of full load | at most 17.0 mW and 57% of full load | 23.75 mW, 55.0% | 13.12 mW, 52.6% |
+| Idle standard-cell power | at most 15% of full load | at most 1.2 mW | 3.73 mW, 8.6% | 0.86 mW, 3.5% |
+| BIST power | within full load | within full load | 64.5% (30.39 of 47.13 mW) | 55.3% (15.95 of 28.86 mW) |
+| Flops behind clock gates | at least 90% | same | 94.7% | 97.5% |
+| SRAM enable without access | none | none | 0 of 717,696 macro edges | 0 of 717,696 macro edges |
+| DRC, LVS, antenna | no marker | no marker, and none from the router's checker | clean (148 router markers) | clean, 0 router markers |
+| BIST on the final netlist | passes, reports faults | same | pass in four orders, faults reported | pass in four orders, faults reported |
+| Scan shift, every chain | shifts | same | nine chains pass | nine chains pass |
+| Four-state reset | no control output unknown | same | pass, RTL and netlist | pass, RTL and netlist |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | same | no TopMetal2 in the block | no TopMetal2 in the block |
+| Spare cells | at least 1%, within about 150 um | same | 2.9% in 74 clusters, 149.2 um | 2.9% in 74 clusters, 149.2 um |
+| Metal-only ECO | SIGNOFF PASS, only touched nets rerouted | same | run 18: pass, 0 untouched nets changed | run 26: SIGNOFF PASS, 0 untouched nets changed; `clock-report` fails at the far flop's crossing (-0.312 ns) |
+| Die | 52% utilization sets the outline | 2172.00 x 1228.50 um, pins where they are | 2172.00 x 1228.50 um | 2172.00 x 1228.50 um; 193 of 226 signal pins moved (missed) |
 
-Full-load power is 47.1 mW at the typical corner, 3.95 mW of it in the
-macros, which rest on the SRAM's typical-only Liberty model and are an
-estimate. The cell count (40,787 logic cells against about 32,000 planned)
+Full-load power of release 1.2 is 28.86 mW at the typical corner, 3.92 mW
+of it in the macros, which rest on the SRAM's typical-only Liberty model
+and are an estimate (release 1.1: 47.1 mW, 3.95 mW in the macros). The cell count (40,787 logic cells against about 32,000 planned)
 and utilization are discussed in the specification, section RTL freeze.
 
 ## Release 1.2
@@ -93,7 +97,9 @@ built as follows.
   lowered the standard-cell power from 40.2 to 28.8 mW at full load and
   from 3.35 to 2.19 mW at idle, with wire estimates from placement
   (`runs/16_clock_tree_power.rst`); the `buf_4` root of run 24 took the
-  idle figure of the release 1.2 RTL from 1.21 to 0.72 mW.
+  idle figure of the release 1.2 RTL from 1.21 to 0.72 mW, and the final
+  layout of run 25 reads 24.94, 13.12 and 0.86 mW with its SPEF
+  (`doc/power.rst`, Release 1.2 after routing).
 - A pixel port gate, a bus-domain gate, gates on each bank's write data and
   address (the merged request of every client) and BIST address, and on
   the result records, each enable observed in scan capture.
@@ -102,6 +108,10 @@ built as follows.
   carry-save form. `make bypass-proof` proves the unit equal to release
   1.1's for every operand.
 - Base revision 3 (ID 0x50435230).
+- Post-route stages that keep each gate enable's observer on the GATE net
+  or below it (trim and tune, after their repairs), and clock buffers on
+  the leaves of the earliest clk registers at the bus crossings, which the
+  new gates spread over 0.49 ns (tune).
 
 Downsizing on slack was measured and not taken (0.05 mW for 0.12 ns).
 The top-level testbench and its data are frozen for the release, and the
@@ -112,13 +122,13 @@ its free-running behaviour in every cycle.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of `.ci/run`: model tests, cases, unit benches, the bypass proof, `signoff run --only lock,design,bench,coverage,mutants`, flow to placement, `signoff --early`, floorplan and scan rules, placed-database checks (27 minutes on 8 threads beside two layout runs) |
-| `make signoff` | rebuilds the layout from a clean checkout to GDS, builds and checks the hand-off views, runs the whole sign-off and every own check, among them the router's checker, the power breakdown and the bypass proof's failing copy (about 4 hours on 8 threads); `SIGNOFF_FLAGS=--release` or `--record` in separate runs |
+| `make ci` | the test command of `.ci/run`: model tests, cases, unit benches, the bypass proof, `signoff run --only lock,design,bench,coverage,mutants`, flow to placement, `signoff --early`, floorplan and scan rules, placed-database checks (23 minutes on 8 threads on a clean clone of `fe3bacc`, beside the release run and the ECO trial) |
+| `make signoff` | rebuilds the layout from a clean checkout to GDS, builds and checks the hand-off views, runs the whole sign-off and every own check, among them the router's checker, the power breakdown and the bypass proof's failing copy, the own checks in four groups side by side beside the sign-off command (about 4 hours on 8 threads, of which about an hour after the GDS); `SIGNOFF_FLAGS=--release` or `--record` in separate runs |
 | `make power-checks`, `make power-breakdown` | gating share, SRAM enables and load power; power of every cell by group, unit and idle source |
 | `make eco-trial` | the metal-only ECO trial on the release's final database and its sign-off (`signoff/toyon_pcr_eco.toml`, never with `--record`) |
 | `make router-check` | the detailed router's first pass alone on a routed database, markers sorted by kind; it fails on run 16 (148 markers) and is one of the own checks of `make signoff` |
 | `make bypass-proof`, `make bypass-proof-bad` | exactness proof of the twiddle bypass (SBY on smtbmc with z3, and an exhaustive sweep), and the same proof failing on a copy with one wrong bit |
-| `make views-commit`, `make spare-table`, `make pin-table` | renew the committed views and generated tables after a layout change |
+| `make views-commit`, `make spare-table SPARE_RUN=N`, `make pin-table SIGNOFF_RUN=N` | renew the committed views and generated tables after a layout change |
 
 Each own check has a companion target that shows it failing on damaged
 input (`*-bad`, `views-cases`, `clock-report-cases`). Stages are redone
@@ -148,25 +158,41 @@ and GNU make.
 
 ## Open items
 
-`signoff/pending` is empty. Release 1.2 is open: run 24's post-route
-stages, its sign-off and own checks, the power breakdown and load power of
-its final netlist against the targets, the renewed `runs/signoff.csv`,
-the hand-off views and tables, the ECO trial on its database and the
-release run. The figures of the targets table are release 1.1's until
-then. These are the known weaknesses.
+`signoff/pending` is empty. Release 1.2 is signed off at `0d2fd3d`, and
+the figures of this README are of its run 25 unless another run is named.
+The commits after it carry the fix for the moved pins, which has not been
+built to GDS, the grouped own checks of the ECO trial and the documents.
+These are the known misses and weaknesses.
 
-- Run 23's sign-off failed on one fanout of 9 (limit 8) and a setup miss
-  of 7 ps, both where the trim stage moved a gate enable's parity tap onto
-  the GATE net after its repair; the views are still release 1.1's
-  (`runs/17_release_1_2.rst`, Run 23's sign-off). The trim stage needs a
-  buffer for such a tap and the enable at the parity tree's last level
-  before run 24's trim stage is run again.
-
+- The signal pins moved. Release 1.2 was to keep the die with the pins
+  where they are, but the floorplan and placement stages leave the pins to
+  the pin placer, which placed them again for the new netlist: 193 of the
+  226 signal pins of run 25 stand elsewhere on their edge than in release
+  1.1 (median 30 um, up to 1,056 um on the south edge's bus pins). Sign-off
+  does not compare pin positions with a former release, so no check failed.
+  The fix follows the release commit on this branch: the floorplan places
+  every pin at release 1.1's position from a table made from that
+  release's LEF view (`772206a`, `make pin-positions`), and `make
+  pin-check`, now one of the own checks of `make signoff`, fails on any
+  pin of the built LEF away from it (it fails on run 25's view, 193 pins).
+  Run 27 judged the fix to global routing with every pin in place, no
+  overflow and -0.007 ns of setup (`runs/17_release_1_2.rst`, Fixed pins);
+  the layout needs a rebuild and a new sign-off from this branch before a
+  chip uses release 1.2.
+- Setup closes with +0.020 ns at the slow corner, on a bank's access
+  enable into its 58-input parity tree (`u_fft.fft_rd_buf[0]` to
+  `g_buf[2].g_bank[3]`'s parity flop), against +0.265 ns in release 1.1:
+  the enable arrives late from the bank multiplexer and enters the tree at
+  its leaves.
 - The ECO stage drives a spare flop far from its leaf through its
   cluster's `buf_8`, placed next to the flop, so the leaf still drives the
-  wire to that buffer (+21 fF and +12 ps at its other sinks on run 16's
-  `buf_16` leaf); with `buf_4` leaves the trial on run 24 must show the
-  slew (design review P5).
+  wire to that buffer (design review P5). In the trial on run 25 (run 26)
+  the flop 299 um from its leaf takes its clock 0.16 ns after the leaf's
+  other sinks, which arrive 0.05 ns later than before, and its crossing
+  into `u_regs/s_axi_rdata[5]` reads -0.312 ns at the slow corner, so
+  `make clock-report` fails on the trial while its sign-off passes. The
+  stage needs to feed the `buf_8` from earlier in the tree, or to time the
+  crossing when it picks the flop.
 - The twiddle bypass proof cuts the merged multipliers of the two units
   into shared free values, and links the held unit to the unit without
   the hold through the select proof and one changed line; a single proof
@@ -176,10 +202,13 @@ then. These are the known weaknesses.
   benches that go beyond the traffic of the design (`runs/17_release_1_2.rst`).
 - A missing skid term in the port gate's enable passes the frozen top-level
   bench; only the window unit bench fails on it.
-- The router's checker read 148 Metal spacing markers in run 16's
-  routing beside clock nets with the tree builder's nondefault rules;
-  release 1.2 builds its trees without those rules, and `make router-check`
-  on run 24's final database is open (`runs/15_router_markers.rst`).
+- The tune stage's crossing buffers delay the clock of the 56 record
+  registers by 0.11 to 0.25 ns so that the bus tree can centre the
+  crossings; its own reading
+  of the crossings differs from the clock report on the final extraction by
+  up to 0.05 ns, and it stops at the best move without failing.
+- The trim and tune stages each carry their own copy of the loop that moves
+  parity taps onto the pin nets.
 - Placed utilization of run 16 is 52.1% with the spares; the floorplan
   check judges the outline's 52% without them (51.2%).
 - The ECO stage takes the stored pin access points (`-no_pin_access`); a
@@ -207,6 +236,7 @@ then. These are the known weaknesses.
   multi-pixel shifts (specification, Accuracy).
 - The trim stage buffers SRAM pins over their limits itself, because
   `repair_design` did not (`runs/07_sram_pins_and_signoff.rst`).
-- Continuous integration took 27 minutes on a clean clone beside two
-  layout runs, over its 20-minute aim; the bypass proof adds 2 minutes, and
-  the unit benches run three side by side (3 minutes).
+- Continuous integration took 23 minutes (1,390 s) on a clean clone of
+  `fe3bacc` beside the release run and the ECO trial, over its 20-minute
+  aim; the bypass proof adds 2 minutes, and the unit benches run three side
+  by side (3 minutes).
