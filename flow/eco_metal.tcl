@@ -450,8 +450,7 @@ dict for {gate spare} $mapped {
 
 # A taken flop more than a leaf's reach from its leaf buffer is clocked
 # through the nearest free spare buf_8, on a branch net of its own whose
-# input joins the net ahead of the leaf buffer (the leaf itself when its
-# driver is no buffer), so that the flop sees the edge of a buffer beside it
+# input joins the leaf, so that the flop sees the edge of a buffer beside it
 # and not the end of a long leaf wire. The buffer must lie within the same
 # reach of the flop, which every flop's own cluster buffer does (17 um at
 # most in run 16).
@@ -484,21 +483,10 @@ foreach gate $gates {
   if {[dict exists $drivers ${gate}_clock]} {
     eco_error "gate $gate: the list has a signal ${gate}_clock, the name of its clock branch"
   }
-  # The branch joins the net ahead of the leaf buffer, so that the leaf
-  # does not drive the long wire to the branch buffer: fed from the leaf
-  # itself in run 26, the branch slowed the leaf's other sinks by 0.05 ns
-  # and clocked the flop 0.16 ns after them, which broke the 0.3 ns limit
-  # at a bus crossing (-0.312 ns).
-  set source $leaf
-  set leaf_inst [$block findInst $driver]
-  if {$leaf_inst ne "NULL" && [string match sg13g2_buf_* [[$leaf_inst getMaster] getName]]} {
-    set source [[$leaf_inst findITerm A] getNet]
-  }
   dict set free sg13g2_buf_8 [lsearch -all -inline -not -exact [dict get $free sg13g2_buf_8] $buffer]
-  lappend branches [list $gate [lindex $buffer 0] $source]
-  puts [format "ECO: %s lies %.1f um from its leaf %s, so %s %.1f um from it drives its clock on net eco_%s_clock from %s" \
-    $gate [expr {$leaf_distance / $dbu}] $driver [[lindex $buffer 0] getName] [expr {$buffer_distance / $dbu}] $gate \
-    [$source getName]]
+  lappend branches [list $gate [lindex $buffer 0] $leaf]
+  puts [format "ECO: %s lies %.1f um from its leaf %s, so %s %.1f um from it drives its clock on net eco_%s_clock" \
+    $gate [expr {$leaf_distance / $dbu}] $driver [[lindex $buffer 0] getName] [expr {$buffer_distance / $dbu}] $gate]
 }
 
 # -----------------------------------------------------------------------------
@@ -652,13 +640,13 @@ foreach move $moves {
 
 # Branch nets are clock nets, so the router keeps them to the clock layers.
 foreach branch $branches {
-  lassign $branch gate buffer source
+  lassign $branch gate buffer leaf
   if {[$block findNet eco_${gate}_clock] ne "NULL"} {
     eco_error "net eco_${gate}_clock exists already"
   }
   set net [odb::dbNet_create $block eco_${gate}_clock]
   $net setSigType CLOCK
-  rewire [$buffer findITerm A] $source
+  rewire [$buffer findITerm A] $leaf
   rewire [$buffer findITerm X] $net
   rewire [[dict get $mapped $gate] findITerm CLK] $net
 }
