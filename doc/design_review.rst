@@ -205,7 +205,11 @@ P5   M   A spare flop 150 um from a ``buf_4``     The ECO stage drives a taken f
                                                                                              0.083 to 0.143 ns) and the flop takes its
                                                                                              clock 0.16 ns after them, so its crossing
                                                                                              into s_axi_rdata[5] reads -0.312 ns and
-                                                                                             ``make clock-report`` fails (at most 0.3)
+                                                                                             ``make clock-report`` fails (at most 0.3);
+                                                                                             fed from ahead of the leaf (run 28) the
+                                                                                             crossings pass but ``make eco-nets`` fails
+                                                                                             on the leaf net and the leaf's sinks move
+                                                                                             by 0.07 ns, so that change is reverted
 P6   M   Release 1.2 reads ID 0x50435220 like     Base revision 3, metal revision 0          Fixed: RTL, release constants file and
          release 1.1, so software cannot tell the                                            BIST bench; bench test=regs passes on RTL
          bases apart                                                                         and on run 25's final netlist (sign-off's

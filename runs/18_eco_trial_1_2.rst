@@ -1,5 +1,5 @@
 =====================================================
-Run 26: metal-only ECO trial on release 1.2
+Runs 26 and 28: metal-only ECO trial on release 1.2
 =====================================================
 
 Run 26 is the metal-only ECO trial on the final database of run 25, the
@@ -177,10 +177,42 @@ far flop's branch), so the pair reads the bus register 0.312 ns before
 the flop at the slow corner, over the 0.3 ns that the bus and core trees
 may differ at a crossing. Sign-off's own clock checks pass (port skew and
 slew), and the crossing path meets setup and hold, but the specification's
-crossing limit is missed. P5 stays open: the stage should feed the
-``buf_8`` from the leaf's parent net, or pick a buffer or flop whose
-arrival keeps its crossings within the limit, and check the crossing
-before it writes the result. No such change was tried in this trial.
+crossing limit is missed, and P5 stays open (section Run 28).
+
+Run 28
+======
+
+Run 28 is the trial again with the branch buffer fed from the net ahead
+of the leaf buffer (``clknet_2_2_0_clk_regs``), so that the leaf no longer
+drives the long wire (``8a675c5``). It ran the steps of ``make eco-trial``
+from a clean clone of that commit (whose other changes since ``0d2fd3d``
+are the pin floorplan, checks and documents, which the trial does not
+use), with ECO_BASE at run 25's database, the
+sign-off command and ``make eco-checks`` side by side, eight threads::
+
+    ECO: ignored lies 299.0 um from its leaf clkbuf_3_4__f_clk_regs, so spare_bist_buf_8_22 12.0 um from it drives its clock on net eco_ignored_clock from clknet_2_2_0_clk_regs
+
+``clock-report`` now passes: the crossings read -0.204 to +0.185 ns at the
+slow corner, with the latest clk register at 3.804 ns as in run 25. The
+flag flop takes its clock at 3.889 ns in the OpenSTA reading of section
+The far flop's branch, and the leaf's sinks keep their slew (0.083 ns),
+but they arrive at 3.946 to 3.947 ns, 0.069 ns later than in run 25,
+because the parent net now drives the long wire. ``eco-nets`` fails:
+
+.. code-block:: text
+
+   NETS         base 53008, ECO 53023, added 15, removed 0, touched and changed 30, untouched and changed 1
+   ERROR NETS: clknet_3_4__leaf_clk_regs is not touched, and its wiring differs
+   ECO NETS FAIL
+
+The leaf net, which this stage no longer touches, came out with its
+wiring changed, so the hold of the untouched nets did not keep it; the
+cause was not found. Its sign-off had passed 27 checks, with none failed, when it was stopped in the DRC check to end the session's work, so run 28 has no verdict. The change was reverted
+(``eca4a77``), so the stage is run 26's. Two attempts at P5 have each
+failed one own check: fed from the leaf, the far flop misses the crossing
+limit; fed from ahead of the leaf, the leaf's wiring changes and its
+subtree moves by 0.07 ns. A third would need a driver whose wire leaves
+the rest of the tree alone, or a taken flop nearer its leaf.
 
 Not checked
 ===========

@@ -76,6 +76,9 @@ No  Run              Commit   Stage       WNS (ns) TNS (ns)  Hold (ns) Overflow 
     run 25                    off
 27  fixed pins       01e2106  global rte  -0.007   -0.007    +0.036    none      not run           1,367,321 um2 with
                                                                                                    macros at global rte
+28  ECO trial,       8a675c5  ECO sign-   n/a      n/a       n/a       none      stopped in drc    784,764
+    branch ahead              off
+    of the leaf               (stopped)
 === ================ ======== =========== ======== ========= ========= ========= ================= =========================
 
 Records
@@ -130,5 +133,6 @@ Records
   and the tune stage's two fixes, run 25 (the layout of release 1.2) with
   its sign-off, own checks and release run, the moved pins and their fix
   judged to global routing in run 27.
-- ``18_eco_trial_1_2.rst``: run 26, the metal-only ECO trial on run 25's
-  final database, with the far spare flop on its cluster's ``buf_8``.
+- ``18_eco_trial_1_2.rst``: runs 26 and 28, the metal-only ECO trial on
+  run 25's final database, with the far spare flop on its cluster's
+  ``buf_8`` fed from its leaf (run 26) and from ahead of its leaf (run 28).

@@ -190,9 +190,10 @@ These are the known misses and weaknesses.
   the flop 299 um from its leaf takes its clock 0.16 ns after the leaf's
   other sinks, which arrive 0.05 ns later than before, and its crossing
   into `u_regs/s_axi_rdata[5]` reads -0.312 ns at the slow corner, so
-  `make clock-report` fails on the trial while its sign-off passes. The
-  stage needs to feed the `buf_8` from earlier in the tree, or to time the
-  crossing when it picks the flop.
+  `make clock-report` fails on the trial while its sign-off passes. Fed
+  from the net ahead of the leaf (run 28, reverted), the crossings pass
+  but `make eco-nets` fails on the leaf net, whose wiring changed, and the
+  leaf's sinks move by 0.07 ns (`runs/18_eco_trial_1_2.rst`).
 - The twiddle bypass proof cuts the merged multipliers of the two units
   into shared free values, and links the held unit to the unit without
   the hold through the select proof and one changed line; a single proof
