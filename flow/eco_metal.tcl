@@ -449,14 +449,25 @@ dict for {gate spare} $mapped {
 # -----------------------------------------------------------------------------
 
 # A taken flop more than a leaf's reach from its leaf buffer is clocked
-# through the nearest free spare buf_8, on a branch net of its own whose
-# input joins the leaf, so that the flop sees the edge of a buffer beside it
-# and not the end of a long leaf wire. The buffer must lie within the same
-# reach of the flop, which every flop's own cluster buffer does (17 um at
-# most in run 16).
-set branch_limit_um 40.0
-set branch_reach_um 40.0
+# through a free spare buf_8 on a branch net of its own. The branch buffer
+# is fed from the net ahead of the leaf buffer (the leaf itself when its
+# driver is no buffer), so that it stands as a sibling of the leaf, one
+# buffer below the same net, and it is the spare buf_8 whose input lies
+# nearest a pin of that net, so that the feed net carries the least new
+# wire and the buffer drives the rest of the way to the flop.
+#
+# Two other choices were tried on run 25's layout. Fed from the leaf with
+# the buffer beside the flop (run 26), the leaf, a buf_4, drove the 290 um
+# wire: its other sinks came 0.05 ns later and the flop 0.16 ns after them,
+# one buffer deeper, which broke the 0.3 ns limit at a bus crossing
+# (-0.312 ns). Fed from the net ahead of the leaf with the buffer beside the
+# flop (run 28), the net ahead drove 375 um of new wire and the sinks of
+# both its leaves came 0.069 ns later.
+set branch_limit_um  40.0
+set branch_feed_um  150.0
+set branch_wire_um  500.0
 set branches {}
+set branch_gates [dict create]
 foreach gate $gates {
   set inst [dict get $mapped $gate]
   if {![is_flop [$inst getMaster]] || ![dict exists $existing [dict get $pins $gate CLK]]} continue
@@ -466,27 +477,44 @@ foreach gate $gates {
   set leaf_distance [expr {abs($x - [lindex $driver_point 0]) + abs($y - [lindex $driver_point 1])}]
   if {$leaf_distance <= $branch_limit_um * $dbu} continue
 
+  set source $leaf
+  set leaf_inst [$block findInst $driver]
+  if {$leaf_inst ne "NULL" && [string match sg13g2_buf_* [[$leaf_inst getMaster] getName]]} {
+    set source [[$leaf_inst findITerm A] getNet]
+  }
+  set source_points [lmap iterm [$source getITerms] {iterm_point $iterm}]
+
   set buffer {}
-  set buffer_distance 1e30
+  set buffer_feed 1e30
+  set buffer_wire 1e30
   foreach candidate [expr {[dict exists $free sg13g2_buf_8] ? [dict get $free sg13g2_buf_8] : {}}] {
     lassign $candidate candidate_inst cx cy
-    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-    if {$distance < $buffer_distance} {
+    set wire [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$wire > $branch_wire_um * $dbu} continue
+    set feed 1e30
+    foreach point $source_points {
+      lassign $point px py
+      set feed [expr {min($feed, abs($cx - $px) + abs($cy - $py))}]
+    }
+    if {$feed < $buffer_feed || ($feed == $buffer_feed && $wire < $buffer_wire)} {
       set buffer $candidate
-      set buffer_distance $distance
+      set buffer_feed $feed
+      set buffer_wire $wire
     }
   }
-  if {$buffer eq {} || $buffer_distance > $branch_reach_um * $dbu} {
-    eco_error [format "gate %s: %s lies %.1f um from its leaf %s and needs a clock branch, but no free spare sg13g2_buf_8 lies within %.0f um of it" \
-      $gate [$inst getName] [expr {$leaf_distance / $dbu}] $driver $branch_reach_um]
+  if {$buffer eq {} || $buffer_feed > $branch_feed_um * $dbu} {
+    eco_error [format "gate %s: %s lies %.1f um from its leaf %s and needs a clock branch, but no free spare sg13g2_buf_8 lies within %.0f um of a pin of %s and %.0f um of the flop" \
+      $gate [$inst getName] [expr {$leaf_distance / $dbu}] $driver $branch_feed_um [$source getName] $branch_wire_um]
   }
   if {[dict exists $drivers ${gate}_clock]} {
     eco_error "gate $gate: the list has a signal ${gate}_clock, the name of its clock branch"
   }
   dict set free sg13g2_buf_8 [lsearch -all -inline -not -exact [dict get $free sg13g2_buf_8] $buffer]
-  lappend branches [list $gate [lindex $buffer 0] $leaf]
-  puts [format "ECO: %s lies %.1f um from its leaf %s, so %s %.1f um from it drives its clock on net eco_%s_clock" \
-    $gate [expr {$leaf_distance / $dbu}] $driver [[lindex $buffer 0] getName] [expr {$buffer_distance / $dbu}] $gate]
+  lappend branches [list $gate [lindex $buffer 0] $source]
+  dict set branch_gates $gate 1
+  puts [format "ECO: %s lies %.1f um from its leaf %s, so %s drives its clock on net eco_%s_clock, fed from %s %.1f um away, with %.1f um to the flop" \
+    $gate [expr {$leaf_distance / $dbu}] $driver [[lindex $buffer 0] getName] $gate [$source getName] \
+    [expr {$buffer_feed / $dbu}] [expr {$buffer_wire / $dbu}]]
 }
 
 # -----------------------------------------------------------------------------
@@ -626,6 +654,9 @@ foreach gate $gates {
   set inst [dict get $mapped $gate]
   dict for {pin signal} [dict get $pins $gate] {
     if {$signal in {low scan}} continue
+    # A branch flop's clock pin goes to its branch net alone, so that the
+    # leaf net sees no change and keeps its wiring.
+    if {$pin eq "CLK" && [dict exists $branch_gates $gate]} continue
     if {[dict exists $existing $signal]} {
       rewire [$inst findITerm $pin] [dict get $existing $signal]
     } else {
@@ -640,13 +671,13 @@ foreach move $moves {
 
 # Branch nets are clock nets, so the router keeps them to the clock layers.
 foreach branch $branches {
-  lassign $branch gate buffer leaf
+  lassign $branch gate buffer source
   if {[$block findNet eco_${gate}_clock] ne "NULL"} {
     eco_error "net eco_${gate}_clock exists already"
   }
   set net [odb::dbNet_create $block eco_${gate}_clock]
   $net setSigType CLOCK
-  rewire [$buffer findITerm A] $leaf
+  rewire [$buffer findITerm A] $source
   rewire [$buffer findITerm X] $net
   rewire [[dict get $mapped $gate] findITerm CLK] $net
 }
