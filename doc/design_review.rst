@@ -196,20 +196,18 @@ P4   M   A bank gate enable stuck at 0 passes     Each wrapper's new enables joi
          corrupts every record                                                               each caught (structure and simulation
                                                                                              pass); the trim and tune stages move each
                                                                                              observer onto its GATE net or below it
-P5   M   A spare flop 150 um from a ``buf_4``     The ECO stage drives a taken flop more     Open: in the ECO trial on run 25 (run 26)
-         leaf raises its slew to about 0.41 ns    than 40 um from its leaf from its          the flop 299 um from its leaf got its
-         and moves its sinks by 77 ps at slow,    cluster's spare ``buf_8``                  cluster's buf_8 12 um away; its own clock
-         which metal alone cannot rebalance                                                  slew is 0.031 ns and sign-off passes, but
-                                                                                             the leaf still drives the wire to the
-                                                                                             buffer (its other sinks +0.05 ns, slew
-                                                                                             0.083 to 0.143 ns) and the flop takes its
-                                                                                             clock 0.16 ns after them, so its crossing
-                                                                                             into s_axi_rdata[5] reads -0.312 ns and
-                                                                                             ``make clock-report`` fails (at most 0.3);
-                                                                                             fed from ahead of the leaf (run 28) the
-                                                                                             crossings pass but ``make eco-nets`` fails
-                                                                                             on the leaf net and the leaf's sinks move
-                                                                                             by 0.07 ns, so that change is reverted
+P5   M   A spare flop 150 um from a ``buf_4``     The ECO stage drives a taken flop more     Fixed by run 30: the branch buffer is fed
+         leaf raises its slew to about 0.41 ns    than 40 um from its leaf from a spare      from the net ahead of the leaf, at the
+         and moves its sinks by 77 ps at slow,    ``buf_8`` fed from the net ahead of the    spare buf_8 nearest it (84 um), and drives
+         which metal alone cannot rebalance       leaf, the spare nearest that net, so       403 um to the flop 299 um from its leaf;
+                                                  that the buffer is a sibling of the leaf   the flop is clocked 0.038 ns before its
+                                                  (the cluster's own ``buf_8`` beside the    old siblings (slew 0.065 ns), the leaf's
+                                                  flop, fed from the leaf, failed in run     sinks move +0.022 ns, slew unchanged;
+                                                  26)                                        SIGNOFF PASS and every own check passes,
+                                                                                             eco-nets (0 untouched nets changed) and
+                                                                                             clock-report (worst crossing -0.202 ns)
+                                                                                             among them; runs 26 and 28 failed
+                                                                                             clock-report and eco-nets
 P6   M   Release 1.2 reads ID 0x50435220 like     Base revision 3, metal revision 0          Fixed: RTL, release constants file and
          release 1.1, so software cannot tell the                                            BIST bench; bench test=regs passes on RTL
          bases apart                                                                         and on run 25's final netlist (sign-off's

@@ -1,6 +1,6 @@
-=====================================================
-Runs 26 and 28: metal-only ECO trial on release 1.2
-=====================================================
+==========================================================
+Runs 26, 28 and 30: metal-only ECO trial on release 1.2
+==========================================================
 
 Run 26 is the metal-only ECO trial on the final database of run 25, the
 layout of release 1.2, with the trial change moved to the release 1.2 RTL
@@ -211,8 +211,105 @@ cause was not found. Its sign-off had passed 27 checks, with none failed, when i
 (``eca4a77``), so the stage is run 26's. Two attempts at P5 have each
 failed one own check: fed from the leaf, the far flop misses the crossing
 limit; fed from ahead of the leaf, the leaf's wiring changes and its
-subtree moves by 0.07 ns. A third would need a driver whose wire leaves
-the rest of the tree alone, or a taken flop nearer its leaf.
+subtree moves by 0.07 ns. Run 30 is the third attempt.
+
+Run 30
+======
+
+Run 30 is the trial with the clock branch as a sibling of the leaf
+(``ba740d8``): the branch buffer is fed from the net ahead of the leaf
+buffer, as in run 28, but it is the free spare ``buf_8`` whose input lies
+nearest a pin of that net, so that the net ahead carries the least new
+wire and the branch buffer, not the tree, drives the long wire to the
+flop. The taken flop's clock pin goes to the branch net alone. In runs 26
+and 28 it was first connected to the leaf net, as the gate list names it,
+and then moved to the branch net, so the leaf net ended with its old pins
+but had seen a connect and a disconnect; the stage does not count such a
+net as touched, and in run 28 its wiring came out changed. That was the
+cause of run 28's ``eco-nets`` failure.
+
+Run 30 ran the steps of ``make eco-trial`` from a clean clone of
+``ba740d8`` with ``ECO_BASE`` at run 25's ``6_final.odb``, four threads,
+with the sign-off command and ``make eco-checks`` side by side (beside run
+29's flow on eight threads)::
+
+    ECO: ignored lies 299.0 um from its leaf clkbuf_3_4__f_clk_regs, so spare_l08_buf_8_11 drives its clock on net eco_ignored_clock, fed from clknet_2_2_0_clk_regs 84.0 um away, with 403.0 um to the flop
+    HOLD: 52949 routed nets held as special wiring, 801012 shapes
+
+The other gates took the spares of run 26 (section Mapping). The stage
+routed the same 45 nets, with ``clknet_2_2_0_clk_regs`` in place of the
+leaf net; the router went from 87 violations to 10, 9, 4, 4 and 0, with no
+antenna violation, in 137 s (3.7 GB).
+
+Read as in section The far flop's branch, at the slow corner:
+
+============================================ ============ ============ ============
+Pin at the slow corner                       Run 25       Run 30       Change
+============================================ ============ ============ ============
+``clknet_2_2_0_clk_regs`` at the leaf inputs 3.702 ns,    3.715 ns,    +0.013 ns
+                                             slew 0.036   slew 0.050
+leaf ``clkbuf_3_4__f_clk_regs``, its four    3.877 to     3.899 to     +0.022 ns
+flops                                        3.878 ns     3.900 ns
+its four flops, slew                         0.083 ns     0.083 ns     0
+leaf ``clkbuf_3_5__f_clk_regs``, its three   3.869 to     3.890 ns     +0.021 ns
+flops                                        3.870 ns
+flag flop, arrival and slew                               3.862 ns,
+                                                          0.065 ns
+============================================ ============ ============ ============
+
+The flag flop now takes its clock 0.038 ns before its old siblings, where
+run 26 clocked it 0.16 ns after them, and the seven sinks of the two leaves
+move by 0.02 ns with their slew unchanged, where run 28 moved them by
+0.069 ns.
+
+Sign-off of run 30:
+
+.. code-block:: text
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  frozen       5 of 5 items passed, 366 s
+   PASS  equiv        6 of 6 items passed, 459 s
+   PASS  electrical   37 of 37 items passed, 878 s
+   PASS  slack        78 of 78 items passed, 884 s
+   PASS  lvs          10 of 10 items passed, 1336 s
+   PASS  clocks       32 of 32 items passed, 2226 s
+   PASS  routing      6 of 6 items passed, 2415 s
+   PASS  gatesim      24 of 24 items passed, 3421 s
+   PASS  drc          3 of 3 items passed, 3725 s
+   PASS  mutants      2 of 2 items passed, 3897 s
+   PASS  record       20 of 20 items passed, 0 s
+   figures: ... cell_area_um2=7.8476e+05 wire_length_um=2.957e+06 power_mw=28.817
+            setup_slack_ns=0.024642 hold_slack_ns=0.024549 timed_endpoints=56297 ...
+   SIGNOFF PASS toyon_pcr: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Every own check of the trial passed:
+
+.. code-block:: text
+
+   eco-nets        PASS  touched 45 nets; untouched and changed 0 (nets and special nets)
+   spare-check     PASS  14 spares used; revision ties 4 pairs, metal revision 1;
+                         farthest row point 149.2 um from a cluster
+   router-check    PASS  0 markers
+   scan-sim        PASS  4,939 scan flops (1 taken spare: spare_bist_sdfrbpq_1_24);
+                         88 spare flops off the chains; scan shift passes
+   eco-scan-bad    PASS  trace fails on the copy with spare_bist_sdfrbpq_1_24 bypassed
+   reset-sim-gate  PASS  both, core and bus resets, at both bus clock phases
+   bist-sim        PASS  good memories in four orders; faults in buffers 0, 1, 2
+   sram-observe    PASS  structure and simulation, SRAM pins and enables
+   clock-report    PASS  SRAM lead 0.915 to 0.981 ns (slow), 0.364 to 0.398 ns (fast);
+                         worst crossing -0.202 ns (slow, u_seq.event_level_q[0] to
+                         u_regs/tile_q), +0.106 ns (fast)
+   check-topmetal2 PASS
+   antenna-strict  PASS  0 gates flagged, 0 above 220 or without a ratio
+   power-checks    PASS  gating 97.5%; no SRAM enable without access; 24.97, 13.15
+                         (52.7%) and 0.89 mW (3.6%) of cells; BIST 55.3% of full load
+   ECO OWN CHECKS PASS
+
+Run 30 is the ECO trial of release 1.2 that meets every check, and design
+review P5 is fixed by it. The branch net is 403 um long, on the clock
+layers, and the trial's worst setup and hold (+0.0246 and +0.0245 ns) are
+within 5 ps of run 25's.
 
 Not checked
 ===========
@@ -224,3 +321,6 @@ Not checked
 - The jumper rounds of the stage were not exercised: the trial left no
   antenna violation after its first detailed route.
 - The lock check reads N/A in the copy, which has no lock folder beside it.
+- The stage's choice of the branch buffer rests on distances, not on
+  timing: a branch whose buffer lies far from the flop is judged only by
+  the trial's sign-off and clock report afterwards.

@@ -16,8 +16,9 @@ PASS, run 14, the layout of release 1.0, the first with the release bars,
 run 16 the layout of release 1.1 with 1,328 spare cells, run 17 the
 metal-only ECO trial on run 16's final database, and run 18 the same trial
 with the stage holding every net that it did not touch. Run 25 is the
-layout of release 1.2, run 26 the ECO trial on it, and run 27 the fix for
-the moved pins, taken to global routing only. Run
+layout of release 1.2, run 26 the ECO trial on it, run 27 the fix for
+the moved pins, taken to global routing only, and run 30 the ECO trial on
+run 25 that passes every check. Run
 9's sign-off run was stopped once its one failing check was understood, so
 its figures are the flow's own extraction; run 10 is run 9's trim and final
 stages again with the commit shown. Area is the standard-cell area
@@ -79,6 +80,9 @@ No  Run              Commit   Stage       WNS (ns) TNS (ns)  Hold (ns) Overflow 
 28  ECO trial,       8a675c5  ECO sign-   n/a      n/a       n/a       none      stopped in drc    784,764
     branch ahead              off
     of the leaf               (stopped)
+30  ECO trial on     ba740d8  ECO sign-   +0.025   0.000     +0.025    none      0 (drc, router)   784,764
+    run 25, branch            off
+    beside the leaf
 === ================ ======== =========== ======== ========= ========= ========= ================= =========================
 
 Records
@@ -133,6 +137,8 @@ Records
   and the tune stage's two fixes, run 25 (the layout of release 1.2) with
   its sign-off, own checks and release run, the moved pins and their fix
   judged to global routing in run 27.
-- ``18_eco_trial_1_2.rst``: runs 26 and 28, the metal-only ECO trial on
-  run 25's final database, with the far spare flop on its cluster's
-  ``buf_8`` fed from its leaf (run 26) and from ahead of its leaf (run 28).
+- ``18_eco_trial_1_2.rst``: runs 26, 28 and 30, the metal-only ECO trial
+  on run 25's final database, with the far spare flop on its cluster's
+  ``buf_8`` fed from its leaf (run 26) and from ahead of its leaf (run 28),
+  and on the spare ``buf_8`` nearest the net ahead of its leaf, as a
+  sibling of the leaf (run 30, every check passes).
