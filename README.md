@@ -35,7 +35,8 @@ to keep (Open items).
 | Release | Commit | Layout | Verdict | Main figures |
 |---|---|---|---|---|
 | 1.2 | `0d2fd3d` (layout stages from `154d1e0`, trim `6e75668`, tune `63c86ae`, the same inputs as `0d2fd3d`) | run 25 | SIGNOFF PASS with `--release`, every own check passes | setup +0.020 ns, hold +0.025 ns, 28.9 mW full load; cells 24.94 mW full, 13.12 mW half (52.6%), 0.86 mW idle; 0 router markers; signal pins moved against 1.1 (`runs/17_release_1_2.rst`) |
-| 1.2, ECO trial | `0d2fd3d` | run 26 on run 25 | SIGNOFF PASS; one own check fails (`clock-report`, a crossing at -0.312 ns against 0.3), the others pass | 14 spares from 5 clusters, metal revision 1, 45 nets routed again, 0 untouched nets changed, the far flop 299 um from its leaf on its cluster's `buf_8` (`runs/18_eco_trial_1_2.rst`) |
+| 1.2, ECO trial | `ba740d8` | run 30 on run 25 | SIGNOFF PASS, every own check passes | 14 spares from 5 clusters, metal revision 1, 45 nets routed again, 0 untouched nets changed; the far flop 299 um from its leaf on the spare `buf_8` nearest the net ahead of the leaf, clocked 0.038 ns before its old siblings; worst crossing -0.202 ns (`runs/18_eco_trial_1_2.rst`) |
+| 1.2, ECO trial (first) | `0d2fd3d` | run 26 on run 25 | SIGNOFF PASS; one own check fails (`clock-report`, a crossing at -0.312 ns against 0.3), the others pass | 14 spares from 5 clusters, metal revision 1, 45 nets routed again, 0 untouched nets changed, the far flop 299 um from its leaf on its cluster's `buf_8` (`runs/18_eco_trial_1_2.rst`) |
 | 1.2, first part | after `1cab96f` | run 16 (no rebuild) | measurement and plan only | power breakdown (`doc/power.rst`, Breakdown); recovery plan and targets (`doc/specification.rst`, Power recovery); bench frozen for release 1.2 |
 | 1.1, ECO trial | `b32ae28` | run 18 on run 16 | SIGNOFF PASS, every own check passes | 13 spares from 4 clusters, metal revision 1, 42 nets routed again, 0 untouched nets changed (`runs/14_eco_hold.rst`) |
 | 1.1 | `c8a8006` (layout built from `96ebd12`) | run 16 | SIGNOFF PASS with `--release`, every own check passes | setup +0.265 ns, hold +0.026 ns, 47.1 mW full load, idle 8.6%, half load 55.0% (`runs/12_release_1_1.rst`) |
@@ -75,7 +76,7 @@ Targets of release 1.2).
 | Four-state reset | no control output unknown | same | pass, RTL and netlist | pass, RTL and netlist |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | same | no TopMetal2 in the block | no TopMetal2 in the block |
 | Spare cells | at least 1%, within about 150 um | same | 2.9% in 74 clusters, 149.2 um | 2.9% in 74 clusters, 149.2 um |
-| Metal-only ECO | SIGNOFF PASS, only touched nets rerouted | same | run 18: pass, 0 untouched nets changed | run 26: SIGNOFF PASS, 0 untouched nets changed; `clock-report` fails at the far flop's crossing (-0.312 ns) |
+| Metal-only ECO | SIGNOFF PASS, only touched nets rerouted | same | run 18: pass, 0 untouched nets changed | run 30: SIGNOFF PASS, every own check passes, 0 untouched nets changed (run 26 failed `clock-report` at -0.312 ns) |
 | Die | 52% utilization sets the outline | 2172.00 x 1228.50 um, pins where they are | 2172.00 x 1228.50 um | 2172.00 x 1228.50 um; 193 of 226 signal pins moved (missed) |
 
 Full-load power of release 1.2 is 28.86 mW at the typical corner, 3.92 mW
@@ -184,16 +185,11 @@ These are the known misses and weaknesses.
   `g_buf[2].g_bank[3]`'s parity flop), against +0.265 ns in release 1.1:
   the enable arrives late from the bank multiplexer and enters the tree at
   its leaves.
-- The ECO stage drives a spare flop far from its leaf through its
-  cluster's `buf_8`, placed next to the flop, so the leaf still drives the
-  wire to that buffer (design review P5). In the trial on run 25 (run 26)
-  the flop 299 um from its leaf takes its clock 0.16 ns after the leaf's
-  other sinks, which arrive 0.05 ns later than before, and its crossing
-  into `u_regs/s_axi_rdata[5]` reads -0.312 ns at the slow corner, so
-  `make clock-report` fails on the trial while its sign-off passes. Fed
-  from the net ahead of the leaf (run 28, reverted), the crossings pass
-  but `make eco-nets` fails on the leaf net, whose wiring changed, and the
-  leaf's sinks move by 0.07 ns (`runs/18_eco_trial_1_2.rst`).
+- The ECO stage picks a far flop's clock branch buffer by distance: the
+  spare `buf_8` nearest the net ahead of the leaf, which then drives the
+  rest of the way (403 um in run 30). Its timing is judged only afterwards,
+  by the trial's sign-off and `make clock-report` (design review P5, fixed
+  by run 30 after runs 26 and 28 failed).
 - The twiddle bypass proof cuts the merged multipliers of the two units
   into shared free values, and links the held unit to the unit without
   the hold through the select proof and one changed line; a single proof
