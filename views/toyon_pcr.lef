@@ -14,7 +14,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1562.78 0 1562.98 0.72 ;
+        RECT  1564.7 0 1564.9 0.72 ;
     END
   END bist_done
   PIN bist_fail
@@ -22,7 +22,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1560.86 0 1561.06 0.72 ;
+        RECT  1578.14 0 1578.34 0.72 ;
     END
   END bist_fail
   PIN bist_start
@@ -30,7 +30,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1626.14 0 1626.34 0.72 ;
+        RECT  1560.86 0 1561.06 0.72 ;
     END
   END bist_start
   PIN clk
@@ -38,7 +38,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1053.98 0 1054.18 0.72 ;
+        RECT  1055.9 0 1056.1 0.72 ;
     END
   END clk
   PIN irq
@@ -46,7 +46,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1574.3 0 1574.5 0.72 ;
+        RECT  1585.82 0 1586.02 0.72 ;
     END
   END irq
   PIN px_data[0]
@@ -54,7 +54,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 299.78 0.72 299.98 ;
+        RECT  0 224.18 0.72 224.38 ;
     END
   END px_data[0]
   PIN px_data[10]
@@ -62,7 +62,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 238.88 0.72 239.08 ;
+        RECT  0 308.18 0.72 308.38 ;
     END
   END px_data[10]
   PIN px_data[11]
@@ -70,7 +70,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 301.88 0.72 302.08 ;
+        RECT  0 299.78 0.72 299.98 ;
     END
   END px_data[11]
   PIN px_data[12]
@@ -78,7 +78,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 270.38 0.72 270.58 ;
+        RECT  0 209.48 0.72 209.68 ;
     END
   END px_data[12]
   PIN px_data[13]
@@ -86,7 +86,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 285.08 0.72 285.28 ;
+        RECT  0 213.68 0.72 213.88 ;
     END
   END px_data[13]
   PIN px_data[14]
@@ -94,7 +94,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 247.28 0.72 247.48 ;
+        RECT  0 251.48 0.72 251.68 ;
     END
   END px_data[14]
   PIN px_data[15]
@@ -102,7 +102,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 276.68 0.72 276.88 ;
+        RECT  0 243.08 0.72 243.28 ;
     END
   END px_data[15]
   PIN px_data[16]
@@ -110,7 +110,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 243.08 0.72 243.28 ;
+        RECT  0 201.08 0.72 201.28 ;
     END
   END px_data[16]
   PIN px_data[17]
@@ -118,7 +118,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 245.18 0.72 245.38 ;
+        RECT  0 207.38 0.72 207.58 ;
     END
   END px_data[17]
   PIN px_data[18]
@@ -126,7 +126,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 278.78 0.72 278.98 ;
+        RECT  0 205.28 0.72 205.48 ;
     END
   END px_data[18]
   PIN px_data[19]
@@ -134,7 +134,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 259.88 0.72 260.08 ;
+        RECT  0 217.88 0.72 218.08 ;
     END
   END px_data[19]
   PIN px_data[1]
@@ -142,7 +142,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 314.48 0.72 314.68 ;
+        RECT  0 215.78 0.72 215.98 ;
     END
   END px_data[1]
   PIN px_data[20]
@@ -150,7 +150,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 240.98 0.72 241.18 ;
+        RECT  0 203.18 0.72 203.38 ;
     END
   END px_data[20]
   PIN px_data[21]
@@ -158,7 +158,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 255.68 0.72 255.88 ;
+        RECT  0 222.08 0.72 222.28 ;
     END
   END px_data[21]
   PIN px_data[22]
@@ -166,7 +166,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 295.58 0.72 295.78 ;
+        RECT  0 219.98 0.72 220.18 ;
     END
   END px_data[22]
   PIN px_data[23]
@@ -174,7 +174,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 257.78 0.72 257.98 ;
+        RECT  0 226.28 0.72 226.48 ;
     END
   END px_data[23]
   PIN px_data[2]
@@ -182,7 +182,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 287.18 0.72 287.38 ;
+        RECT  0 306.08 0.72 306.28 ;
     END
   END px_data[2]
   PIN px_data[3]
@@ -190,7 +190,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 308.18 0.72 308.38 ;
+        RECT  0 295.58 0.72 295.78 ;
     END
   END px_data[3]
   PIN px_data[4]
@@ -198,7 +198,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 282.98 0.72 283.18 ;
+        RECT  0 285.08 0.72 285.28 ;
     END
   END px_data[4]
   PIN px_data[5]
@@ -206,7 +206,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 297.68 0.72 297.88 ;
+        RECT  0 245.18 0.72 245.38 ;
     END
   END px_data[5]
   PIN px_data[6]
@@ -214,7 +214,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 310.28 0.72 310.48 ;
+        RECT  0 257.78 0.72 257.98 ;
     END
   END px_data[6]
   PIN px_data[7]
@@ -222,7 +222,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 306.08 0.72 306.28 ;
+        RECT  0 211.58 0.72 211.78 ;
     END
   END px_data[7]
   PIN px_data[8]
@@ -230,7 +230,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 312.38 0.72 312.58 ;
+        RECT  0 287.18 0.72 287.38 ;
     END
   END px_data[8]
   PIN px_data[9]
@@ -238,7 +238,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 280.88 0.72 281.08 ;
+        RECT  0 291.38 0.72 291.58 ;
     END
   END px_data[9]
   PIN px_last
@@ -246,7 +246,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 274.58 0.72 274.78 ;
+        RECT  0 293.48 0.72 293.68 ;
     END
   END px_last
   PIN px_ready
@@ -262,7 +262,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 289.28 0.72 289.48 ;
+        RECT  0 297.68 0.72 297.88 ;
     END
   END px_valid
   PIN res_data[0]
@@ -270,7 +270,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 276.68 2172 276.88 ;
+        RECT  2171.28 291.38 2172 291.58 ;
     END
   END res_data[0]
   PIN res_data[10]
@@ -278,7 +278,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 249.38 2172 249.58 ;
+        RECT  2171.28 314.48 2172 314.68 ;
     END
   END res_data[10]
   PIN res_data[11]
@@ -286,7 +286,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 257.78 2172 257.98 ;
+        RECT  2171.28 303.98 2172 304.18 ;
     END
   END res_data[11]
   PIN res_data[12]
@@ -294,7 +294,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 261.98 2172 262.18 ;
+        RECT  2171.28 310.28 2172 310.48 ;
     END
   END res_data[12]
   PIN res_data[13]
@@ -302,7 +302,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 253.58 2172 253.78 ;
+        RECT  2171.28 295.58 2172 295.78 ;
     END
   END res_data[13]
   PIN res_data[14]
@@ -310,7 +310,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 255.68 2172 255.88 ;
+        RECT  2171.28 301.88 2172 302.08 ;
     END
   END res_data[14]
   PIN res_data[15]
@@ -318,7 +318,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 251.48 2172 251.68 ;
+        RECT  2171.28 299.78 2172 299.98 ;
     END
   END res_data[15]
   PIN res_data[16]
@@ -326,7 +326,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 297.68 2172 297.88 ;
+        RECT  2171.28 371.18 2172 371.38 ;
     END
   END res_data[16]
   PIN res_data[17]
@@ -334,7 +334,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 280.88 2172 281.08 ;
+        RECT  2171.28 373.28 2172 373.48 ;
     END
   END res_data[17]
   PIN res_data[18]
@@ -342,7 +342,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 266.18 2172 266.38 ;
+        RECT  2171.28 377.48 2172 377.68 ;
     END
   END res_data[18]
   PIN res_data[19]
@@ -350,7 +350,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 272.48 2172 272.68 ;
+        RECT  2171.28 369.08 2172 369.28 ;
     END
   END res_data[19]
   PIN res_data[1]
@@ -358,7 +358,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 331.28 2172 331.48 ;
+        RECT  2171.28 327.08 2172 327.28 ;
     END
   END res_data[1]
   PIN res_data[20]
@@ -366,7 +366,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 337.58 2172 337.78 ;
+        RECT  2171.28 385.88 2172 386.08 ;
     END
   END res_data[20]
   PIN res_data[21]
@@ -374,7 +374,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 282.98 2172 283.18 ;
+        RECT  2171.28 375.38 2172 375.58 ;
     END
   END res_data[21]
   PIN res_data[22]
@@ -382,7 +382,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 299.78 2172 299.98 ;
+        RECT  2171.28 362.78 2172 362.98 ;
     END
   END res_data[22]
   PIN res_data[23]
@@ -390,7 +390,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 289.28 2172 289.48 ;
+        RECT  2171.28 387.98 2172 388.18 ;
     END
   END res_data[23]
   PIN res_data[24]
@@ -398,7 +398,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 287.18 2172 287.38 ;
+        RECT  2171.28 364.88 2172 365.08 ;
     END
   END res_data[24]
   PIN res_data[25]
@@ -406,7 +406,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 291.38 2172 291.58 ;
+        RECT  2171.28 379.58 2172 379.78 ;
     END
   END res_data[25]
   PIN res_data[26]
@@ -414,7 +414,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 303.98 2172 304.18 ;
+        RECT  2171.28 360.68 2172 360.88 ;
     END
   END res_data[26]
   PIN res_data[27]
@@ -422,7 +422,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 318.68 2172 318.88 ;
+        RECT  2171.28 392.18 2172 392.38 ;
     END
   END res_data[27]
   PIN res_data[28]
@@ -430,7 +430,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 316.58 2172 316.78 ;
+        RECT  2171.28 354.38 2172 354.58 ;
     END
   END res_data[28]
   PIN res_data[29]
@@ -438,7 +438,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 320.78 2172 320.98 ;
+        RECT  2171.28 345.98 2172 346.18 ;
     END
   END res_data[29]
   PIN res_data[2]
@@ -446,7 +446,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 322.88 2172 323.08 ;
+        RECT  2171.28 312.38 2172 312.58 ;
     END
   END res_data[2]
   PIN res_data[30]
@@ -454,7 +454,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 335.48 2172 335.68 ;
+        RECT  2171.28 331.28 2172 331.48 ;
     END
   END res_data[30]
   PIN res_data[31]
@@ -462,7 +462,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 312.38 2172 312.58 ;
+        RECT  2171.28 341.78 2172 341.98 ;
     END
   END res_data[31]
   PIN res_data[32]
@@ -470,7 +470,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 333.38 2172 333.58 ;
+        RECT  2171.28 457.28 2172 457.48 ;
     END
   END res_data[32]
   PIN res_data[33]
@@ -478,7 +478,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 385.88 2172 386.08 ;
+        RECT  2171.28 455.18 2172 455.38 ;
     END
   END res_data[33]
   PIN res_data[34]
@@ -486,7 +486,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 343.88 2172 344.08 ;
+        RECT  2171.28 453.08 2172 453.28 ;
     END
   END res_data[34]
   PIN res_data[35]
@@ -494,7 +494,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 383.78 2172 383.98 ;
+        RECT  2171.28 423.68 2172 423.88 ;
     END
   END res_data[35]
   PIN res_data[36]
@@ -502,7 +502,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 341.78 2172 341.98 ;
+        RECT  2171.28 432.08 2172 432.28 ;
     END
   END res_data[36]
   PIN res_data[37]
@@ -510,7 +510,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 348.08 2172 348.28 ;
+        RECT  2171.28 438.38 2172 438.58 ;
     END
   END res_data[37]
   PIN res_data[38]
@@ -518,7 +518,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 377.48 2172 377.68 ;
+        RECT  2171.28 450.98 2172 451.18 ;
     END
   END res_data[38]
   PIN res_data[39]
@@ -526,7 +526,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 373.28 2172 373.48 ;
+        RECT  2171.28 448.88 2172 449.08 ;
     END
   END res_data[39]
   PIN res_data[3]
@@ -534,7 +534,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 339.68 2172 339.88 ;
+        RECT  2171.28 356.48 2172 356.68 ;
     END
   END res_data[3]
   PIN res_data[40]
@@ -542,7 +542,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 352.28 2172 352.48 ;
+        RECT  2171.28 434.18 2172 434.38 ;
     END
   END res_data[40]
   PIN res_data[41]
@@ -550,7 +550,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 366.98 2172 367.18 ;
+        RECT  2171.28 444.68 2172 444.88 ;
     END
   END res_data[41]
   PIN res_data[42]
@@ -558,7 +558,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 310.28 2172 310.48 ;
+        RECT  2171.28 442.58 2172 442.78 ;
     END
   END res_data[42]
   PIN res_data[43]
@@ -566,7 +566,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 371.18 2172 371.38 ;
+        RECT  2171.28 425.78 2172 425.98 ;
     END
   END res_data[43]
   PIN res_data[44]
@@ -574,7 +574,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 268.28 2172 268.48 ;
+        RECT  2171.28 333.38 2172 333.58 ;
     END
   END res_data[44]
   PIN res_data[45]
@@ -582,7 +582,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 270.38 2172 270.58 ;
+        RECT  2171.28 335.48 2172 335.68 ;
     END
   END res_data[45]
   PIN res_data[46]
@@ -590,7 +590,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 274.58 2172 274.78 ;
+        RECT  2171.28 337.58 2172 337.78 ;
     END
   END res_data[46]
   PIN res_data[47]
@@ -598,7 +598,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 285.08 2172 285.28 ;
+        RECT  2171.28 339.68 2172 339.88 ;
     END
   END res_data[47]
   PIN res_data[48]
@@ -606,7 +606,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 306.08 2172 306.28 ;
+        RECT  2171.28 421.58 2172 421.78 ;
     END
   END res_data[48]
   PIN res_data[49]
@@ -614,7 +614,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 379.58 2172 379.78 ;
+        RECT  2171.28 436.28 2172 436.48 ;
     END
   END res_data[49]
   PIN res_data[4]
@@ -622,7 +622,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 293.48 2172 293.68 ;
+        RECT  2171.28 358.58 2172 358.78 ;
     END
   END res_data[4]
   PIN res_data[50]
@@ -630,7 +630,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 364.88 2172 365.08 ;
+        RECT  2171.28 415.28 2172 415.48 ;
     END
   END res_data[50]
   PIN res_data[51]
@@ -638,7 +638,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 362.78 2172 362.98 ;
+        RECT  2171.28 413.18 2172 413.38 ;
     END
   END res_data[51]
   PIN res_data[52]
@@ -646,7 +646,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 369.08 2172 369.28 ;
+        RECT  2171.28 446.78 2172 446.98 ;
     END
   END res_data[52]
   PIN res_data[53]
@@ -654,7 +654,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 381.68 2172 381.88 ;
+        RECT  2171.28 427.88 2172 428.08 ;
     END
   END res_data[53]
   PIN res_data[54]
@@ -662,7 +662,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 358.58 2172 358.78 ;
+        RECT  2171.28 429.98 2172 430.18 ;
     END
   END res_data[54]
   PIN res_data[55]
@@ -670,7 +670,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 350.18 2172 350.38 ;
+        RECT  2171.28 440.48 2172 440.68 ;
     END
   END res_data[55]
   PIN res_data[56]
@@ -678,7 +678,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 356.48 2172 356.68 ;
+        RECT  2171.28 406.88 2172 407.08 ;
     END
   END res_data[56]
   PIN res_data[57]
@@ -686,7 +686,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 354.38 2172 354.58 ;
+        RECT  2171.28 383.78 2172 383.98 ;
     END
   END res_data[57]
   PIN res_data[58]
@@ -694,7 +694,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 360.68 2172 360.88 ;
+        RECT  2171.28 400.58 2172 400.78 ;
     END
   END res_data[58]
   PIN res_data[59]
@@ -702,7 +702,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 345.98 2172 346.18 ;
+        RECT  2171.28 408.98 2172 409.18 ;
     END
   END res_data[59]
   PIN res_data[5]
@@ -710,7 +710,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 375.38 2172 375.58 ;
+        RECT  2171.28 390.08 2172 390.28 ;
     END
   END res_data[5]
   PIN res_data[60]
@@ -718,7 +718,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 329.18 2172 329.38 ;
+        RECT  2171.28 343.88 2172 344.08 ;
     END
   END res_data[60]
   PIN res_data[61]
@@ -726,7 +726,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 324.98 2172 325.18 ;
+        RECT  2171.28 348.08 2172 348.28 ;
     END
   END res_data[61]
   PIN res_data[62]
@@ -734,7 +734,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 327.08 2172 327.28 ;
+        RECT  2171.28 350.18 2172 350.38 ;
     END
   END res_data[62]
   PIN res_data[63]
@@ -742,7 +742,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 314.48 2172 314.68 ;
+        RECT  2171.28 352.28 2172 352.48 ;
     END
   END res_data[63]
   PIN res_data[6]
@@ -750,7 +750,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 308.18 2172 308.38 ;
+        RECT  2171.28 396.38 2172 396.58 ;
     END
   END res_data[6]
   PIN res_data[7]
@@ -758,7 +758,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 301.88 2172 302.08 ;
+        RECT  2171.28 394.28 2172 394.48 ;
     END
   END res_data[7]
   PIN res_data[8]
@@ -766,7 +766,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 264.08 2172 264.28 ;
+        RECT  2171.28 297.68 2172 297.88 ;
     END
   END res_data[8]
   PIN res_data[9]
@@ -774,7 +774,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 278.78 2172 278.98 ;
+        RECT  2171.28 306.08 2172 306.28 ;
     END
   END res_data[9]
   PIN res_valid
@@ -782,7 +782,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2171.28 259.88 2172 260.08 ;
+        RECT  2171.28 282.98 2172 283.18 ;
     END
   END res_valid
   PIN rst_n
@@ -790,7 +790,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1591.58 0 1591.78 0.72 ;
+        RECT  1593.5 0 1593.7 0.72 ;
     END
   END rst_n
   PIN s_axi_aclk
@@ -798,7 +798,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1624.22 0 1624.42 0.72 ;
+        RECT  1566.62 0 1566.82 0.72 ;
     END
   END s_axi_aclk
   PIN s_axi_araddr[0]
@@ -806,7 +806,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1605.02 0 1605.22 0.72 ;
+        RECT  1580.06 0 1580.26 0.72 ;
     END
   END s_axi_araddr[0]
   PIN s_axi_araddr[10]
@@ -814,7 +814,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1603.1 0 1603.3 0.72 ;
+        RECT  1601.18 0 1601.38 0.72 ;
     END
   END s_axi_araddr[10]
   PIN s_axi_araddr[11]
@@ -822,7 +822,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1616.54 0 1616.74 0.72 ;
+        RECT  1603.1 0 1603.3 0.72 ;
     END
   END s_axi_araddr[11]
   PIN s_axi_araddr[1]
@@ -830,7 +830,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1618.46 0 1618.66 0.72 ;
+        RECT  1587.74 0 1587.94 0.72 ;
     END
   END s_axi_araddr[1]
   PIN s_axi_araddr[2]
@@ -838,7 +838,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1593.5 0 1593.7 0.72 ;
+        RECT  1599.26 0 1599.46 0.72 ;
     END
   END s_axi_araddr[2]
   PIN s_axi_araddr[3]
@@ -846,7 +846,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1610.78 0 1610.98 0.72 ;
+        RECT  1597.34 0 1597.54 0.72 ;
     END
   END s_axi_araddr[3]
   PIN s_axi_araddr[4]
@@ -854,7 +854,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1612.7 0 1612.9 0.72 ;
+        RECT  1581.98 0 1582.18 0.72 ;
     END
   END s_axi_araddr[4]
   PIN s_axi_araddr[5]
@@ -862,7 +862,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1585.82 0 1586.02 0.72 ;
+        RECT  1576.22 0 1576.42 0.72 ;
     END
   END s_axi_araddr[5]
   PIN s_axi_araddr[6]
@@ -870,7 +870,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1589.66 0 1589.86 0.72 ;
+        RECT  1583.9 0 1584.1 0.72 ;
     END
   END s_axi_araddr[6]
   PIN s_axi_araddr[7]
@@ -878,7 +878,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1606.94 0 1607.14 0.72 ;
+        RECT  1605.02 0 1605.22 0.72 ;
     END
   END s_axi_araddr[7]
   PIN s_axi_araddr[8]
@@ -886,7 +886,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1631.9 0 1632.1 0.72 ;
+        RECT  1606.94 0 1607.14 0.72 ;
     END
   END s_axi_araddr[8]
   PIN s_axi_araddr[9]
@@ -894,7 +894,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1622.3 0 1622.5 0.72 ;
+        RECT  1608.86 0 1609.06 0.72 ;
     END
   END s_axi_araddr[9]
   PIN s_axi_aresetn
@@ -902,7 +902,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1628.06 0 1628.26 0.72 ;
+        RECT  1589.66 0 1589.86 0.72 ;
     END
   END s_axi_aresetn
   PIN s_axi_arready
@@ -910,7 +910,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1564.7 0 1564.9 0.72 ;
+        RECT  1562.78 0 1562.98 0.72 ;
     END
   END s_axi_arready
   PIN s_axi_arvalid
@@ -918,7 +918,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1572.38 0 1572.58 0.72 ;
+        RECT  1595.42 0 1595.62 0.72 ;
     END
   END s_axi_arvalid
   PIN s_axi_awaddr[0]
@@ -926,7 +926,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1583.9 0 1584.1 0.72 ;
+        RECT  1612.7 0 1612.9 0.72 ;
     END
   END s_axi_awaddr[0]
   PIN s_axi_awaddr[10]
@@ -934,7 +934,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1578.14 0 1578.34 0.72 ;
+        RECT  1622.3 0 1622.5 0.72 ;
     END
   END s_axi_awaddr[10]
   PIN s_axi_awaddr[11]
@@ -942,7 +942,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1614.62 0 1614.82 0.72 ;
+        RECT  1626.14 0 1626.34 0.72 ;
     END
   END s_axi_awaddr[11]
   PIN s_axi_awaddr[1]
@@ -950,7 +950,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1601.18 0 1601.38 0.72 ;
+        RECT  1631.9 0 1632.1 0.72 ;
     END
   END s_axi_awaddr[1]
   PIN s_axi_awaddr[2]
@@ -958,7 +958,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1595.42 0 1595.62 0.72 ;
+        RECT  1620.38 0 1620.58 0.72 ;
     END
   END s_axi_awaddr[2]
   PIN s_axi_awaddr[3]
@@ -966,7 +966,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1599.26 0 1599.46 0.72 ;
+        RECT  1614.62 0 1614.82 0.72 ;
     END
   END s_axi_awaddr[3]
   PIN s_axi_awaddr[4]
@@ -974,7 +974,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1587.74 0 1587.94 0.72 ;
+        RECT  1616.54 0 1616.74 0.72 ;
     END
   END s_axi_awaddr[4]
   PIN s_axi_awaddr[5]
@@ -982,7 +982,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1581.98 0 1582.18 0.72 ;
+        RECT  1618.46 0 1618.66 0.72 ;
     END
   END s_axi_awaddr[5]
   PIN s_axi_awaddr[6]
@@ -990,7 +990,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1629.98 0 1630.18 0.72 ;
+        RECT  1591.58 0 1591.78 0.72 ;
     END
   END s_axi_awaddr[6]
   PIN s_axi_awaddr[7]
@@ -998,7 +998,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1597.34 0 1597.54 0.72 ;
+        RECT  1628.06 0 1628.26 0.72 ;
     END
   END s_axi_awaddr[7]
   PIN s_axi_awaddr[8]
@@ -1006,7 +1006,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1608.86 0 1609.06 0.72 ;
+        RECT  1624.22 0 1624.42 0.72 ;
     END
   END s_axi_awaddr[8]
   PIN s_axi_awaddr[9]
@@ -1014,7 +1014,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1620.38 0 1620.58 0.72 ;
+        RECT  1629.98 0 1630.18 0.72 ;
     END
   END s_axi_awaddr[9]
   PIN s_axi_awready
@@ -1022,7 +1022,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1570.46 0 1570.66 0.72 ;
+        RECT  1572.38 0 1572.58 0.72 ;
     END
   END s_axi_awready
   PIN s_axi_awvalid
@@ -1030,7 +1030,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1568.54 0 1568.74 0.72 ;
+        RECT  1610.78 0 1610.98 0.72 ;
     END
   END s_axi_awvalid
   PIN s_axi_bready
@@ -1038,7 +1038,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1566.62 0 1566.82 0.72 ;
+        RECT  1574.3 0 1574.5 0.72 ;
     END
   END s_axi_bready
   PIN s_axi_bresp[0]
@@ -1046,7 +1046,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  608.54 0 608.74 0.72 ;
+        RECT  549.02 0 549.22 0.72 ;
     END
   END s_axi_bresp[0]
   PIN s_axi_bresp[1]
@@ -1054,7 +1054,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1580.06 0 1580.26 0.72 ;
+        RECT  1568.54 0 1568.74 0.72 ;
     END
   END s_axi_bresp[1]
   PIN s_axi_bvalid
@@ -1062,7 +1062,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1576.22 0 1576.42 0.72 ;
+        RECT  1570.46 0 1570.66 0.72 ;
     END
   END s_axi_bvalid
   PIN s_axi_rdata[0]
@@ -1070,7 +1070,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  2131.1 0 2131.3 0.72 ;
+        RECT  2157.98 0 2158.18 0.72 ;
     END
   END s_axi_rdata[0]
   PIN s_axi_rdata[10]
@@ -1078,7 +1078,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  2119.58 0 2119.78 0.72 ;
+        RECT  2113.82 0 2114.02 0.72 ;
     END
   END s_axi_rdata[10]
   PIN s_axi_rdata[11]
@@ -1086,7 +1086,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  2077.34 0 2077.54 0.72 ;
+        RECT  2140.7 0 2140.9 0.72 ;
     END
   END s_axi_rdata[11]
   PIN s_axi_rdata[12]
@@ -1094,7 +1094,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  2094.62 0 2094.82 0.72 ;
+        RECT  2090.78 0 2090.98 0.72 ;
     END
   END s_axi_rdata[12]
   PIN s_axi_rdata[13]
@@ -1102,7 +1102,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1080.86 0 1081.06 0.72 ;
+        RECT  2115.74 0 2115.94 0.72 ;
     END
   END s_axi_rdata[13]
   PIN s_axi_rdata[14]
@@ -1110,7 +1110,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  2129.18 0 2129.38 0.72 ;
+        RECT  2142.62 0 2142.82 0.72 ;
     END
   END s_axi_rdata[14]
   PIN s_axi_rdata[15]
@@ -1118,7 +1118,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  2121.5 0 2121.7 0.72 ;
+        RECT  2144.54 0 2144.74 0.72 ;
     END
   END s_axi_rdata[15]
   PIN s_axi_rdata[16]
@@ -1126,7 +1126,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1121.18 0 1121.38 0.72 ;
+        RECT  2117.66 0 2117.86 0.72 ;
     END
   END s_axi_rdata[16]
   PIN s_axi_rdata[17]
@@ -1134,7 +1134,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1119.26 0 1119.46 0.72 ;
+        RECT  2075.42 0 2075.62 0.72 ;
     END
   END s_axi_rdata[17]
   PIN s_axi_rdata[18]
@@ -1142,7 +1142,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  2071.58 0 2071.78 0.72 ;
+        RECT  2098.46 0 2098.66 0.72 ;
     END
   END s_axi_rdata[18]
   PIN s_axi_rdata[19]
@@ -1150,7 +1150,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  2104.22 0 2104.42 0.72 ;
+        RECT  2152.22 0 2152.42 0.72 ;
     END
   END s_axi_rdata[19]
   PIN s_axi_rdata[1]
@@ -1158,7 +1158,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  2092.7 0 2092.9 0.72 ;
+        RECT  2102.3 0 2102.5 0.72 ;
     END
   END s_axi_rdata[1]
   PIN s_axi_rdata[20]
@@ -1166,7 +1166,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1117.34 0 1117.54 0.72 ;
+        RECT  2088.86 0 2089.06 0.72 ;
     END
   END s_axi_rdata[20]
   PIN s_axi_rdata[21]
@@ -1174,7 +1174,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1115.42 0 1115.62 0.72 ;
+        RECT  2121.5 0 2121.7 0.72 ;
     END
   END s_axi_rdata[21]
   PIN s_axi_rdata[22]
@@ -1182,7 +1182,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1113.5 0 1113.7 0.72 ;
+        RECT  2073.5 0 2073.7 0.72 ;
     END
   END s_axi_rdata[22]
   PIN s_axi_rdata[23]
@@ -1190,7 +1190,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1111.58 0 1111.78 0.72 ;
+        RECT  2146.46 0 2146.66 0.72 ;
     END
   END s_axi_rdata[23]
   PIN s_axi_rdata[24]
@@ -1206,7 +1206,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1109.66 0 1109.86 0.72 ;
+        RECT  2106.14 0 2106.34 0.72 ;
     END
   END s_axi_rdata[25]
   PIN s_axi_rdata[26]
@@ -1214,7 +1214,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1107.74 0 1107.94 0.72 ;
+        RECT  2079.26 0 2079.46 0.72 ;
     END
   END s_axi_rdata[26]
   PIN s_axi_rdata[27]
@@ -1222,7 +1222,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1105.82 0 1106.02 0.72 ;
+        RECT  2125.34 0 2125.54 0.72 ;
     END
   END s_axi_rdata[27]
   PIN s_axi_rdata[28]
@@ -1230,7 +1230,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1103.9 0 1104.1 0.72 ;
+        RECT  2119.58 0 2119.78 0.72 ;
     END
   END s_axi_rdata[28]
   PIN s_axi_rdata[29]
@@ -1238,7 +1238,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1101.98 0 1102.18 0.72 ;
+        RECT  2154.14 0 2154.34 0.72 ;
     END
   END s_axi_rdata[29]
   PIN s_axi_rdata[2]
@@ -1246,7 +1246,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  2106.14 0 2106.34 0.72 ;
+        RECT  2127.26 0 2127.46 0.72 ;
     END
   END s_axi_rdata[2]
   PIN s_axi_rdata[30]
@@ -1254,7 +1254,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1100.06 0 1100.26 0.72 ;
+        RECT  2156.06 0 2156.26 0.72 ;
     END
   END s_axi_rdata[30]
   PIN s_axi_rdata[31]
@@ -1262,7 +1262,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1098.14 0 1098.34 0.72 ;
+        RECT  2071.58 0 2071.78 0.72 ;
     END
   END s_axi_rdata[31]
   PIN s_axi_rdata[3]
@@ -1270,7 +1270,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  2079.26 0 2079.46 0.72 ;
+        RECT  2129.18 0 2129.38 0.72 ;
     END
   END s_axi_rdata[3]
   PIN s_axi_rdata[4]
@@ -1278,7 +1278,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  2127.26 0 2127.46 0.72 ;
+        RECT  2081.18 0 2081.38 0.72 ;
     END
   END s_axi_rdata[4]
   PIN s_axi_rdata[5]
@@ -1286,7 +1286,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  2108.06 0 2108.26 0.72 ;
+        RECT  2094.62 0 2094.82 0.72 ;
     END
   END s_axi_rdata[5]
   PIN s_axi_rdata[6]
@@ -1294,7 +1294,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  2096.54 0 2096.74 0.72 ;
+        RECT  2131.1 0 2131.3 0.72 ;
     END
   END s_axi_rdata[6]
   PIN s_axi_rdata[7]
@@ -1302,7 +1302,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  2083.1 0 2083.3 0.72 ;
+        RECT  2096.54 0 2096.74 0.72 ;
     END
   END s_axi_rdata[7]
   PIN s_axi_rdata[8]
@@ -1310,7 +1310,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1096.22 0 1096.42 0.72 ;
+        RECT  2085.02 0 2085.22 0.72 ;
     END
   END s_axi_rdata[8]
   PIN s_axi_rdata[9]
@@ -1318,7 +1318,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  2109.98 0 2110.18 0.72 ;
+        RECT  2133.02 0 2133.22 0.72 ;
     END
   END s_axi_rdata[9]
   PIN s_axi_rready
@@ -1326,7 +1326,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  2102.3 0 2102.5 0.72 ;
+        RECT  2086.94 0 2087.14 0.72 ;
     END
   END s_axi_rready
   PIN s_axi_rresp[0]
@@ -1334,7 +1334,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  606.62 0 606.82 0.72 ;
+        RECT  550.94 0 551.14 0.72 ;
     END
   END s_axi_rresp[0]
   PIN s_axi_rresp[1]
@@ -1342,7 +1342,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  2075.42 0 2075.62 0.72 ;
+        RECT  2100.38 0 2100.58 0.72 ;
     END
   END s_axi_rresp[1]
   PIN s_axi_rvalid
@@ -1350,7 +1350,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  2111.9 0 2112.1 0.72 ;
+        RECT  2148.38 0 2148.58 0.72 ;
     END
   END s_axi_rvalid
   PIN s_axi_wdata[0]
@@ -1358,7 +1358,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  2100.38 0 2100.58 0.72 ;
+        RECT  2134.94 0 2135.14 0.72 ;
     END
   END s_axi_wdata[0]
   PIN s_axi_wdata[10]
@@ -1446,7 +1446,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  2088.86 0 2089.06 0.72 ;
+        RECT  2109.98 0 2110.18 0.72 ;
     END
   END s_axi_wdata[1]
   PIN s_axi_wdata[20]
@@ -1534,7 +1534,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  2113.82 0 2114.02 0.72 ;
+        RECT  2104.22 0 2104.42 0.72 ;
     END
   END s_axi_wdata[2]
   PIN s_axi_wdata[30]
@@ -1558,7 +1558,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  2090.78 0 2090.98 0.72 ;
+        RECT  2077.34 0 2077.54 0.72 ;
     END
   END s_axi_wdata[3]
   PIN s_axi_wdata[4]
@@ -1566,7 +1566,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  2073.5 0 2073.7 0.72 ;
+        RECT  2136.86 0 2137.06 0.72 ;
     END
   END s_axi_wdata[4]
   PIN s_axi_wdata[5]
@@ -1574,7 +1574,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  2115.74 0 2115.94 0.72 ;
+        RECT  2150.3 0 2150.5 0.72 ;
     END
   END s_axi_wdata[5]
   PIN s_axi_wdata[6]
@@ -1614,7 +1614,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  2081.18 0 2081.38 0.72 ;
+        RECT  2108.06 0 2108.26 0.72 ;
     END
   END s_axi_wready
   PIN s_axi_wstrb[0]
@@ -1622,7 +1622,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  2125.34 0 2125.54 0.72 ;
+        RECT  2092.7 0 2092.9 0.72 ;
     END
   END s_axi_wstrb[0]
   PIN s_axi_wstrb[1]
@@ -1654,7 +1654,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  2085.02 0 2085.22 0.72 ;
+        RECT  2138.78 0 2138.98 0.72 ;
     END
   END s_axi_wvalid
   PIN scan_en
@@ -1662,7 +1662,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  95.9 0 96.1 0.72 ;
+        RECT  99.74 0 99.94 0.72 ;
     END
   END scan_en
   PIN scan_in[0]
@@ -1670,7 +1670,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  541.34 0 541.54 0.72 ;
+        RECT  101.66 0 101.86 0.72 ;
     END
   END scan_in[0]
   PIN scan_in[1]
@@ -1678,7 +1678,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  598.94 0 599.14 0.72 ;
+        RECT  597.02 0 597.22 0.72 ;
     END
   END scan_in[1]
   PIN scan_in[2]
@@ -1686,7 +1686,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1052.06 0 1052.26 0.72 ;
+        RECT  1050.14 0 1050.34 0.72 ;
     END
   END scan_in[2]
   PIN scan_in[3]
@@ -1694,7 +1694,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1050.14 0 1050.34 0.72 ;
+        RECT  1053.98 0 1054.18 0.72 ;
     END
   END scan_in[3]
   PIN scan_in[4]
@@ -1702,7 +1702,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1094.3 0 1094.5 0.72 ;
+        RECT  1115.42 0 1115.62 0.72 ;
     END
   END scan_in[4]
   PIN scan_in[5]
@@ -1710,7 +1710,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1092.38 0 1092.58 0.72 ;
+        RECT  1121.18 0 1121.38 0.72 ;
     END
   END scan_in[5]
   PIN scan_in[6]
@@ -1718,7 +1718,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1088.54 0 1088.74 0.72 ;
+        RECT  1119.26 0 1119.46 0.72 ;
     END
   END scan_in[6]
   PIN scan_in[7]
@@ -1726,7 +1726,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  2117.66 0 2117.86 0.72 ;
+        RECT  2083.1 0 2083.3 0.72 ;
     END
   END scan_in[7]
   PIN scan_in[8]
@@ -1734,7 +1734,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1086.62 0 1086.82 0.72 ;
+        RECT  2111.9 0 2112.1 0.72 ;
     END
   END scan_in[8]
   PIN scan_out[0]
@@ -1742,7 +1742,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  543.26 0 543.46 0.72 ;
+        RECT  541.34 0 541.54 0.72 ;
     END
   END scan_out[0]
   PIN scan_out[1]
@@ -1750,7 +1750,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1055.9 0 1056.1 0.72 ;
+        RECT  1052.06 0 1052.26 0.72 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -1774,7 +1774,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1084.7 0 1084.9 0.72 ;
+        RECT  1059.74 0 1059.94 0.72 ;
     END
   END scan_out[4]
   PIN scan_out[5]
@@ -1782,7 +1782,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1082.78 0 1082.98 0.72 ;
+        RECT  1117.34 0 1117.54 0.72 ;
     END
   END scan_out[5]
   PIN scan_out[6]
@@ -1790,7 +1790,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  2069.66 0 2069.86 0.72 ;
+        RECT  1061.66 0 1061.86 0.72 ;
     END
   END scan_out[6]
   PIN scan_out[7]
@@ -1798,7 +1798,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  2098.46 0 2098.66 0.72 ;
+        RECT  1080.86 0 1081.06 0.72 ;
     END
   END scan_out[7]
   PIN scan_out[8]
@@ -1806,7 +1806,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  2086.94 0 2087.14 0.72 ;
+        RECT  2069.66 0 2069.86 0.72 ;
     END
   END scan_out[8]
   PIN test_mode
@@ -1814,7 +1814,7 @@ MACRO toyon_pcr
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  545.18 0 545.38 0.72 ;
+        RECT  543.26 0 543.46 0.72 ;
     END
   END test_mode
   PIN VDD
