@@ -56,6 +56,72 @@ global_route -start_incremental
 
 report_sram_leads slow
 set swapped [trim_sram_leads]
+
+# A macro that the sizes of its own branch cannot bring into the window
+# hangs, with others, on a tree buffer whose load the trim stage's pin
+# buffers and routing made heavier. In run 29, clkbuf_2_2_1 (a buf_8, 0.197
+# ns of slew) drove the branches of three macros that read 0.916, 0.890 and
+# 0.882 ns on the final extraction after their branch cells had taken their
+# best sizes; as a buf_16 it led them by 0.067 to 0.069 ns more (0.985,
+# 0.957 and 0.949 ns). Each such tree buffer takes the size that leaves the
+# least lead outside 0.91 to 0.99 ns over every macro, timed on the
+# extracted parasitics, since a swap keeps every net, and the branch cells
+# are then sized again.
+proc sram_window_error {} {
+  set error 0.0
+  foreach lead [dict values [sram_leads slow]] {
+    set error [expr {$error + max(0.0, 0.91 - $lead) + max(0.0, $lead - 0.99)}]
+  }
+  return $error
+}
+
+proc trim_sram_trees {} {
+  set db [ord::get_db]
+  set sizes {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
+  set swapped {}
+  set tried {}
+  foreach macro [sram_macros] {
+    set name [$macro getName]
+    set lead [dict get [sram_leads slow] $name]
+    if {$lead >= 0.91 && $lead <= 0.99} continue
+    set cells [branch_cells $macro]
+    if {[llength $cells] == 0} continue
+    set tree ""
+    foreach iterm [[[lindex $cells end] findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set tree [$iterm getInst] }
+    }
+    if {$tree eq "" || $tree in $tried || ![string match sg13g2_buf_* [[$tree getMaster] getName]]} continue
+    lappend tried $tree
+    set original [$tree getMaster]
+    set best_size ""
+    set best_error [sram_window_error]
+    set start_error $best_error
+    foreach size $sizes {
+      if {$size eq [$original getName]} continue
+      $tree swapMaster [$db findMaster $size]
+      set error [sram_window_error]
+      if {$error < $best_error - 1e-6} {
+        set best_error $error
+        set best_size $size
+      }
+    }
+    $tree swapMaster $original
+    if {$best_size eq ""} {
+      puts [format "SRAM TREE %s: no size of %s brings the leads nearer the window" $name [$tree getName]]
+      continue
+    }
+    $tree swapMaster [$db findMaster $best_size]
+    lappend swapped $tree
+    puts [format "SRAM TREE %s: %s %s to %s, leads outside the window %.3f to %.3f ns" $name [$tree getName] \
+      [$original getName] $best_size $start_error $best_error]
+  }
+  return $swapped
+}
+
+set tree_swaps [trim_sram_trees]
+if {[llength $tree_swaps] > 0} {
+  lappend swapped {*}$tree_swaps {*}[trim_sram_leads]
+}
 report_sram_leads slow
 
 # -----------------------------------------------------------------------------
