@@ -87,7 +87,7 @@ proc trim_sram_trees {} {
     set cells [branch_cells $macro]
     if {[llength $cells] == 0} continue
     set tree ""
-    foreach iterm [[[lindex $cells end] findITerm A] getNet] getITerms] {
+    foreach iterm [[[[lindex $cells end] findITerm A] getNet] getITerms] {
       if {[$iterm isOutputSignal]} { set tree [$iterm getInst] }
     }
     if {$tree eq "" || $tree in $tried || ![string match sg13g2_buf_* [[$tree getMaster] getName]]} continue
