@@ -584,7 +584,32 @@ foreach corner {slow fast} {
 # Routing of the changed nets
 # -----------------------------------------------------------------------------
 
+# The cells on the SRAM pin nets that this stage did not add or resize stay
+# where they are while the new and resized cells are legalized, so that
+# their nets keep their wires and the pins their loads. In run 29 the
+# buffer added beside A_DOUT[13] of g_buf[0].g_bank[3] pushed the A_DOUT[31]
+# load 14 um aside, and that net, routed again, read 69.15 fF at sign-off
+# against the pin's 64 fF, over a load that this stage had read below 57.6.
+set held_cells {}
+foreach macro [sram_macros] {
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+      set key [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+      if {![dict exists $before inst [$inst getName]] || [dict get $before inst [$inst getName]] ne $key} continue
+      $inst setPlacementStatus LOCKED
+      lappend held_cells $inst
+    }
+  }
+}
+puts "TUNE: [llength $held_cells] unchanged cells on SRAM pin nets held in legalization"
 detailed_placement
+foreach inst $held_cells {
+  $inst setPlacementStatus PLACED
+}
 set nets [changed_nets $before]
 foreach net $nets {
   set wire [$net getWire]
