@@ -1231,7 +1231,11 @@ section Release 1.2 after routing), so every power target is met. Every
 other figure of the release holds but one: the signal pins were placed
 again by the flow's pin placer and 193 of 226 moved against release 1.1
 (README, Open items). The floorplan that keeps them at release 1.1's
-positions follows the release commit and needs a rebuild.
+positions follows the release commit. Its rebuild (runs 29 and 32,
+``runs/19_release_1_2_pins.rst``) keeps every pin in place, but misses the
+SRAM clock lead window of 0.9 to 1.0 ns on one or two macros after the
+post-route stages, and run 29 one SRAM output's load limit, so it is not
+yet released.
 
 RTL freeze
 ==========

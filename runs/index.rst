@@ -17,8 +17,9 @@ run 16 the layout of release 1.1 with 1,328 spare cells, run 17 the
 metal-only ECO trial on run 16's final database, and run 18 the same trial
 with the stage holding every net that it did not touch. Run 25 is the
 layout of release 1.2, run 26 the ECO trial on it, run 27 the fix for
-the moved pins, taken to global routing only, and run 30 the ECO trial on
-run 25 that passes every check. Run
+the moved pins, taken to global routing only, run 30 the ECO trial on
+run 25 that passes every check, and runs 29, 32 and 33 the rebuild with
+the pins of release 1.1, none of them signed off yet. Run
 9's sign-off run was stopped once its one failing check was understood, so
 its figures are the flow's own extraction; run 10 is run 9's trim and final
 stages again with the commit shown. Area is the standard-cell area
@@ -80,9 +81,20 @@ No  Run              Commit   Stage       WNS (ns) TNS (ns)  Hold (ns) Overflow 
 28  ECO trial,       8a675c5  ECO sign-   n/a      n/a       n/a       none      stopped in drc    784,764
     branch ahead              off
     of the leaf               (stopped)
+29  release 1.2,     b0167d8  sign-off    +0.014   0.000     +0.026    none      0 (drc, router)   782,640
+    pins of 1.1               (record,
+                              failed)
 30  ECO trial on     ba740d8  ECO sign-   +0.025   0.000     +0.025    none      0 (drc, router)   784,764
     run 25, branch            off
     beside the leaf
+31  ECO stage on     ba740d8  ECO stage   n/a      n/a       n/a       none      0 (router)        n/a
+    run 29                    and own
+                              checks
+32  tune fixes on    7c23925  sign-off    +0.002   0.000     +0.027    none      0 (drc, router)   782,670
+    run 29's trim
+33  tune lead        2e6474e  final       +0.043   0.000     +0.027    none      not run           n/a
+    window on run             (flow,      (flow)             (flow)
+    29's trim                 stopped)
 === ================ ======== =========== ======== ========= ========= ========= ================= =========================
 
 Records
@@ -142,3 +154,7 @@ Records
   ``buf_8`` fed from its leaf (run 26) and from ahead of its leaf (run 28),
   and on the spare ``buf_8`` nearest the net ahead of its leaf, as a
   sibling of the leaf (run 30, every check passes).
+- ``19_release_1_2_pins.rst``: runs 29, 31, 32 and 33, the rebuild of
+  release 1.2 with every pin at release 1.1's position: run 29's flow and
+  its failed sign-off (one SRAM output's load, two SRAM clock leads), the
+  ECO stage on its database, and the tune stage's fixes (runs 32 and 33).

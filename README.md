@@ -30,11 +30,18 @@ is run 25, the rebuild with the power recovery: standard-cell power of
 24.94, 13.12 and 0.86 mW at full, half and idle load against the targets
 of 30.0, 17.0 and 1.2 mW.
 The signal pins are not where release 1.1 had them, which release 1.2 was
-to keep (Open items).
+to keep (Open items). The rebuild with every pin at its release 1.1
+position (runs 29 and 32, `runs/19_release_1_2_pins.rst`) is built to GDS
+with `make pin-check` passing, but it is not signed off: run 29 failed one
+SRAM pin's load in sign-off and two SRAM clock leads in `make
+clock-report`, and run 32, with the tune stage's fixes for both, still
+reads one lead at 0.894 ns against 0.9. Release 1.2 therefore stays at
+`0d2fd3d`, and main's committed views are those of run 32.
 
 | Release | Commit | Layout | Verdict | Main figures |
 |---|---|---|---|---|
 | 1.2 | `0d2fd3d` (layout stages from `154d1e0`, trim `6e75668`, tune `63c86ae`, the same inputs as `0d2fd3d`) | run 25 | SIGNOFF PASS with `--release`, every own check passes | setup +0.020 ns, hold +0.025 ns, 28.9 mW full load; cells 24.94 mW full, 13.12 mW half (52.6%), 0.86 mW idle; 0 router markers; signal pins moved against 1.1 (`runs/17_release_1_2.rst`) |
+| 1.2 rebuild, pins of 1.1 | `b0167d8` (run 29), `7c23925` (run 32) | runs 29 and 32 | not signed off: run 29 SIGNOFF FAIL (`electrical`: `A_DOUT[31]` of `g_buf[0].g_bank[3]` at 69.15 fF against 64) and `clock-report` FAIL (leads 0.882 and 0.890 ns); run 32 SIGNOFF PASS from the sign-off command (setup +0.002 ns) with `clock-report` FAIL (one lead at 0.894 ns) | all 226 signal pins at release 1.1's positions (`make pin-check`); run 29: setup +0.014 ns, hold +0.026 ns, 28.77 mW (`runs/19_release_1_2_pins.rst`) |
 | 1.2, ECO trial | `ba740d8` | run 30 on run 25 | SIGNOFF PASS, every own check passes | 14 spares from 5 clusters, metal revision 1, 45 nets routed again, 0 untouched nets changed; the far flop 299 um from its leaf on the spare `buf_8` nearest the net ahead of the leaf, clocked 0.038 ns before its old siblings; worst crossing -0.202 ns (`runs/18_eco_trial_1_2.rst`) |
 | 1.2, ECO trial (first) | `0d2fd3d` | run 26 on run 25 | SIGNOFF PASS; one own check fails (`clock-report`, a crossing at -0.312 ns against 0.3), the others pass | 14 spares from 5 clusters, metal revision 1, 45 nets routed again, 0 untouched nets changed, the far flop 299 um from its leaf on its cluster's `buf_8` (`runs/18_eco_trial_1_2.rst`) |
 | 1.2, first part | after `1cab96f` | run 16 (no rebuild) | measurement and plan only | power breakdown (`doc/power.rst`, Breakdown); recovery plan and targets (`doc/specification.rst`, Power recovery); bench frozen for release 1.2 |
@@ -161,25 +168,44 @@ and GNU make.
 
 `signoff/pending` is empty. Release 1.2 is signed off at `0d2fd3d`, and
 the figures of this README are of its run 25 unless another run is named.
-The commits after it carry the fix for the moved pins, which has not been
-built to GDS, the grouped own checks of the ECO trial and the documents.
-These are the known misses and weaknesses.
+The commits after it carry the fixed pins, the ECO stage's clock branch
+(run 30), the tune stage's fixes of run 32 (run 33's change is reverted,
+so main builds run 32's layout, whose views are committed), and the
+documents. These are the known misses and weaknesses.
 
-- The signal pins moved. Release 1.2 was to keep the die with the pins
-  where they are, but the floorplan and placement stages leave the pins to
-  the pin placer, which placed them again for the new netlist: 193 of the
-  226 signal pins of run 25 stand elsewhere on their edge than in release
-  1.1 (median 30 um, up to 1,056 um on the south edge's bus pins). Sign-off
-  does not compare pin positions with a former release, so no check failed.
-  The fix follows the release commit on this branch: the floorplan places
-  every pin at release 1.1's position from a table made from that
-  release's LEF view (`772206a`, `make pin-positions`), and `make
-  pin-check`, now one of the own checks of `make signoff`, fails on any
-  pin of the built LEF away from it (it fails on run 25's view, 193 pins).
-  Run 27 judged the fix to global routing with every pin in place, no
-  overflow and -0.007 ns of setup (`runs/17_release_1_2.rst`, Fixed pins);
-  the layout needs a rebuild and a new sign-off from this branch before a
-  chip uses release 1.2.
+- The signal pins of release 1.2 moved. Release 1.2 was to keep the die
+  with the pins where they are, but run 25's floorplan and placement left
+  them to the pin placer: 193 of its 226 signal pins stand elsewhere on
+  their edge than in release 1.1 (median 30 um, up to 1,056 um). The
+  floorplan now places every pin at release 1.1's position
+  (`constraints/pin_positions.txt`, `make pin-positions`), and `make
+  pin-check`, one of the own checks of `make signoff`, passes on the
+  rebuilt layouts (runs 29 and 32). The rebuild is not signed off yet
+  (next item), so a chip that uses release 1.2 gets the moved pins.
+- The rebuild with the fixed pins misses the SRAM clock lead window on the
+  final extraction. The trim stage's SRAM pin buffers and routing make
+  some SRAM branches later after the trim stage has read the leads, and
+  the tune stage, which reads them on the trim stage's extraction, could
+  only size each macro's own branch cells: run 29 read 0.882 and 0.890 ns
+  against 0.9 to 1.0 ns. Run 32 sizes the tree buffer above the branches
+  too and reads 0.894 ns on one macro, because its own routing moves the
+  leads by -0.016 to +0.021 ns after its reading; run 33, which holds the
+  leads within 0.925 to 0.975 ns of the stage's reading and tries the tree
+  buffers with the branches sized again, reads 0.941 to 1.015 ns at the
+  end, since a larger tree buffer gains up to 0.046 ns more once its nets
+  are routed again. Three attempts that judge the lead on the previous
+  stage's wires have missed; the next is a last ECO round that reads the
+  leads on the final extraction, sizes, routes and reads them again
+  (`runs/19_release_1_2_pins.rst`, What the three runs show).
+- Run 29's sign-off failed on one SRAM output's load: a buffer that the
+  tune stage added beside `A_DOUT[13]` pushed the load of `A_DOUT[31]`
+  aside in legalization, and that net, routed again, read 69.15 fF against
+  64 fF. The tune stage now holds every unchanged cell on an SRAM pin net
+  in place while it legalizes, and run 32's sign-off passes `electrical`
+  (37 of 37 items).
+- Setup in the rebuild with the fixed pins is thinner still: +0.002 ns in
+  run 32's sign-off (+0.014 ns in run 29), on a bank's write data register
+  (`u_fft.fft_wr_buf[0]` to `g_buf[1].g_bank[3]`'s `din_q[15]`).
 - Setup closes with +0.020 ns at the slow corner, on a bank's access
   enable into its 58-input parity tree (`u_fft.fft_rd_buf[0]` to
   `g_buf[2].g_bank[3]`'s parity flop), against +0.265 ns in release 1.1:
