@@ -54,80 +54,28 @@ global_route -start_incremental
 # SRAM clock leads
 # -----------------------------------------------------------------------------
 
-# This stage reads the leads on the trim stage's extraction, and its own
-# routing moves them again: in run 32 the final extraction read the twelve
-# leads 0.016 ns below to 0.021 ns above this stage's reading. So the stage
-# holds each lead within 0.925 to 0.975 ns of its own reading, inside the
-# 0.9 to 1.0 ns of the specification, where the other stages hold 0.91 to
-# 0.99 ns.
-set lead_low  0.925
-set lead_high 0.975
-
-# The cells of each macro's own branch take, up to three times, the size
-# that brings the macro nearest the window's middle, as in the other stages'
-# trim_sram_leads, but with this stage's window.
-proc trim_sram_branches {low high} {
-  set db [ord::get_db]
-  set middle [expr {($low + $high) / 2}]
-  set sizes {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
-  set swapped {}
-  foreach macro [sram_macros] {
-    set name [$macro getName]
-    set lead [dict get [sram_leads slow] $name]
-    set now $lead
-    for {set pass 0} {$pass < 3 && ($now < $low || $now > $high)} {incr pass} {
-      set best_cell ""
-      set best_size ""
-      set best_error [expr {abs($now - $middle)}]
-      foreach cell [branch_cells $macro] {
-        set original [$cell getMaster]
-        foreach size $sizes {
-          $cell swapMaster [$db findMaster $size]
-          set error [expr {abs([dict get [sram_leads slow] $name] - $middle)}]
-          if {$error < $best_error} {
-            set best_error $error
-            set best_cell $cell
-            set best_size $size
-          }
-        }
-        $cell swapMaster $original
-      }
-      if {$best_cell eq ""} break
-      $best_cell swapMaster [$db findMaster $best_size]
-      lappend swapped $best_cell
-      set now [dict get [sram_leads slow] $name]
-      puts [format "SRAM TRIM %s: %s to %s, lead %.3f ns" $name [$best_cell getName] $best_size $now]
-    }
-    if {$now != $lead} {
-      puts [format "SRAM TRIM %s: lead %.3f ns, now %.3f ns" $name $lead $now]
-    }
-  }
-  return $swapped
-}
-
-# Lead outside the window, summed over every macro
-proc sram_window_error {low high} {
-  set error 0.0
-  foreach lead [dict values [sram_leads slow]] {
-    set error [expr {$error + max(0.0, $low - $lead) + max(0.0, $lead - $high)}]
-  }
-  return $error
-}
+report_sram_leads slow
+set swapped [trim_sram_leads]
 
 # A macro that the sizes of its own branch cannot bring into the window
 # hangs, with others, on a tree buffer whose load the trim stage's pin
 # buffers and routing made heavier. In run 29, clkbuf_2_2_1 (a buf_8, 0.197
 # ns of slew) drove the branches of three macros that read 0.916, 0.890 and
 # 0.882 ns on the final extraction after their branch cells had taken their
-# best sizes; as a buf_16 it led them by 0.067 to 0.069 ns more. In run 32,
-# clkbuf_2_3_1 as a buf_16 took its three macros from 0.894, 0.921 and 0.921
-# ns to 0.967, 1.002 and 1.006 ns, and their branch sizes then brought them
-# to 0.969 to 0.979 ns. So each such tree buffer tries each size with the
-# branch cells of every macro sized again behind it, and keeps the size and
-# branch sizes that leave the least lead outside the window over every
-# macro. Every trial is timed on the extracted parasitics, since a swap
-# keeps every net.
-proc trim_sram_trees {low high} {
+# best sizes; as a buf_16 it led them by 0.067 to 0.069 ns more (0.985,
+# 0.957 and 0.949 ns). Each such tree buffer takes the size that leaves the
+# least lead outside 0.91 to 0.99 ns over every macro, timed on the
+# extracted parasitics, since a swap keeps every net, and the branch cells
+# are then sized again.
+proc sram_window_error {} {
+  set error 0.0
+  foreach lead [dict values [sram_leads slow]] {
+    set error [expr {$error + max(0.0, 0.91 - $lead) + max(0.0, $lead - 0.99)}]
+  }
+  return $error
+}
+
+proc trim_sram_trees {} {
   set db [ord::get_db]
   set sizes {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
   set swapped {}
@@ -135,7 +83,7 @@ proc trim_sram_trees {low high} {
   foreach macro [sram_macros] {
     set name [$macro getName]
     set lead [dict get [sram_leads slow] $name]
-    if {$lead >= $low && $lead <= $high} continue
+    if {$lead >= 0.91 && $lead <= 0.99} continue
     set cells [branch_cells $macro]
     if {[llength $cells] == 0} continue
     set tree ""
@@ -144,50 +92,36 @@ proc trim_sram_trees {low high} {
     }
     if {$tree eq "" || $tree in $tried || ![string match sg13g2_buf_* [[$tree getMaster] getName]]} continue
     lappend tried $tree
-
-    # The tree buffer and every branch cell, as they stand
-    set saved [list $tree [$tree getMaster]]
-    foreach other [sram_macros] {
-      foreach cell [branch_cells $other] {
-        lappend saved $cell [$cell getMaster]
-      }
-    }
     set original [$tree getMaster]
-    set start_error [sram_window_error $low $high]
-    set best_error $start_error
-    set best {}
+    set best_size ""
+    set best_error [sram_window_error]
+    set start_error $best_error
     foreach size $sizes {
       if {$size eq [$original getName]} continue
-      foreach {cell master} $saved { $cell swapMaster $master }
       $tree swapMaster [$db findMaster $size]
-      trim_sram_branches $low $high
-      set error [sram_window_error $low $high]
+      set error [sram_window_error]
       if {$error < $best_error - 1e-6} {
         set best_error $error
-        set best {}
-        foreach {cell master} $saved { lappend best $cell [$cell getMaster] }
+        set best_size $size
       }
     }
-    foreach {cell master} $saved { $cell swapMaster $master }
-    if {[llength $best] == 0} {
+    $tree swapMaster $original
+    if {$best_size eq ""} {
       puts [format "SRAM TREE %s: no size of %s brings the leads nearer the window" $name [$tree getName]]
       continue
     }
-    foreach {cell master} $best {
-      if {$master ne [$cell getMaster]} {
-        $cell swapMaster $master
-        lappend swapped $cell
-      }
-    }
-    puts [format "SRAM TREE %s: %s %s to %s with the branches sized again, leads outside the window %.3f to %.3f ns" \
-      $name [$tree getName] [$original getName] [[$tree getMaster] getName] $start_error $best_error]
+    $tree swapMaster [$db findMaster $best_size]
+    lappend swapped $tree
+    puts [format "SRAM TREE %s: %s %s to %s, leads outside the window %.3f to %.3f ns" $name [$tree getName] \
+      [$original getName] $best_size $start_error $best_error]
   }
   return $swapped
 }
 
-report_sram_leads slow
-set swapped [trim_sram_branches $lead_low $lead_high]
-lappend swapped {*}[trim_sram_trees $lead_low $lead_high]
+set tree_swaps [trim_sram_trees]
+if {[llength $tree_swaps] > 0} {
+  lappend swapped {*}$tree_swaps {*}[trim_sram_leads]
+}
 report_sram_leads slow
 
 # -----------------------------------------------------------------------------
