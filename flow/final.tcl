@@ -3,7 +3,7 @@
 # =============================================================================
 
 set ::clock_tree_built 1
-set stage_input 5_5_tune.odb
+set stage_input 5_6_lead.odb
 source flow/load.tcl
 source flow/clock_tune.tcl
 

@@ -51,12 +51,13 @@ $(eval $(call stage_digest,extract,flow/extract.tcl $(STAGE_INPUTS)))
 $(eval $(call stage_digest,eco,flow/eco.tcl flow/clock_tune.tcl flow/reroute.tcl $(STAGE_INPUTS)))
 $(eval $(call stage_digest,trim,flow/trim.tcl flow/clock_tune.tcl flow/reroute.tcl flow/sram_pins.tcl $(STAGE_INPUTS)))
 $(eval $(call stage_digest,tune,flow/tune.tcl flow/clock_tune.tcl flow/reroute.tcl flow/sram_pins.tcl $(STAGE_INPUTS)))
+$(eval $(call stage_digest,lead,flow/lead.tcl flow/clock_tune.tcl flow/reroute.tcl $(STAGE_INPUTS)))
 $(eval $(call stage_digest,final,flow/final.tcl flow/clock_tune.tcl $(STAGE_INPUTS)))
 
 # Each stage runs in a fresh openroad session, from the project's root.
 FLOW_RUN = mkdir -p $(FLOW_BUILD)/logs && \
            FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) \
-           /usr/bin/time -f '$(or $(2),$(1)): %e s, %M kB' -o $(FLOW_BUILD)/logs/$(or $(2),$(1)).time \
+           /usr/bin/time -f "$(or $(2),$(1)): %e s, %M kB" -o $(FLOW_BUILD)/logs/$(or $(2),$(1)).time \
            $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) \
            -log $(FLOW_BUILD)/logs/$(or $(2),$(1)).log flow/$(1).tcl
 
@@ -166,9 +167,29 @@ $(FLOW_BUILD)/5_4_trim.slow.spef: $(FLOW_BUILD)/5_4_trim.odb $(DIGEST)/extract.s
 $(FLOW_BUILD)/5_5_tune.odb: $(FLOW_BUILD)/5_4_trim.odb $(FLOW_BUILD)/5_4_trim.slow.spef $(DIGEST)/tune.sha
 	$(call FLOW_RUN,tune)
 
+$(FLOW_BUILD)/5_5_tune.slow.spef: $(FLOW_BUILD)/5_5_tune.odb $(DIGEST)/extract.sha
+	export EXTRACT_STAGE=5_5_tune && $(call FLOW_RUN,extract,extract_tune)
+
+# The lead stage runs in rounds (flow/lead.tcl), each on the extraction of the
+# one before, until a round finds every SRAM clock lead in its window and
+# writes nothing, or three rounds have sized cells. Its database is the last
+# one written.
+LEAD_ROUNDS := 1 2 3
+
+$(FLOW_BUILD)/5_6_lead.odb: $(FLOW_BUILD)/5_5_tune.odb $(FLOW_BUILD)/5_5_tune.slow.spef $(DIGEST)/lead.sha
+	rm -f $(FLOW_BUILD)/5_6_lead_*
+	input=5_5_tune; \
+	for round in $(LEAD_ROUNDS); do \
+	  export LEAD_INPUT=$$input LEAD_ROUND=$$round && $(call FLOW_RUN,lead,lead_$$round) || exit 1; \
+	  test -f $(FLOW_BUILD)/5_6_lead_$$round.odb || break; \
+	  input=5_6_lead_$$round; \
+	  export EXTRACT_STAGE=$$input && $(call FLOW_RUN,extract,extract_lead_$$round) || exit 1; \
+	done; \
+	cp $(FLOW_BUILD)/$$input.odb $@
+
 final: $(FLOW_BUILD)/6_final.odb
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_5_tune.odb $(DIGEST)/final.sha
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_6_lead.odb $(DIGEST)/final.sha
 	$(call FLOW_RUN,final)
 
 PYTHON_EXE   ?= /opt/eda/bin/python
