@@ -171,31 +171,38 @@ shows it fixed in release 1.2, and what is still open.
 Id   Sev Failing case                             Fix                                        Covered by
 ==== === ======================================== ========================================== ==========================================
 P1   S   A bank gate enabled by the address       The enable is the merged request of every  Fixed: every bench run passes on RTL and
-         generator's request stays closed for the client, the D input of the bank's A_MEN    on run 25's final netlist (sign-off's
-         window's writes (beat 528 of tile A,     register; its gate setup must close at     bench and gatesim checks); the assertion
-         buffer 0, bank 2, word 8), so the macro  slow with OCV; per-buffer gates from the   in pcr_sram_bank that A_MEN loads 1 only
-         writes stale data and every record is    sequencer's phase flops if it does not     with the enable high; the sram_bank unit
-         wrong                                                                               bench fails on a gate one cycle late and
+         generator's request stays closed for the client, the D input of the bank's A_MEN    on the final netlists of runs 25 and 34,
+         window's writes (beat 528 of tile A,     register; its gate setup must close at     the layouts of release 1.2 (sign-off's
+         buffer 0, bank 2, word 8), so the macro  slow with OCV; per-buffer gates from the   bench and gatesim checks); the assertion
+         writes stale data and every record is    sequencer's phase flops if it does not     in pcr_sram_bank that A_MEN loads 1 only
+         wrong                                                                               with the enable high; the sram_bank unit
+                                                                                             bench fails on a gate one cycle late and
                                                                                              on a client left out (make gate-faults).
-                                                                                             Gate setup on run 25's final extraction
-                                                                                             at slow with the SDC's 5% derates: +1.068
-                                                                                             ns at the worst bank gate, so the
-                                                                                             per-buffer gates are not built
+                                                                                             Gate setup on run 25's final extraction at
+                                                                                             slow with the SDC's 5% derates: +1.068 ns
+                                                                                             at the worst bank gate, so the per-buffer
+                                                                                             gates are not built; run 34's sign-off
+                                                                                             reads setup positive in every mode at
+                                                                                             slow, gate setup included (worst +0.002
+                                                                                             ns, on a data path)
 P2   M   The estimate counted the leaf input load The three lines are corrected to -1.0,     Fixed: ``make power-breakdown`` on run
-         at 1.5 mW (1.02 by the leaves' rate),    -0.49 and -0.30 mW; estimate 25.8, 13.9    25's final netlist reads 24.94, 13.12 and
-         the record edges with the slot counters  and 0.86 mW                                0.86 mW against the estimate's 25.8, 13.9
-         (0.49 mW, not 0.73) and the port branch                                             and 0.86 (power description, section
-         above the gate (0.30 mW, not 0.42)                                                  Release 1.2 after routing)
-P3   M   Full load at 24.9 mW and half load at    The half-load target is held as a ratio    Fixed: ``make load-power`` fails above
-         16.1 mW meet both absolute targets but   too, at most 57% of the rebuild's full     57% and above each absolute target, and
-         give 64.7%                               load                                       ``make load-power-bad`` shows a doubled
-                                                                                             idle report refused; run 25 reads 52.6%
-P4   M   A bank gate enable stuck at 0 passes     Each wrapper's new enables join its SRAM   Fixed: ``make sram-observe`` on run 25's
-         scan (the gate is open in test mode),    pin parity inputs; the port, record and    final netlist plants stuck-at-0 and
-         BIST and the SRAM pin observation, and   bus gates get observation flops            stuck-at-1 on all 27 enables and sees
-         corrupts every record                                                               each caught (structure and simulation
-                                                                                             pass); the trim and tune stages move each
-                                                                                             observer onto its GATE net or below it
+         at 1.5 mW (1.02 by the leaves' rate),    -0.49 and -0.30 mW; estimate 25.8, 13.9    34's final netlist reads 25.01, 13.14 and
+         the record edges with the slot counters  and 0.86 mW                                0.83 mW (run 25: 24.94, 13.12 and 0.86)
+         (0.49 mW, not 0.73) and the port branch                                             against the estimate's 25.8, 13.9 and 0.86
+         above the gate (0.30 mW, not 0.42)                                                  (power description, section Release 1.2
+                                                                                             after routing)
+P3   M   Full load at 24.9 mW and half load at    The half-load target is held as a ratio    Fixed: ``make load-power`` fails above 57%
+         16.1 mW meet both absolute targets but   too, at most 57% of the rebuild's full     and above each absolute target, and ``make
+         give 64.7%                               load                                       load-power-bad`` shows a doubled idle
+                                                                                             report refused; run 34 reads 52.5% (run
+                                                                                             25: 52.6%)
+P4   M   A bank gate enable stuck at 0 passes     Each wrapper's new enables join its SRAM   Fixed: ``make sram-observe`` on the final
+         scan (the gate is open in test mode),    pin parity inputs; the port, record and    netlists of runs 25 and 34 plants
+         BIST and the SRAM pin observation, and   bus gates get observation flops            stuck-at-0 and stuck-at-1 on all 27
+         corrupts every record                                                               enables and sees each caught (structure
+                                                                                             and simulation pass); the trim and tune
+                                                                                             stages move each observer onto its GATE
+                                                                                             net or below it
 P5   M   A spare flop 150 um from a ``buf_4``     The ECO stage drives a taken flop more     Fixed by run 30: the branch buffer is fed
          leaf raises its slew to about 0.41 ns    than 40 um from its leaf from a spare      from the net ahead of the leaf, at the
          and moves its sinks by 77 ps at slow,    ``buf_8`` fed from the net ahead of the    spare buf_8 nearest it (84 um), and drives
@@ -210,8 +217,8 @@ P5   M   A spare flop 150 um from a ``buf_4``     The ECO stage drives a taken f
                                                                                              clock-report and eco-nets
 P6   M   Release 1.2 reads ID 0x50435220 like     Base revision 3, metal revision 0          Fixed: RTL, release constants file and
          release 1.1, so software cannot tell the                                            BIST bench; bench test=regs passes on RTL
-         bases apart                                                                         and on run 25's final netlist (sign-off's
-                                                                                             gatesim check)
+         bases apart                                                                         and on the final netlists of runs 25 and
+                                                                                             34 (sign-off's gatesim check)
 ==== === ======================================== ========================================== ==========================================
 
 Changes found during design

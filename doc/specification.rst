@@ -501,7 +501,13 @@ resistance of the long branch wires, so the routed database is trimmed again
 with extracted parasitics, one buffer of about 0.08 ns ahead of a leaf for
 each step of excess lead. The trim and tune stages then size the buffers of
 each branch on the extraction of the database they edit, since rerouting the
-branch nets alone moved two leads by more than 0.03 ns in run 10.
+branch nets alone moved two leads by more than 0.03 ns in run 10. Their own
+routing still moves the leads afterwards (-0.016 to +0.046 ns in runs 29,
+32 and 33), so the lead stage, the last before the final stage, reads them
+on the extraction of the layout that the final stage writes, sizes branch
+cells and the tree buffers above them towards 0.92 to 0.98 ns where a lead
+lies outside 0.905 to 0.995 ns, routes the changed nets, and reads again on
+a new extraction, up to three rounds (``flow/lead.tcl``).
 
 Clocks, resets and modes
 ========================
@@ -1224,18 +1230,18 @@ about 34 mW.
 Result of release 1.2
 ---------------------
 
-Run 25, the layout of release 1.2, reads 24.94 mW of standard cells at
-full load, 13.12 mW (52.6%) at half load and 0.86 mW (3.5%) at idle, and
-BIST draws 55.3% of the full load, macros included (power description,
+Run 34, the layout of release 1.2, reads 25.01 mW of standard cells at
+full load, 13.14 mW (52.5%) at half load and 0.83 mW (3.3%) at idle, and
+BIST draws 55.0% of the full load, macros included (power description,
 section Release 1.2 after routing), so every power target is met. Every
-other figure of the release holds but one: the signal pins were placed
-again by the flow's pin placer and 193 of 226 moved against release 1.1
-(README, Open items). The floorplan that keeps them at release 1.1's
-positions follows the release commit. Its rebuild (runs 29 and 32,
-``runs/19_release_1_2_pins.rst``) keeps every pin in place, but misses the
-SRAM clock lead window of 0.9 to 1.0 ns on one or two macros after the
-post-route stages, and run 29 one SRAM output's load limit, so it is not
-yet released.
+other figure of the release holds: all 226 signal pins stand at release
+1.1's positions, the SRAM clock leads read 0.924 to 0.980 ns at the slow
+corner on the final extraction, setup is +0.002 ns and hold +0.014 ns, and
+sign-off and every own check pass (``runs/20_release_1_2_lead.rst``). Run
+25, the first layout of release 1.2, met the same power targets but left
+193 of the 226 signal pins elsewhere on their edge; runs 29 and 32 kept the
+pins and missed the lead window on one or two macros
+(``runs/19_release_1_2_pins.rst``), which the lead stage closes.
 
 RTL freeze
 ==========
