@@ -203,18 +203,20 @@ P4   M   A bank gate enable stuck at 0 passes     Each wrapper's new enables joi
                                                                                              and simulation pass); the trim and tune
                                                                                              stages move each observer onto its GATE
                                                                                              net or below it
-P5   M   A spare flop 150 um from a ``buf_4``     The ECO stage drives a taken flop more     Fixed by run 30: the branch buffer is fed
-         leaf raises its slew to about 0.41 ns    than 40 um from its leaf from a spare      from the net ahead of the leaf, at the
-         and moves its sinks by 77 ps at slow,    ``buf_8`` fed from the net ahead of the    spare buf_8 nearest it (84 um), and drives
-         which metal alone cannot rebalance       leaf, the spare nearest that net, so       403 um to the flop 299 um from its leaf;
-                                                  that the buffer is a sibling of the leaf   the flop is clocked 0.038 ns before its
-                                                  (the cluster's own ``buf_8`` beside the    old siblings (slew 0.065 ns), the leaf's
-                                                  flop, fed from the leaf, failed in run     sinks move +0.022 ns, slew unchanged;
-                                                  26)                                        SIGNOFF PASS and every own check passes,
-                                                                                             eco-nets (0 untouched nets changed) and
-                                                                                             clock-report (worst crossing -0.202 ns)
-                                                                                             among them; runs 26 and 28 failed
-                                                                                             clock-report and eco-nets
+P5   M   A spare flop 150 um from a ``buf_4``     The ECO stage drives a taken flop more     Fixed by run 30 on run 25 and shown again
+         leaf raises its slew to about 0.41 ns    than 40 um from its leaf from a spare      by run 35 on run 34, the layout of release
+         and moves its sinks by 77 ps at slow,    ``buf_8`` fed from the net ahead of the    1.2: the branch buffer is fed from the net
+         which metal alone cannot rebalance       leaf, the spare nearest that net, so       ahead of the leaf, at the spare buf_8
+                                                  that the buffer is a sibling of the leaf   nearest it (115 um in run 35), and drives
+                                                  (the cluster's own ``buf_8`` beside the    251 um to the flop 293 um from its leaf;
+                                                  flop, fed from the leaf, failed in run     the flop is clocked 0.040 ns before its
+                                                  26)                                        old siblings (slew 0.053 ns), and the
+                                                                                             leaf's sinks move +0.024 ns; SIGNOFF PASS
+                                                                                             and every own check passes, eco-nets (0
+                                                                                             untouched nets changed) and clock-report
+                                                                                             (worst crossing -0.251 ns) among them;
+                                                                                             runs 26 and 28 failed clock-report and
+                                                                                             eco-nets
 P6   M   Release 1.2 reads ID 0x50435220 like     Base revision 3, metal revision 0          Fixed: RTL, release constants file and
          release 1.1, so software cannot tell the                                            BIST bench; bench test=regs passes on RTL
          bases apart                                                                         and on the final netlists of runs 25 and

@@ -178,12 +178,11 @@ Sign-off
 ========
 
 The sign-off of the ECO result in the copy ended as follows
-(``build/eco_trial/build/signoff/eco``, four threads):
+(``build/eco_trial/build/signoff/eco``, four threads). The lock check reads N/A in the copy, which has no lock folder beside it:
 
 .. code-block:: text
 
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  design       14 of 14 items passed, 2 s
    PASS  size         2 of 2 items passed, 16 s
    PASS  structure    7 of 7 items passed, 38 s

@@ -95,12 +95,11 @@ Sign-off
 ========
 
 The sign-off of the ECO result in the copy ended in SIGNOFF PASS
-(``build/eco_trial/build/signoff/eco``, eight threads):
+(``build/eco_trial/build/signoff/eco``, eight threads). The lock check reads N/A in the copy, which has no lock folder beside it:
 
 .. code-block:: text
 
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  design       14 of 14 items passed, 2 s
    PASS  size         2 of 2 items passed, 10 s
    PASS  structure    7 of 7 items passed, 27 s

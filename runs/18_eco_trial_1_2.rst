@@ -262,11 +262,10 @@ run 26 clocked it 0.16 ns after them, and the seven sinks of the two leaves
 move by 0.02 ns with their slew unchanged, where run 28 moved them by
 0.069 ns.
 
-Sign-off of run 30:
+Sign-off of run 30. The lock check reads N/A in the copy, which has no lock folder beside it:
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  frozen       5 of 5 items passed, 366 s
    PASS  equiv        6 of 6 items passed, 459 s

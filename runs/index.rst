@@ -10,16 +10,18 @@ Runs
 The table lists every run that reached a stage worth recording. Timing is
 at the slow corner (1.08 V, 125 C) in mode func with 5% OCV and 3% setup
 uncertainty, ideal clocks before the tree. Runs 5 to 8, 10 to 12, 14, 16
-to 18 and 24 to 26 are whole sign-off runs with extracted parasitics;
+to 18, 24 to 26, 29, 30, 32, 34 and 35 are whole sign-off runs with extracted parasitics;
 their hold figure is the worst over every mode and corner. Run 8 is the first to end in SIGNOFF
 PASS, run 14, the layout of release 1.0, the first with the release bars,
 run 16 the layout of release 1.1 with 1,328 spare cells, run 17 the
 metal-only ECO trial on run 16's final database, and run 18 the same trial
 with the stage holding every net that it did not touch. Run 25 is the
-layout of release 1.2, run 26 the ECO trial on it, run 27 the fix for
+first layout of release 1.2, whose pins moved, run 26 the ECO trial on it, run 27 the fix for
 the moved pins, taken to global routing only, run 30 the ECO trial on
 run 25 that passes every check, and runs 29, 32 and 33 the rebuild with
-the pins of release 1.1, none of them signed off yet. Run
+the pins of release 1.1, none of them signed off. Run 34 is that rebuild
+with the lead stage, the layout of release 1.2, and run 35 the ECO trial
+on it. Run
 9's sign-off run was stopped once its one failing check was understood, so
 its figures are the flow's own extraction; run 10 is run 9's trim and final
 stages again with the commit shown. Area is the standard-cell area
@@ -95,6 +97,11 @@ No  Run              Commit   Stage       WNS (ns) TNS (ns)  Hold (ns) Overflow 
 33  tune lead        2e6474e  final       +0.043   0.000     +0.027    none      not run           n/a
     window on run             (flow,      (flow)             (flow)
     29's trim                 stopped)
+34  release 1.2,     192fd4a, sign-off    +0.002   0.000     +0.014    none      0 (drc, router)   782,794
+    lead stage on    81eabdf  (record,
+    run 32's tune             release)
+35  ECO trial on     81eabdf  ECO sign-   +0.002   0.000     +0.014    none      0 (drc, router)   782,794
+    run 34                    off
 === ================ ======== =========== ======== ========= ========= ========= ================= =========================
 
 Records
@@ -146,7 +153,7 @@ Records
 - ``17_release_1_2.rst``: runs 22 to 25 and 27, the rebuild of release 1.2
   with the power recovery, the multiplier's last stage that stopped run
   22, run 23's sign-off misses and the trim stage's fix, run 24's sign-off
-  and the tune stage's two fixes, run 25 (the layout of release 1.2) with
+  and the tune stage's two fixes, run 25 (the first layout of release 1.2) with
   its sign-off, own checks and release run, the moved pins and their fix
   judged to global routing in run 27.
 - ``18_eco_trial_1_2.rst``: runs 26, 28 and 30, the metal-only ECO trial
@@ -158,3 +165,7 @@ Records
   release 1.2 with every pin at release 1.1's position: run 29's flow and
   its failed sign-off (one SRAM output's load, two SRAM clock leads), the
   ECO stage on its database, and the tune stage's fixes (runs 32 and 33).
+- ``20_release_1_2_lead.rst``: runs 34 and 35, the lead stage on run 32's
+  tune database in three rounds, the sign-off with the record and the
+  release run of release 1.2, its power and IR drop, and the metal-only
+  ECO trial on its final database.

@@ -15,7 +15,7 @@ ports and registers are in `doc/interface.rst`, and the integration notes
 
 ![Routed layout](doc/layout.png)
 
-Routed layout of run 25, release 1.2 (Metal2, Metal5 and TopMetal1), made
+Routed layout of run 34, release 1.2 (Metal2, Metal5 and TopMetal1), made
 by `make layout-picture` from the final GDS: buffer 0 along the north edge, buffer 1
 along the south edge, buffer 2 in pairs at the west and east edges, the
 logic in the middle, and the TopMetal1 straps with the ten supply taps on
@@ -24,26 +24,25 @@ the north edge.
 ## Releases
 
 Release 1.2 is signed off: its release run, `make signoff
-SIGNOFF_FLAGS=--release` at commit `0d2fd3d` with the lock folder beside
+SIGNOFF_FLAGS=--release` at commit `81eabdf` with the lock folder beside
 the clone, ended in SIGNOFF PASS with every own check passing. Its layout
-is run 25, the rebuild with the power recovery: standard-cell power of
-24.94, 13.12 and 0.86 mW at full, half and idle load against the targets
-of 30.0, 17.0 and 1.2 mW.
-The signal pins are not where release 1.1 had them, which release 1.2 was
-to keep (Open items). The rebuild with every pin at its release 1.1
-position (runs 29 and 32, `runs/19_release_1_2_pins.rst`) is built to GDS
-with `make pin-check` passing, but it is not signed off: run 29 failed one
-SRAM pin's load in sign-off and two SRAM clock leads in `make
-clock-report`, and run 32, with the tune stage's fixes for both, still
-reads one lead at 0.894 ns against 0.9. Release 1.2 therefore stays at
-`0d2fd3d`, and main's committed views are those of run 32.
+is run 34, the rebuild with the power recovery and with every signal pin
+at release 1.1's position, closed by the lead stage: standard-cell power
+of 25.01, 13.14 and 0.83 mW at full, half and idle load against the
+targets of 30.0, 17.0 and 1.2 mW, setup +0.002 ns and hold +0.014 ns, and
+SRAM clock leads of 0.924 to 0.980 ns (`runs/20_release_1_2_lead.rst`).
+The first release run of release 1.2 (`0d2fd3d`, run 25) left 193 of the
+226 signal pins elsewhere on their edge, and run 34 supersedes it. Main's
+committed views are those of run 34.
 
 | Release | Commit | Layout | Verdict | Main figures |
 |---|---|---|---|---|
-| 1.2 | `0d2fd3d` (layout stages from `154d1e0`, trim `6e75668`, tune `63c86ae`, the same inputs as `0d2fd3d`) | run 25 | SIGNOFF PASS with `--release`, every own check passes | setup +0.020 ns, hold +0.025 ns, 28.9 mW full load; cells 24.94 mW full, 13.12 mW half (52.6%), 0.86 mW idle; 0 router markers; signal pins moved against 1.1 (`runs/17_release_1_2.rst`) |
+| 1.2 | `81eabdf` (synthesis to trim built at `b0167d8`, tune at `357b9a4`, lead stage at `192fd4a`, the same inputs as `81eabdf`) | run 34 | SIGNOFF PASS with `--release` (57 minutes from run 34's build), every own check passes | setup +0.002 ns, hold +0.014 ns, 28.8 mW full load; cells 25.01 mW full, 13.14 mW half (52.5%), 0.83 mW idle; SRAM leads 0.924 to 0.980 ns; 0 router markers; all 226 signal pins at release 1.1's positions (`runs/20_release_1_2_lead.rst`) |
+| 1.2, ECO trial | `81eabdf` | run 35 on run 34 | SIGNOFF PASS, every own check passes | 14 spares from 6 clusters, metal revision 1, 45 nets routed again, 0 untouched nets changed; the far flop 293 um from its leaf on the spare `buf_8` nearest the net ahead of the leaf (115 um), clocked 0.040 ns before its old siblings; setup +0.0015 ns; worst crossing -0.251 ns (`runs/20_release_1_2_lead.rst`) |
+| 1.2, first release run (superseded) | `0d2fd3d` (layout stages from `154d1e0`, trim `6e75668`, tune `63c86ae`, the same inputs as `0d2fd3d`) | run 25 | SIGNOFF PASS with `--release`, every own check passes | setup +0.020 ns, hold +0.025 ns, 28.9 mW full load; cells 24.94 mW full, 13.12 mW half (52.6%), 0.86 mW idle; 0 router markers; 193 of 226 signal pins moved against 1.1, which release 1.2 was to keep (`runs/17_release_1_2.rst`) |
 | 1.2 rebuild, pins of 1.1 | `b0167d8` (run 29), `7c23925` (run 32) | runs 29 and 32 | not signed off: run 29 SIGNOFF FAIL (`electrical`: `A_DOUT[31]` of `g_buf[0].g_bank[3]` at 69.15 fF against 64) and `clock-report` FAIL (leads 0.882 and 0.890 ns); run 32 SIGNOFF PASS from the sign-off command (setup +0.002 ns) with `clock-report` FAIL (one lead at 0.894 ns) | all 226 signal pins at release 1.1's positions (`make pin-check`); run 29: setup +0.014 ns, hold +0.026 ns, 28.77 mW (`runs/19_release_1_2_pins.rst`) |
-| 1.2, ECO trial | `ba740d8` | run 30 on run 25 | SIGNOFF PASS, every own check passes | 14 spares from 5 clusters, metal revision 1, 45 nets routed again, 0 untouched nets changed; the far flop 299 um from its leaf on the spare `buf_8` nearest the net ahead of the leaf, clocked 0.038 ns before its old siblings; worst crossing -0.202 ns (`runs/18_eco_trial_1_2.rst`) |
-| 1.2, ECO trial (first) | `0d2fd3d` | run 26 on run 25 | SIGNOFF PASS; one own check fails (`clock-report`, a crossing at -0.312 ns against 0.3), the others pass | 14 spares from 5 clusters, metal revision 1, 45 nets routed again, 0 untouched nets changed, the far flop 299 um from its leaf on its cluster's `buf_8` (`runs/18_eco_trial_1_2.rst`) |
+| 1.2, ECO trial on run 25 | `ba740d8` | run 30 on run 25 | SIGNOFF PASS, every own check passes | 14 spares from 5 clusters, metal revision 1, 45 nets routed again, 0 untouched nets changed; the far flop 299 um from its leaf on the spare `buf_8` nearest the net ahead of the leaf, clocked 0.038 ns before its old siblings; worst crossing -0.202 ns (`runs/18_eco_trial_1_2.rst`) |
+| 1.2, ECO trial on run 25 (first) | `0d2fd3d` | run 26 on run 25 | SIGNOFF PASS; one own check fails (`clock-report`, a crossing at -0.312 ns against 0.3), the others pass | 14 spares from 5 clusters, metal revision 1, 45 nets routed again, 0 untouched nets changed, the far flop 299 um from its leaf on its cluster's `buf_8` (`runs/18_eco_trial_1_2.rst`) |
 | 1.2, first part | after `1cab96f` | run 16 (no rebuild) | measurement and plan only | power breakdown (`doc/power.rst`, Breakdown); recovery plan and targets (`doc/specification.rst`, Power recovery); bench frozen for release 1.2 |
 | 1.1, ECO trial | `b32ae28` | run 18 on run 16 | SIGNOFF PASS, every own check passes | 13 spares from 4 clusters, metal revision 1, 42 nets routed again, 0 untouched nets changed (`runs/14_eco_hold.rst`) |
 | 1.1 | `c8a8006` (layout built from `96ebd12`) | run 16 | SIGNOFF PASS with `--release`, every own check passes | setup +0.265 ns, hold +0.026 ns, 47.1 mW full load, idle 8.6%, half load 55.0% (`runs/12_release_1_1.rst`) |
@@ -54,27 +53,27 @@ lists every run with its figures.
 
 ## Targets and results
 
-The release 1.2 figures are of run 25, from its sign-off run with
-`--record` and the own checks of its `make signoff`; the release 1.1
+The release 1.2 figures are of run 34, from its sign-off run with
+`--record` and the own checks of the same `make signoff`; the release 1.1
 figures are of run 16. Release 1.2 keeps every target and lowers the power
 targets as the third column gives (specification, Power recovery, section
 Targets of release 1.2).
 
-| Target | Specification | Release 1.2 target | Measured, release 1.1 (run 16) | Measured, release 1.2 (run 25) |
+| Target | Specification | Release 1.2 target | Measured, release 1.1 (run 16) | Measured, release 1.2 (run 34) |
 |---|---|---|---|---|
 | Tile period, back to back | at most 20,480 cycles | 18,867 cycles | 18,867 cycles | 18,867 cycles |
 | Latency, last pixel to record | at most 19,500, one constant | 18,960 | 18,960 in every record, RTL and final netlist | 18,960 in every record, RTL and final netlist |
-| Setup, every mode, slow corner | positive | positive | +0.265 ns (func, capture, BIST), +23.56 ns (shift) | +0.020 ns (func, capture, BIST) |
-| Hold, every mode, both corners | positive | positive | +0.026 ns | +0.025 ns |
+| Setup, every mode, slow corner | positive | positive | +0.265 ns (func, capture, BIST), +23.56 ns (shift) | +0.002 ns (func, capture, BIST) |
+| Hold, every mode, both corners | positive | positive | +0.026 ns | +0.014 ns |
 | Port budgets | px 2.9 ns, res 3.65 ns, AXI 6.6 ns | same | in the SDC of every mode | in the SDC of every mode |
 | Slew, load, fanout | Liberty and SDC limits | same | no pin over | no pin over |
-| SRAM clock lead, slow corner | 0.9 to 1.0 ns | same | 0.924 to 0.987 ns | 0.915 to 0.981 ns |
-| Bus and core trees at crossings | within 0.3 ns | same | -0.185 ns | -0.205 ns |
+| SRAM clock lead, slow corner | 0.9 to 1.0 ns | same | 0.924 to 0.987 ns | 0.924 to 0.980 ns |
+| Bus and core trees at crossings | within 0.3 ns | same | -0.185 ns | -0.225 ns |
 | Static IR drop | 2% per rail at 1.25 x full load, so 1.6% at full load | same | 0.61% at full load | 0.39% at full load (`doc/ir_map.png`) |
-| Full-load standard-cell power | no limit of its own | at most 30.0 mW | 43.18 mW | 24.94 mW |
-| Half-load standard-cell power | at most 60% of full load | at most 17.0 mW and 57% of full load | 23.75 mW, 55.0% | 13.12 mW, 52.6% |
-| Idle standard-cell power | at most 15% of full load | at most 1.2 mW | 3.73 mW, 8.6% | 0.86 mW, 3.5% |
-| BIST power | within full load | within full load | 64.5% (30.39 of 47.13 mW) | 55.3% (15.95 of 28.86 mW) |
+| Full-load standard-cell power | no limit of its own | at most 30.0 mW | 43.18 mW | 25.01 mW |
+| Half-load standard-cell power | at most 60% of full load | at most 17.0 mW and 57% of full load | 23.75 mW, 55.0% | 13.14 mW, 52.5% |
+| Idle standard-cell power | at most 15% of full load | at most 1.2 mW | 3.73 mW, 8.6% | 0.83 mW, 3.3% |
+| BIST power | within full load | within full load | 64.5% (30.39 of 47.13 mW) | 55.0% (15.90 of 28.93 mW) |
 | Flops behind clock gates | at least 90% | same | 94.7% | 97.5% |
 | SRAM enable without access | none | none | 0 of 717,696 macro edges | 0 of 717,696 macro edges |
 | DRC, LVS, antenna | no marker | no marker, and none from the router's checker | clean (148 router markers) | clean, 0 router markers |
@@ -83,10 +82,10 @@ Targets of release 1.2).
 | Four-state reset | no control output unknown | same | pass, RTL and netlist | pass, RTL and netlist |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | same | no TopMetal2 in the block | no TopMetal2 in the block |
 | Spare cells | at least 1%, within about 150 um | same | 2.9% in 74 clusters, 149.2 um | 2.9% in 74 clusters, 149.2 um |
-| Metal-only ECO | SIGNOFF PASS, only touched nets rerouted | same | run 18: pass, 0 untouched nets changed | run 30: SIGNOFF PASS, every own check passes, 0 untouched nets changed (run 26 failed `clock-report` at -0.312 ns) |
-| Die | 52% utilization sets the outline | 2172.00 x 1228.50 um, pins where they are | 2172.00 x 1228.50 um | 2172.00 x 1228.50 um; 193 of 226 signal pins moved (missed) |
+| Metal-only ECO | SIGNOFF PASS, only touched nets rerouted | same | run 18: pass, 0 untouched nets changed | run 35: SIGNOFF PASS, every own check passes, 0 untouched nets changed |
+| Die | 52% utilization sets the outline | 2172.00 x 1228.50 um, pins where they are | 2172.00 x 1228.50 um | 2172.00 x 1228.50 um; all 226 signal pins at release 1.1's positions |
 
-Full-load power of release 1.2 is 28.86 mW at the typical corner, 3.92 mW
+Full-load power of release 1.2 is 28.93 mW at the typical corner, 3.92 mW
 of it in the macros, which rest on the SRAM's typical-only Liberty model
 and are an estimate (release 1.1: 47.1 mW, 3.95 mW in the macros). The cell count (40,787 logic cells against about 32,000 planned)
 and utilization are discussed in the specification, section RTL freeze.
@@ -106,7 +105,7 @@ built as follows.
   from 3.35 to 2.19 mW at idle, with wire estimates from placement
   (`runs/16_clock_tree_power.rst`); the `buf_4` root of run 24 took the
   idle figure of the release 1.2 RTL from 1.21 to 0.72 mW, and the final
-  layout of run 25 reads 24.94, 13.12 and 0.86 mW with its SPEF
+  layout of run 34 reads 25.01, 13.14 and 0.83 mW with its SPEF
   (`doc/power.rst`, Release 1.2 after routing).
 - A pixel port gate, a bus-domain gate, gates on each bank's write data and
   address (the merged request of every client) and BIST address, and on
@@ -120,6 +119,11 @@ built as follows.
   or below it (trim and tune, after their repairs), and clock buffers on
   the leaves of the earliest clk registers at the bus crossings, which the
   new gates spread over 0.49 ns (tune).
+- Every signal pin at release 1.1's position (`constraints/pin_positions.txt`,
+  checked by `make pin-check`), and a lead stage after the tune stage that
+  sizes the SRAM clock branches on the extraction of the final layout, in
+  rounds, until every lead reads within the window (`flow/lead.tcl`,
+  `runs/20_release_1_2_lead.rst`).
 
 Downsizing on slack was measured and not taken (0.05 mW for 0.12 ns).
 The top-level testbench and its data are frozen for the release, and the
@@ -130,8 +134,8 @@ its free-running behaviour in every cycle.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of `.ci/run`: model tests, cases, unit benches, the bypass proof, `signoff run --only lock,design,bench,coverage,mutants`, flow to placement, `signoff --early`, floorplan and scan rules, placed-database checks (23 minutes on 8 threads on a clean clone of `fe3bacc`, beside the release run and the ECO trial) |
-| `make signoff` | rebuilds the layout from a clean checkout to GDS, builds and checks the hand-off views, runs the whole sign-off and every own check, among them the router's checker, the power breakdown and the bypass proof's failing copy, the own checks in four groups side by side beside the sign-off command (about 4 hours on 8 threads, of which about an hour after the GDS); `SIGNOFF_FLAGS=--release` or `--record` in separate runs |
+| `make ci` | the test command of `.ci/run`: model tests, cases, unit benches, the bypass proof, `signoff run --only lock,design,bench,coverage,mutants`, flow to placement, `signoff --early`, floorplan and scan rules, placed-database checks (18 minutes on 8 threads on a clean clone of `5364b79`, beside the ECO trial's sign-off) |
+| `make signoff` | rebuilds the layout from a clean checkout to GDS, builds and checks the hand-off views, runs the whole sign-off and every own check, among them the router's checker, the power breakdown and the bypass proof's failing copy, the own checks in four groups side by side beside the sign-off command (about 4.5 hours on 8 threads from a clean checkout, with the lead stage's rounds about 40 minutes and an hour after the GDS); `SIGNOFF_FLAGS=--release` or `--record` in separate runs |
 | `make power-checks`, `make power-breakdown` | gating share, SRAM enables and load power; power of every cell by group, unit and idle source |
 | `make eco-trial` | the metal-only ECO trial on the release's final database and its sign-off (`signoff/toyon_pcr_eco.toml`, never with `--record`) |
 | `make router-check` | the detailed router's first pass alone on a routed database, markers sorted by kind; it fails on run 16 (148 markers) and is one of the own checks of `make signoff` |
@@ -166,56 +170,38 @@ and GNU make.
 
 ## Open items
 
-`signoff/pending` is empty. Release 1.2 is signed off at `0d2fd3d`, and
-the figures of this README are of its run 25 unless another run is named.
-The commits after it carry the fixed pins, the ECO stage's clock branch
-(run 30), the tune stage's fixes of run 32 (run 33's change is reverted,
-so main builds run 32's layout, whose views are committed), and the
-documents. These are the known misses and weaknesses.
+`signoff/pending` is empty. Release 1.2 is signed off at `81eabdf` on
+run 34, and the figures of this README are of run 34 unless another run
+is named. The commits after it carry the documents of runs 34 and 35.
+These are the known misses and weaknesses.
 
-- The signal pins of release 1.2 moved. Release 1.2 was to keep the die
-  with the pins where they are, but run 25's floorplan and placement left
-  them to the pin placer: 193 of its 226 signal pins stand elsewhere on
-  their edge than in release 1.1 (median 30 um, up to 1,056 um). The
-  floorplan now places every pin at release 1.1's position
-  (`constraints/pin_positions.txt`, `make pin-positions`), and `make
-  pin-check`, one of the own checks of `make signoff`, passes on the
-  rebuilt layouts (runs 29 and 32). The rebuild is not signed off yet
-  (next item), so a chip that uses release 1.2 gets the moved pins.
-- The rebuild with the fixed pins misses the SRAM clock lead window on the
-  final extraction. The trim stage's SRAM pin buffers and routing make
-  some SRAM branches later after the trim stage has read the leads, and
-  the tune stage, which reads them on the trim stage's extraction, could
-  only size each macro's own branch cells: run 29 read 0.882 and 0.890 ns
-  against 0.9 to 1.0 ns. Run 32 sizes the tree buffer above the branches
-  too and reads 0.894 ns on one macro, because its own routing moves the
-  leads by -0.016 to +0.021 ns after its reading; run 33, which holds the
-  leads within 0.925 to 0.975 ns of the stage's reading and tries the tree
-  buffers with the branches sized again, reads 0.941 to 1.015 ns at the
-  end, since a larger tree buffer gains up to 0.046 ns more once its nets
-  are routed again. Three attempts that judge the lead on the previous
-  stage's wires have missed; the next is a last ECO round that reads the
-  leads on the final extraction, sizes, routes and reads them again
-  (`runs/19_release_1_2_pins.rst`, What the three runs show).
-- Run 29's sign-off failed on one SRAM output's load: a buffer that the
-  tune stage added beside `A_DOUT[13]` pushed the load of `A_DOUT[31]`
-  aside in legalization, and that net, routed again, read 69.15 fF against
-  64 fF. The tune stage now holds every unchanged cell on an SRAM pin net
-  in place while it legalizes, and run 32's sign-off passes `electrical`
-  (37 of 37 items).
-- Setup in the rebuild with the fixed pins is thinner still: +0.002 ns in
-  run 32's sign-off (+0.014 ns in run 29), on a bank's write data register
-  (`u_fft.fft_wr_buf[0]` to `g_buf[1].g_bank[3]`'s `din_q[15]`).
-- Setup closes with +0.020 ns at the slow corner, on a bank's access
-  enable into its 58-input parity tree (`u_fft.fft_rd_buf[0]` to
-  `g_buf[2].g_bank[3]`'s parity flop), against +0.265 ns in release 1.1:
-  the enable arrives late from the bank multiplexer and enters the tree at
-  its leaves.
+- Setup closes with +0.002 ns at the slow corner in run 34, on a bank's
+  write data register (`u_fft.fft_wr_buf[0]` to `g_buf[1].g_bank[3]`'s
+  `din_q[15]`), the thinnest margin of any release (release 1.1: +0.265
+  ns, run 25: +0.020 ns). Hold is +0.014 ns on a BIST data input of the
+  macro whose lead the lead stage lowered from 0.988 to 0.936 ns.
+- The SRAM clock leads are closed by the lead stage's rounds, whose
+  sizing is judged on the previous round's wires: in run 34 the routing
+  of a larger tree buffer moved one lead by +0.046 ns after its reading,
+  and the second round corrected it. A layout still outside 0.905 to
+  0.995 ns after three rounds is written as it stands and fails `make
+  clock-report`.
+- The clock-tree arcs of the Liberty views do not bound the arrivals that
+  they stand for: in run 34 the minimum of `clk` at slow (2.096 ns) lies
+  0.25 ns before the earliest SRAM clock pin (2.342 ns), and the maximum of
+  `s_axi_aclk` (3.531 ns) below its mean register arrival (3.538 ns), as in
+  run 25 (`doc/integration.rst`, Clocks). The sink that sets the minimum
+  has not been identified.
+- Release 1.2's first release run (`0d2fd3d`, run 25) left 193 of the 226
+  signal pins elsewhere on their edge than release 1.1; run 34 keeps all
+  of them in place, so a chip built on that first run's views must take
+  run 34's.
 - The ECO stage picks a far flop's clock branch buffer by distance: the
   spare `buf_8` nearest the net ahead of the leaf, which then drives the
-  rest of the way (403 um in run 30). Its timing is judged only afterwards,
-  by the trial's sign-off and `make clock-report` (design review P5, fixed
-  by run 30 after runs 26 and 28 failed).
+  rest of the way (403 um in run 30, 251 um in run 35). Its timing is
+  judged only afterwards, by the trial's sign-off and `make clock-report`
+  (design review P5, fixed by run 30 after runs 26 and 28 failed, and
+  shown again by run 35 on release 1.2's layout).
 - The twiddle bypass proof cuts the merged multipliers of the two units
   into shared free values, and links the held unit to the unit without
   the hold through the select proof and one changed line; a single proof
@@ -259,7 +245,8 @@ documents. These are the known misses and weaknesses.
   multi-pixel shifts (specification, Accuracy).
 - The trim stage buffers SRAM pins over their limits itself, because
   `repair_design` did not (`runs/07_sram_pins_and_signoff.rst`).
-- Continuous integration took 23 minutes (1,390 s) on a clean clone of
-  `fe3bacc` beside the release run and the ECO trial, over its 20-minute
-  aim; the bypass proof adds 2 minutes, and the unit benches run three side
-  by side (3 minutes).
+- Continuous integration took 18 minutes on a clean clone of `5364b79`
+  beside the ECO trial's sign-off, within its 20-minute aim, but 23 minutes
+  (1,390 s) on `fe3bacc` beside both the release run and the ECO trial; the
+  bypass proof adds 2 minutes, and the unit benches run three side by side
+  (3 minutes).
