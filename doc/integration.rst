@@ -220,8 +220,10 @@ the Liberty views that ``make views`` builds from the final database of run
 34. Both clocks are active on the rising edge. The SRAM clock pins lead the
 registers by design (specification, section SRAM clock lead), but the
 minimum of ``clk`` in the models (2.096 ns at slow) lies 0.25 ns before the
-earliest of them (2.342 ns in sign-off's timing of run 34), and the sink
-that sets it has not been identified. The maximum of ``s_axi_aclk`` at
+earliest of them (2.342 ns in sign-off's timing of run 34), and it matches
+no clock pin's earliest arrival at slow with derates in an OpenSTA session
+on the same database and SPEF (clock gates from 0.556 ns, SRAM clock pins
+from 2.225 ns, flip-flops from 2.815 ns). The maximum of ``s_axi_aclk`` at
 slow is also below the mean register arrival of the last column, so the
 arcs are the model writer's figures and not bounds of the tree. The last column gives
 the mean arrival at the registers from sign-off's clock check of run 34,

@@ -190,8 +190,9 @@ These are the known misses and weaknesses.
   they stand for: in run 34 the minimum of `clk` at slow (2.096 ns) lies
   0.25 ns before the earliest SRAM clock pin (2.342 ns), and the maximum of
   `s_axi_aclk` (3.531 ns) below its mean register arrival (3.538 ns), as in
-  run 25 (`doc/integration.rst`, Clocks). The sink that sets the minimum
-  has not been identified.
+  run 25 (`doc/integration.rst`, Clocks). The minimum matches no clock
+  pin's earliest arrival in an OpenSTA session on the same files, so what
+  the model writer takes for it is not known.
 - Release 1.2's first release run (`0d2fd3d`, run 25) left 193 of the 226
   signal pins elsewhere on their edge than release 1.1; run 34 keeps all
   of them in place, so a chip built on that first run's views must take
