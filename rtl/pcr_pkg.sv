@@ -14,8 +14,11 @@ package pcr_pkg;
   // operands presented to product valid in the shared multiplier
   localparam int MUL_LAT = 3;
 
-  // last accepted beat to res_valid, fixed at RTL freeze
-  localparam int LATENCY = 18960;
+  // last accepted beat to res_valid, fixed at RTL freeze for each engine
+  // width, 49 cycles after the record is ready
+  function automatic int latency_of(input int fft_points);
+    return (fft_points == 4) ? 11280 : 18960;
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Algorithm constants, fixed by the reference model

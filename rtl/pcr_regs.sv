@@ -2,7 +2,9 @@
 // pcr_regs.sv    AXI4-Lite control and status registers
 // =============================================================================
 
-module pcr_regs (
+module pcr_regs #(
+  parameter int FFT_POINTS = 2
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
@@ -65,7 +67,7 @@ module pcr_regs (
   localparam logic [23:0] ID_DEVICE      = 24'h50_4352;
   localparam logic [3:0]  BASE_REVISION  = 4'd3;
   localparam logic [3:0]  METAL_REVISION = 4'd0;
-  localparam logic [31:0] LATENCY_VALUE = 32'(pcr_pkg::LATENCY);
+  localparam logic [31:0] LATENCY_VALUE  = 32'(pcr_pkg::latency_of(FFT_POINTS));
 
   localparam logic [1:0] RESP_OKAY   = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;

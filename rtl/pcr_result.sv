@@ -4,7 +4,9 @@
 
 module pcr_result
   import pcr_pkg::*;
-(
+#(
+  parameter int FFT_POINTS = 2
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
@@ -35,7 +37,7 @@ module pcr_result
 
   // The deadline counter is loaded in the cycle after the last beat was taken
   // and the release flop adds one more cycle, hence the offset of two.
-  localparam logic [14:0] DEADLINE_LOAD = 15'(LATENCY - 2);
+  localparam logic [14:0] DEADLINE_LOAD = 15'(latency_of(FFT_POINTS) - 2);
 
   // ---------------------------------------------------------------------------
   // Unit clock gate

@@ -272,7 +272,8 @@ module pcr_window (
 
   // The next ready and wake must count the beat now at the port. Each is
   // prepared from flops for no beat, a beat and a last beat, so px_valid and
-  // px_last only pick one of the three.
+  // px_last only pick one of the three. Wake also counts the beat that pop
+  // hands to the lookup stage now, which pipe_busy_q shows only a cycle later.
   assign ready_none = (remaining != 2'd2) & (receiving_next | discard_next | pairs_open);
   assign ready_more = discard_next ? (remaining != 2'd2) : (remaining == 2'd0);
 
@@ -280,9 +281,9 @@ module pcr_window (
   // come at least two cycles apart and every one reaches the bus counters.
   assign ready_last = discard_next & (remaining != 2'd2) & (receiving_next | pairs_open);
 
-  assign wake_none  = (remaining != 2'd0) | receiving_next | pipe_busy_q;
+  assign wake_none  = (remaining != 2'd0) | receiving_next | pop | pipe_busy_q;
   assign wake_more  = discard_next ? wake_none : 1'b1;
-  assign wake_last  = discard_next ? wake_none : ((&beat_next) | (remaining != 2'd0) | pipe_busy_q);
+  assign wake_last  = discard_next ? wake_none : ((&beat_next) | (remaining != 2'd0) | pop | pipe_busy_q);
 
   always_ff @(posedge clk_raw or negedge rst_n) begin
     if (!rst_n) begin

@@ -496,7 +496,9 @@ module toyon_pcr
   // Result record
   // ---------------------------------------------------------------------------
 
-  pcr_result u_result (
+  pcr_result #(
+    .FFT_POINTS (FFT_POINTS)
+  ) u_result (
     .clk          (clk_core),
     .rst_n        (rst_core_n),
     .test_mode    (test_mode),
@@ -551,7 +553,9 @@ module toyon_pcr
   // Bus registers
   // ---------------------------------------------------------------------------
 
-  pcr_regs u_regs (
+  pcr_regs #(
+    .FFT_POINTS (FFT_POINTS)
+  ) u_regs (
     .clk            (s_axi_aclk),
     .rst_n          (rst_bus_n),
     .test_mode      (test_mode),

@@ -290,8 +290,8 @@ module tb_toyon_pcr_top;
         $display("FAIL record %0d differs from the model", records_seen);
         failures = failures + 1;
       end
-      if (latency != pcr_pkg::LATENCY) begin
-        $display("FAIL record %0d latency %0d, LATENCY is %0d", records_seen, latency, pcr_pkg::LATENCY);
+      if (latency != pcr_pkg::latency_of(2)) begin
+        $display("FAIL record %0d latency %0d, LATENCY is %0d", records_seen, latency, pcr_pkg::latency_of(2));
         failures = failures + 1;
       end
       latency_seen = latency;
