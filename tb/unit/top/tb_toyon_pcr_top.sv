@@ -4,10 +4,13 @@
 
 `timescale 1ns/1ps
 
-module tb_toyon_pcr_top;
+module tb_toyon_pcr_top #(
+  parameter int FFT_POINTS = 2
+);
 
-  localparam real CLK_PERIOD = 7.299;
-  localparam int  MAX_PAIRS  = 64;
+  localparam real CLK_PERIOD    = 7.299;
+  localparam int  MAX_PAIRS     = 64;
+  localparam int  LATENCY_BOUND = (FFT_POINTS == 4) ? 12000 : 19500;
 
   // ---------------------------------------------------------------------------
   // Clocks and ports
@@ -54,7 +57,9 @@ module tb_toyon_pcr_top;
   // bus clock is the core clock divided by two, rising edges aligned
   always @(posedge clk) s_axi_aclk <= ~s_axi_aclk;
 
-  toyon_pcr dut (
+  toyon_pcr #(
+    .FFT_POINTS (FFT_POINTS)
+  ) dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .px_valid      (px_valid),
@@ -103,17 +108,23 @@ module tb_toyon_pcr_top;
   bit          stream_last [$];
   bit          stream_first [$];
   bit          stream_end [$];
+  bit          stream_kept [$];
+  int          stream_gap [$];
   logic [63:0] expected [$];
 
   int          records_planned = 0;
   bit          frame_pending = 1'b0;
   int          failures = 0;
 
-  function automatic void push_beat(input logic [23:0] data, input bit last, input bit first, input bit pair_end);
+  // kept marks a beat that the window must write to the buffers
+  function automatic void push_beat(input logic [23:0] data, input bit last, input bit first, input bit pair_end,
+                                    input bit kept);
     stream_data.push_back(data);
     stream_last.push_back(last);
     stream_first.push_back(first);
     stream_end.push_back(pair_end);
+    stream_kept.push_back(kept);
+    stream_gap.push_back(0);
   endfunction
 
   function automatic void expect_record(input int index, input bit frame);
@@ -128,7 +139,7 @@ module tb_toyon_pcr_top;
   // a complete pair, with or without px_last on its 1024th beat
   function automatic void add_pair(input int index, input bit with_last);
     for (int k = 0; k < 1024; k++) begin
-      push_beat(pixels[index * 1024 + k], with_last && k == 1023, k == 0, k == 1023);
+      push_beat(pixels[index * 1024 + k], with_last && k == 1023, k == 0, k == 1023, 1'b1);
     end
     expect_record(index, frame_pending | ~with_last);
     frame_pending = 1'b0;
@@ -137,7 +148,7 @@ module tb_toyon_pcr_top;
   // a pair cut short by px_last on its beat number length - 1
   function automatic void add_short(input int index, input int length);
     for (int k = 0; k < length; k++) begin
-      push_beat(pixels[index * 1024 + k], k == length - 1, 1'b0, 1'b0);
+      push_beat(pixels[index * 1024 + k], k == length - 1, 1'b0, 1'b0, k != length - 1);
     end
     frame_pending = 1'b1;
   endfunction
@@ -145,7 +156,7 @@ module tb_toyon_pcr_top;
   // beats after a pair without px_last, dropped up to the next px_last
   function automatic void add_tail(input int length);
     for (int k = 0; k < length; k++) begin
-      push_beat(24'hFFFFFF, k == length - 1, 1'b0, 1'b0);
+      push_beat(24'hFFFFFF, k == length - 1, 1'b0, 1'b0, 1'b0);
     end
   endfunction
 
@@ -181,12 +192,21 @@ module tb_toyon_pcr_top;
   end
 
   // The source offers the next beat in the cycle after each accepted one,
-  // which is the fastest rate the port allows.
+  // which is the fastest rate the port allows, unless the stream asks for a
+  // gap of some cycles with px_valid low before that beat.
+  int     gap_left = 0;
+
   always @(posedge clk) begin
     if (beat_taken) begin
       next_beat = next_beat + 1;
+      gap_left  = (next_beat < stream_gap.size()) ? stream_gap[next_beat] : 0;
     end
-    if (source_on && next_beat < stream_data.size()) begin
+    if (gap_left > 0) begin
+      gap_left = gap_left - 1;
+      px_valid <= 1'b0;
+      px_data  <= '0;
+      px_last  <= 1'b0;
+    end else if (source_on && next_beat < stream_data.size()) begin
       px_valid <= 1'b1;
       px_data  <= stream_data[next_beat];
       px_last  <= stream_last[next_beat];
@@ -274,8 +294,9 @@ module tb_toyon_pcr_top;
   // Record checks
   // ---------------------------------------------------------------------------
 
-  longint latency_seen = -1;
-  longint release_cycle [$];
+  longint      latency_seen = -1;
+  longint      release_cycle [$];
+  logic [31:0] latency_value = '0;
 
   always @(negedge clk) begin
     if (rst_n && res_valid) begin
@@ -290,12 +311,82 @@ module tb_toyon_pcr_top;
         $display("FAIL record %0d differs from the model", records_seen);
         failures = failures + 1;
       end
-      if (latency != pcr_pkg::latency_of(2)) begin
-        $display("FAIL record %0d latency %0d, LATENCY is %0d", records_seen, latency, pcr_pkg::latency_of(2));
+      if (latency != longint'(latency_value)) begin
+        $display("FAIL record %0d latency %0d, LATENCY reads %0d", records_seen, latency, latency_value);
         failures = failures + 1;
       end
       latency_seen = latency;
       records_seen = records_seen + 1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Buffer ownership between window and BIST
+  // ---------------------------------------------------------------------------
+
+  // Every beat that the window keeps must have reached its write port by the
+  // cycle of the BIST grant, and no window write may come while BIST runs or
+  // while the controller drives buffer 0 or 1, which the window writes.
+  int kept_taken = 0;
+  int window_writes = 0;
+  int ownership_errors = 0;
+
+  task automatic ownership_error(input string message);
+    ownership_errors = ownership_errors + 1;
+    failures = failures + 1;
+    if (ownership_errors <= 10) begin
+      $display("FAIL cycle %0d: %s", cycle, message);
+    end
+  endtask
+
+  always @(negedge clk) begin
+    if (rst_n) begin
+      if (px_valid && px_ready && stream_kept[next_beat]) begin
+        kept_taken = kept_taken + 1;
+      end
+      if (dut.win_wr_en) begin
+        window_writes = window_writes + 1;
+      end
+      if (dut.u_seq.bist_grant && window_writes != kept_taken) begin
+        ownership_error($sformatf("BIST granted with %0d beats taken and %0d written", kept_taken, window_writes));
+      end
+      if (dut.win_wr_en && dut.en_bist) begin
+        ownership_error($sformatf("window write of index %0d while BIST runs", dut.win_wr_idx));
+      end
+      if (dut.win_wr_en && ((|dut.bist_en[1:0]) || (|dut.bist_men[1:0]))) begin
+        ownership_error($sformatf("window write of index %0d meets BIST enables %b %b",
+                                  dut.win_wr_idx, dut.bist_en, dut.bist_men));
+      end
+    end
+  end
+
+  // The macro takes no access in the cycle before, of and after a change of
+  // A_BIST_EN, and no A_MEN while A_BIST_EN is high.
+  for (genvar b = 0; b < 3; b++) begin : g_rule_buffer
+    for (genvar k = 0; k < 4; k++) begin : g_rule_bank
+      logic bist_mode_q = 1'b0;
+      logic access_q = 1'b0;
+      logic change_q = 1'b0;
+
+      always @(negedge clk) begin
+        logic functional;
+        logic bist_mode;
+        logic access;
+        logic change;
+        functional = dut.u_banks.g_buf[b].g_bank[k].u_bank.macro_men;
+        bist_mode  = dut.u_banks.g_buf[b].g_bank[k].u_bank.bist_en_q;
+        access     = functional | dut.u_banks.g_buf[b].g_bank[k].u_bank.macro_bist_men;
+        change     = bist_mode != bist_mode_q;
+        if (rst_n && functional && bist_mode) begin
+          ownership_error($sformatf("buffer %0d bank %0d A_MEN while A_BIST_EN is high", b, k));
+        end
+        if (rst_n && ((access && (change || change_q)) || (access_q && change))) begin
+          ownership_error($sformatf("buffer %0d bank %0d access next to an A_BIST_EN change", b, k));
+        end
+        bist_mode_q = bist_mode;
+        access_q    = access;
+        change_q    = change;
+      end
     end
   end
 
@@ -401,6 +492,36 @@ module tb_toyon_pcr_top;
     check_register("STATUS", 12'h00C, 32'h4);
   endtask
 
+  // The bus clock rises on the next core edge in phase 0 and falls on it in
+  // phase 1. Returns just after a falling core edge.
+  task automatic align_to_bus(input bit phase);
+    @(negedge clk);
+    while (s_axi_aclk !== phase) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic pulse_bist_start();
+    @(posedge clk);
+    bist_start <= 1'b1;
+    @(posedge clk);
+    bist_start <= 1'b0;
+  endtask
+
+  // BIST must pass with no beat of the next pair taken while it runs.
+  task automatic await_bist(input longint begin_cycle);
+    wait (bist_done);
+    $display("BIST done after %0d cycles, bist_fail %0b", cycle - begin_cycle, bist_fail);
+    if (bist_fail) begin
+      failures = failures + 1;
+    end
+    if (first_beat_cycle.size() != 0) begin
+      $display("FAIL a beat of the next pair was taken before BIST was done");
+      failures = failures + 1;
+    end
+    check_register("BIST_MAP", 12'h028, 32'h0);
+  endtask
+
   task automatic print_figures();
     $display("FIGURE latency_cycles %0d", latency_seen);
     $display("FIGURE ready_cycles %0d", ready_cycle[0] - last_beat_cycle[0]);
@@ -415,6 +536,9 @@ module tb_toyon_pcr_top;
   string records_file;
   int    first_pair;
   int    pair_count;
+  string request;
+  int    phase;
+  int    gap;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "pairs";
@@ -422,6 +546,13 @@ module tb_toyon_pcr_top;
     if (!$value$plusargs("records_file=%s", records_file)) records_file = "tests/cases/records.hex";
     if (!$value$plusargs("first=%d", first_pair)) first_pair = 0;
     if (!$value$plusargs("count=%d", pair_count)) pair_count = 2;
+    if (!$value$plusargs("request=%s", request)) request = "pin";
+    if (!$value$plusargs("phase=%d", phase)) phase = 0;
+    if (!$value$plusargs("gap=%d", gap)) gap = 6;
+    if (request != "pin" && request != "command") begin
+      $display("FAIL unknown request %s", request);
+      failures = failures + 1;
+    end
     $readmemh(pairs_file, pixels);
     $readmemh(records_file, records);
 
@@ -429,6 +560,14 @@ module tb_toyon_pcr_top;
     rst_n         <= 1'b1;
     s_axi_aresetn <= 1'b1;
     repeat (5) @(posedge clk);
+
+    // LATENCY within the bound of this width
+    bus_read(12'h030, latency_value);
+    $display("REGISTER LATENCY %0d at FFT_POINTS %0d", latency_value, FFT_POINTS);
+    if (latency_value > LATENCY_BOUND) begin
+      $display("FAIL LATENCY %0d is over the bound of %0d", latency_value, LATENCY_BOUND);
+      failures = failures + 1;
+    end
 
     case (test_name)
 
@@ -487,6 +626,70 @@ module tb_toyon_pcr_top;
           $display("FAIL BIST did not wait for the pair in flight, or a pair entered during it");
           failures = failures + 1;
         end
+        wait (records_seen == records_planned);
+        repeat (10) @(posedge clk);
+        print_figures();
+      end
+
+      // BIST requested during a pair that ends short after a source gap, so
+      // the window drains its last kept beat with the port quiet
+      "bist_short_gap": begin
+        longint begin_cycle;
+        int     start;
+        start = stream_data.size();
+        add_short(first_pair, 554);
+        stream_gap[start + 552] = gap;
+        add_pair(first_pair + 1, 1'b1);
+        align_to_bus(phase[0]);
+        source_on = 1'b1;
+        while (next_beat < 10) begin
+          @(negedge clk);
+        end
+        begin_cycle = cycle;
+        if (request == "pin") begin
+          pulse_bist_start();
+        end else begin
+          bus_write(12'h008, 32'h1);
+        end
+        await_bist(begin_cycle);
+        wait (records_seen == records_planned);
+        repeat (10) @(posedge clk);
+        print_figures();
+      end
+
+      // BIST requested one cycle before a two-beat short pair from idle
+      "bist_short_idle": begin
+        longint begin_cycle;
+        add_short(first_pair, 2);
+        add_pair(first_pair + 1, 1'b1);
+        begin_cycle = cycle;
+        if (request == "pin") begin
+          align_to_bus(phase[0]);
+          fork
+            pulse_bist_start();
+            begin
+              @(negedge clk);
+              source_on = 1'b1;
+            end
+          join
+        end else begin
+          // bist_cmd rises on the bus edge after write_cmd, and the pair is
+          // offered on that edge in phase 0 or one core cycle later in phase 1
+          fork
+            bus_write(12'h008, 32'h1);
+            begin
+              @(negedge clk);
+              while (!(dut.u_regs.write_cmd && !s_axi_aclk)) begin
+                @(negedge clk);
+              end
+              if (phase != 0) begin
+                @(negedge clk);
+              end
+              source_on = 1'b1;
+            end
+          join
+        end
+        await_bist(begin_cycle);
         wait (records_seen == records_planned);
         repeat (10) @(posedge clk);
         print_figures();

@@ -247,13 +247,25 @@ module tb_pcr_window;
   logic        model_discard = 1'b0;
   int          writes_checked = 0;
   int          short_pairs = 0;
+  int          idle_failures = 0;
 
+  // in_idle lets the sequencer hand the buffers to BIST, so it must stay low
+  // until every kept beat has left the write port. Its failures print apart,
+  // so that they cannot hide the first write failures.
   always @(negedge clk) begin
     if (!rst_n) begin
       expected_writes.delete();
       model_beat    = 0;
       model_discard = 1'b0;
     end else begin
+      if (in_idle[0] && expected_writes.size() != 0) begin
+        logic [33:0] oldest;
+        oldest = expected_writes[0];
+        idle_failures++;
+        if (idle_failures <= 10)
+          $display("FAIL cycle %0d: in_idle with %0d kept beats not written, next index %0d",
+                   cycle, expected_writes.size(), oldest[33:24]);
+      end
       if (win_wr_en[0]) begin
         logic [33:0] expected;
         writes_checked++;
@@ -420,6 +432,46 @@ module tb_pcr_window;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Short pair after a source gap
+  // ---------------------------------------------------------------------------
+
+  // A pair from idle stops for some cycles, long enough for the window
+  // pipeline to empty, and ends short two beats later. The first of those two
+  // is still in the pipeline when the port sees the short end, and in_idle
+  // must wait for its write.
+  task automatic directed_cycle();
+    @(posedge clk);
+    #0.5;
+    clk_en = wake_now;
+  endtask
+
+  task automatic offer_beat(input logic last);
+    px_valid = 1'b1;
+    px_last  = last;
+    px_data  = $urandom;
+    directed_cycle();
+    while (!taken_now)
+      directed_cycle();
+    px_valid = 1'b0;
+    px_last  = 1'b0;
+  endtask
+
+  task automatic short_after_gap(input int gap);
+    directed   = 1'b1;
+    hold       = 1'b0;
+    bist_block = 1'b0;
+    for (int k = 0; k < 20; k++)
+      offer_beat(1'b0);
+    repeat (gap)
+      directed_cycle();
+    offer_beat(1'b0);
+    offer_beat(1'b1);
+    repeat (20)
+      directed_cycle();
+    directed = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
 
@@ -432,6 +484,8 @@ module tb_pcr_window;
       @(posedge clk);
     #1;
     rst_n = 1'b1;
+    short_after_gap(6);
+    short_after_gap(30);
     skid_reset();
     while (cycle < cycles) begin
       gap_percent   = $urandom_range(3) == 0 ? 0 : $urandom_range(99);
@@ -454,12 +508,14 @@ module tb_pcr_window;
              seed, compared, closed, beats_taken, pairs_written);
     $display("cycles opened by one term alone: accept %0d, port register %0d, skid pop %0d",
              alone_accept, alone_held, alone_pop);
-    $display("writes checked %0d, short pairs %0d", writes_checked, short_pairs);
+    $display("writes checked %0d, short pairs %0d, in_idle failures %0d", writes_checked, short_pairs,
+             idle_failures);
     if (closed == 0 || alone_accept == 0 || alone_held == 0 || alone_pop == 0 || pairs_written == 0 ||
         short_pairs == 0) begin
       $display("FAIL the run did not reach every case of the gate");
       failures++;
     end
+    failures += idle_failures;
     if (failures == 0)
       $display("PASS tb_pcr_window");
     else
