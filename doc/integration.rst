@@ -353,13 +353,15 @@ edge on ``bist_start`` or by a write of 1 to BIST_START in the CMD register
 (interface description, section Registers). A request that meets pairs in
 flight waits for them (interface description, section Requests that meet),
 and ``px_ready`` stays low from the request until the test ends, except
-that a pair already partly received is completed.
+that a pair already partly received is completed and the beats of a discard
+(interface description, section Framing) are still taken and dropped.
 
 ``bist_done`` rises when the test ends and stays high until the next BIST
-or a core reset, with ``bist_fail`` valid while it is high. In the
-gate-level bench of run 34 on the final netlist (``test=bist_idle``),
-``bist_done`` rose 7,699 cycles after a register request and 7,702 cycles
-after a pin request, about 56.2 us at 137 MHz. After BIST the buffers hold
+request is taken (one during a run is ignored) or the core is reset, with
+``bist_fail`` valid while it is high. In the gate-level bench of run 34 on
+the final netlist (``test=bist_idle``), ``bist_done`` rose 7,699 cycles
+after a register request and 7,702 cycles after a pin request, about
+56.2 us at 137 MHz. After BIST the buffers hold
 no valid data and the block is idle.
 
 BIST keeps the four macros of one buffer active in every cycle. In run 34

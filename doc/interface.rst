@@ -28,7 +28,7 @@ px_ready        out   1      clk        the beat is taken when px_valid is high 
 px_data         in    24     clk        {band B[11:0], band A[11:0]}, unsigned pixels
 px_last         in    1      clk        last beat of a tile pair
 res_valid       out   1      clk        one-cycle strobe, one per record
-res_data        out   64     clk        record, held until the next record
+res_data        out   64     clk        record (section Result stream)
 s_axi_aclk      in    1                 bus clock, clk divided by two, edge aligned
 s_axi_aresetn   in    1      async      bus reset, active low
 s_axi_awvalid   in    1      s_axi_aclk write address valid
@@ -74,7 +74,8 @@ that carries ``px_last`` and rises again when the block can take the next
 pair, not before the second re-estimation pass of the pair before starts
 and no later than 17,950 cycles after that pair's last beat. It is low while
 the core is in reset, and while BIST is requested or running, except that a
-pair already partly received is always completed.
+pair already partly received is always completed and the beats of a discard
+(section Framing) are still taken and dropped.
 
 Framing
 -------
@@ -87,8 +88,8 @@ Case                                        Outcome
 =========================================== ==============================================
 px_last on the 1,024th beat                 normal pair, processed
 px_last on an earlier beat (short pair)     pair discarded, no record, beat count
-                                            restarts; FRAME is set in the next record and
-                                            ERROR_COUNT counts one
+                                            restarts; FRAME is set in the record of the
+                                            next pair processed and ERROR_COUNT counts one
 no px_last on the 1,024th beat              pair processed, its record has FRAME set,
                                             ERROR_COUNT counts one; the beats that follow
                                             are taken and dropped up to and including the
@@ -102,11 +103,13 @@ Result stream
 =============
 
 ``res_valid`` is high for exactly one cycle per record, and ``res_data``
-holds the record from that cycle until the next record. There is no
-back-pressure. The record of a pair appears exactly LATENCY cycles after the
-cycle in which its last beat was taken, LATENCY being one constant for
-every pair, readable in the LATENCY register. Records appear in the order of
-their pairs.
+holds the record from that cycle until the next record or a core reset,
+which sets it to 0. There is no back-pressure. The record of a pair appears
+exactly LATENCY cycles after the cycle in which its last beat was taken,
+LATENCY being one constant for every pair, readable in the LATENCY register.
+Its value and the back-to-back tile period at each engine width are given
+in the specification (section Phases). Records appear in the order of their
+pairs.
 
 The record is laid out as below.
 
@@ -116,7 +119,8 @@ Bits       Field        Description
 63:48      dx           shift in x, signed, 1/256 pixel, range -4096 to 4095
 47:32      dy           shift in y, signed, 1/256 pixel, range -4096 to 4095
 31:16      height       correlation peak value, signed Q1.15
-15:8       sequence     pair count modulo 256, 0 for the first pair after core reset
+15:8       sequence     processed pairs modulo 256 (short pairs are not counted),
+                        0 for the first pair after core reset
 7:0        flags        see below
 ========== ============ ======================================================
 
@@ -127,7 +131,7 @@ dy), with x along a row. The flags are:
 Bit   Name     Set when
 ===== ======== ==================================================================
 0     FRAME    this pair had no px_last on its 1,024th beat, or a short pair was
-               discarded since the previous record
+               discarded between the pair before and this one
 1     NOPEAK   the correlation peak is not above PEAK_MIN
 2     LIMIT    the integer peak lies at -16 on an axis, the end of the range
 3     FIT      the parabola on an axis had no maximum (the fraction is then 0)
@@ -141,8 +145,9 @@ Registers
 
 The registers are 32 bits wide at the byte addresses below. An access to an
 address that is not a multiple of four, or that is not listed, gets SLVERR
-and has no effect. Reserved bits read 0. Core-side registers are those whose
-content lives in the core clock domain.
+and has no effect. A write to a RO register gets OKAY and has no effect.
+Reserved bits read 0. Core-side registers are those that answer SLVERR
+during a core reset.
 
 ====== ============= ========= ===================================================
 Offset Name          Access    Fields
@@ -158,7 +163,8 @@ Offset Name          Access    Fields
 0x018  RESULT_COUNT  RO, clear records released
 0x01C  ERROR_COUNT   RO, clear framing errors
 0x020  RESULT_LO     RO, core  last record [31:0]; the read copies [63:32] to RESULT_HI
-0x024  RESULT_HI     RO, core  record [63:32] copied by the last read of RESULT_LO
+0x024  RESULT_HI     RO, core  record [63:32] copied by the last read of RESULT_LO,
+                               kept through a core reset, cleared by a bus reset
 0x028  BIST_MAP      RO, core  [11:0] failing banks, bit 4 x buffer + bank
 0x02C  BIST_ADDR     RO, core  [7:0] first failing address, [11:8] its bank (0 to 11),
                                [31] valid
@@ -181,17 +187,18 @@ All fields reset to 0 except ID and LATENCY. The fields behave as follows.
   2 Gray code, 3 linear. It is sampled when BIST starts.
 - BUSY: a pair is being received or processed, or a record is pending.
   BIST_BUSY: BIST is requested or running. BIST_DONE and BIST_FAIL: the
-  result of the last BIST, cleared when the next one starts. CORE_RESET: the
-  core domain is in reset. While CORE_RESET is 1, BUSY, BIST_BUSY, BIST_DONE
-  and BIST_FAIL read 0.
+  result of the last BIST, cleared when the next BIST is requested.
+  CORE_RESET: the core domain is in reset. While CORE_RESET is 1, BUSY,
+  BIST_BUSY, BIST_DONE and BIST_FAIL read 0.
 - IRQ_STATUS: a bit is set by its event and cleared by writing 1 to it.
   ``irq`` is high while any bit is set whose enable in CTRL is 1.
-- Counters: 32 bits, wrapping, each cleared by any write to it.
+- Counters: 32 bits, wrapping, each cleared by any write to it, whatever its
+  strobes.
 - A record sets its IRQ_STATUS bit within three bus cycles of the cycle in
   which ``res_valid`` is high, whether or not the bus is in use, and
   ``irq`` follows in the same cycle when its enable is set.
-- A write applies only the bytes whose strobe is set. CMD acts when
-  ``s_axi_wstrb[0]`` is set.
+- Apart from the counters, a write applies only the bytes whose strobe is
+  set. CMD acts when ``s_axi_wstrb[0]`` is set.
 
 AXI4-Lite rules
 ===============
@@ -216,9 +223,13 @@ HOLD or BIST requested during a pair       the pair is received to its end and p
 BIST requested while pairs are processed   px_ready stays low, the pairs finish and release
                                            their records, then BIST runs
 BIST requested while BIST runs             ignored
+BIST requested during a discard            runs once the records are out, and the discard
+                                           goes on
 BIST requested by the pin and the register the requests merge into one BIST run
   together
-a beat offered during BIST or reset        not taken (px_ready low)
+a beat offered during BIST or reset        not taken (px_ready low), except the beats of
+                                           a discard (section Framing), which are still
+                                           taken and dropped
 a beat offered in the first cycle after    taken if px_ready is high, which it is from the
   idle or after reset                      second cycle after the synchronized reset ends
 core-side access during core reset         SLVERR, a write has no effect, a pending BIST
@@ -227,9 +238,10 @@ core-side access during core reset         SLVERR, a write has no effect, a pend
 
 After BIST the buffers hold no valid data and the block is idle. A BIST
 request is a rising edge on ``bist_start`` or a write of 1 to BIST_START.
+``bist_start`` high when the core reset ends counts as a rising edge.
 ``bist_done`` rises when the test of all three buffers ends and stays high
-until the next BIST starts or the core is reset. ``bist_fail`` is valid
-while ``bist_done`` is high.
+until the next BIST request is taken (one during a run is ignored) or the
+core is reset. ``bist_fail`` is valid while ``bist_done`` is high.
 
 BIST tests buffer 0, then buffer 1, then buffer 2, the four banks of a
 buffer in parallel, with solid backgrounds (every bit of a word 0, or every
@@ -263,11 +275,11 @@ edge about two cycles after the port changes.
 ================ ===========================================================================
 Reset            Effect
 ================ ===========================================================================
-rst_n alone      the core stops: px_ready and res_valid low, pairs in reception or
-                 processing and pending records are dropped, BIST stops, bist_done and
-                 bist_fail low, the sequence number restarts at 0. The bus keeps working:
-                 core-side addresses answer SLVERR, other registers answer normally, and
-                 STATUS.CORE_RESET reads 1.
+rst_n alone      the core stops: px_ready low, res_valid low and res_data 0, pairs in
+                 reception or processing and pending records are dropped, BIST stops,
+                 bist_done and bist_fail low, the sequence number restarts at 0. The bus
+                 keeps working: core-side addresses answer SLVERR, other registers answer
+                 normally, and STATUS.CORE_RESET reads 1.
 s_axi_aresetn    the bus stops: awready, wready, arready, bvalid and rvalid low, transfers in
 alone            progress are dropped, every register returns to its reset value (so HOLD
                  and the interrupt enables return to 0) and irq goes low. The core keeps

@@ -185,8 +185,9 @@ Cross-power
 The cross-power spectrum is B times the conjugate of A, normalized to unit
 magnitude. For each index the product X = B * conj(A) is exact (33 bits). Its
 leading bit fixes a shift k = nb - 15, where nb is the larger of the two
-parts' bit lengths without sign, so that the shifted parts x fit 16 bits with
-the larger one using 15 of them. A zero product gives the point (0, 0).
+parts' bit lengths without sign (for a negative part v, the length of ~v,
+so -2^m has m bits). The shifted parts x then fit 16 bits with the larger
+one using 15 of them. A zero product gives the point (0, 0).
 
 The direction of x is copied onto a vector of fixed length by a pair of
 CORDIC rotators run in step (14 iterations, 18-bit values, start length
@@ -319,7 +320,8 @@ Name           Value     Meaning
 ============== ========= =====================================================
 XP_FLOOR_BITS  6         products with nb at most this are set to zero
 PEAK_MIN       3000      peak values at most this give NOPEAK
-KEEP_T         3437000   keep threshold, cos 30 degrees x 31250 x 127
+KEEP_T         3437000   keep threshold, cos 30 degrees x 31250 x 127, rounded
+                         down to thousands
 NMIN           16        fewest kept products for a new estimate
 ============== ========= =====================================================
 
@@ -425,10 +427,22 @@ record released                                        18,960 (LATENCY)
 Start times count from the cycle in which the last beat of the pair is taken.
 A forward or inverse stage issues 512 butterflies and drains its pipeline in
 ten more cycles (read latency 4, multiplier latency 3, output register,
-handshake). The record is ready 18,911 cycles after the last beat and is
-released at LATENCY = 18,960, which leaves 49 cycles of margin and is under
-the bound of 19,500. An assertion in pcr_result checks that every record is
-ready before its deadline.
+handshake). At either engine width the record is released 49 cycles after
+it is ready. LATENCY is under the bound of 19,500 at two points and under
+12,000 at four. An assertion in pcr_result checks that every record is ready
+before its deadline.
+
+The figures at each width are given below in cycles, as the top-level unit
+bench (``tb/unit/top``, targets ``pairs`` and ``width4``) reports them in its
+FIGURE lines ``ready_cycles``, ``latency_cycles`` and
+``tile_period_cycles``. LATENCY is also the value of the LATENCY register.
+
+============ ============== ========== =========================
+FFT_POINTS   Record ready   LATENCY    Tile period back to back
+============ ============== ========== =========================
+2            18,911         18,960     18,867
+4            11,231         11,280     11,187
+============ ============== ========== =========================
 
 Forward stage s of tile A reads buffer 0 when s is even and buffer 2 when it
 is odd, and writes the other, so tile A's spectrum ends in buffer 0 and tile
@@ -445,9 +459,10 @@ buffers 0 and 1. The pair needs at least 1,024 cycles to arrive, and the
 pass ends within 1,024 cycles plus its pipeline, so the next forward
 transform never has to wait for buffer 2 or the multiplier. With a source
 that never pauses the next pair is written 4 cycles after the re-estimator
-releases buffer 2, and the back-to-back tile period is 18,867 cycles. An assertion in
-the sequencer checks this. The record of each pair waits in pcr_result until
-its own deadline, and two records can be pending at once.
+releases buffer 2, which gives the back-to-back tile period of section
+Phases. An assertion in the sequencer checks this. The record of each pair
+waits in pcr_result until its own deadline, and two records can be pending
+at once.
 
 Memories
 ========
