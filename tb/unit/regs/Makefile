@@ -49,9 +49,9 @@ all: sim icarus bad mutants
 $(BUILD)/pcr_regs_free.sv: $(RTL)/pcr_regs.sv
 	mkdir -p $(BUILD)
 	grep -q 'posedge bus_clk' $<
-	sed -e 's/^module pcr_regs (/module pcr_regs_free (/' \
+	sed -e 's/^module pcr_regs #(/module pcr_regs_free #(/' \
 	    -e 's/posedge bus_clk/posedge clk/' $< > $@
-	grep -q '^module pcr_regs_free (' $@
+	grep -q '^module pcr_regs_free #(' $@
 	! grep -q 'posedge bus_clk' $@
 
 $(BUILD)/verilator/V$(TOP): $(TB_SRC) $(RTL_SRC) $(FREE_SRC)
@@ -113,7 +113,7 @@ mutants:
 	cp $(RTL_SRC) $(MUTANT_DIR)/rtl/
 	sed -i '/^      s_axi_bresp    <= RESP_OKAY;$$/d' $(MUTANT_DIR)/rtl/pcr_regs.sv
 	! cmp -s $(RTL)/pcr_regs.sv $(MUTANT_DIR)/rtl/pcr_regs.sv
-	sed -e 's/^module pcr_regs (/module pcr_regs_free (/' \
+	sed -e 's/^module pcr_regs #(/module pcr_regs_free #(/' \
 	    -e 's/posedge bus_clk/posedge clk/' $(MUTANT_DIR)/rtl/pcr_regs.sv > $(MUTANT_DIR)/pcr_regs_free.sv
 	iverilog -g2012 -o $(MUTANT_DIR)/$(TOP).vvp -s $(TOP) \
 	  $(addprefix $(MUTANT_DIR)/rtl/,$(notdir $(RTL_SRC))) $(MUTANT_DIR)/pcr_regs_free.sv $(TB_SRC) \
