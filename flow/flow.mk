@@ -171,9 +171,9 @@ $(FLOW_BUILD)/5_5_tune.slow.spef: $(FLOW_BUILD)/5_5_tune.odb $(DIGEST)/extract.s
 	export EXTRACT_STAGE=5_5_tune && $(call FLOW_RUN,extract,extract_tune)
 
 # The lead stage runs in rounds (flow/lead.tcl), each on the extraction of the
-# one before, until a round finds every SRAM clock lead in its window and
-# writes nothing, or three rounds have sized cells. Its database is the last
-# one written.
+# one before, until a round finds every SRAM clock lead in its window and the
+# timing met and writes nothing, or three rounds have changed cells. Its
+# database is the last one written.
 LEAD_ROUNDS := 1 2 3
 
 $(FLOW_BUILD)/5_6_lead.odb: $(FLOW_BUILD)/5_5_tune.odb $(FLOW_BUILD)/5_5_tune.slow.spef $(DIGEST)/lead.sha

@@ -1,5 +1,5 @@
 # =============================================================================
-# lead.tcl    one round of SRAM clock lead sizing on the last extraction
+# lead.tcl    one round of SRAM leads and setup on the last extraction
 # =============================================================================
 
 # The trim and tune stages judge the SRAM clock leads on the previous stage's
@@ -13,9 +13,19 @@
 # runs the next round on it, up to three rounds, so that the last reading is
 # taken on the same wires as the clock report's (make clock-report).
 #
-# A round whose leads all lie within 0.905 to 0.995 ns changes nothing and
-# writes no database, and the rounds end. Once a round changes cells, it
-# aims at 0.92 to 0.98 ns, which leaves room for the routing to move a lead.
+# A round whose leads all lie within 0.905 to 0.995 ns and whose setup and
+# hold slacks are positive changes nothing and writes no database, and the
+# rounds end. Once a round changes cells, it aims at 0.92 to 0.98 ns, which
+# leaves room for the routing to move a lead.
+#
+# Setup and hold are repaired here too, on the same extraction. The tune
+# stage repairs on estimates for the nets that it changes, and in run 36 its
+# estimate of +0.083 ns read -0.089 ns once extracted, on a bank multiplexer
+# path whose o21ai_1 and nand3_1 drivers have no larger size and whose
+# rebuffering failed (RSZ-0075). A round with a negative setup slack repairs
+# it with a 0.05 ns margin, without buffer removal or cloning, so that the
+# changes stay local, and a hold miss at the fast corner gets delay cells.
+# The next round reads the result on new wires.
 set ::clock_tree_built 1
 set lead_input $::env(LEAD_INPUT)
 set lead_round $::env(LEAD_ROUND)
@@ -218,8 +228,12 @@ report_sram_leads fast
 lead_timing before
 
 set leads [sram_leads slow]
-if {[lindex [lead_error $leads $accept_window] 0] == 0.0} {
-  puts [format "LEAD ROUND %s: every lead within %.3f to %.3f ns, nothing changed" $lead_round {*}$accept_window]
+set leads_outside [expr {[lindex [lead_error $leads $accept_window] 0] > 0.0}]
+set setup_short [expr {[sta::worst_slack -max -corner slow] < 0.0}]
+set hold_short  [expr {[sta::worst_slack -min -corner fast] < 0.0}]
+if {!$leads_outside && !$setup_short && !$hold_short} {
+  puts [format "LEAD ROUND %s: every lead within %.3f to %.3f ns and timing met, nothing changed" \
+    $lead_round {*}$accept_window]
   exit 0
 }
 
@@ -231,16 +245,35 @@ remove_fillers
 global_route -start_incremental
 set before [layout_state]
 
-set swapped [size_sram_clocks $aim_window]
-report_sram_leads slow
+set swapped {}
+if {$leads_outside} {
+  set swapped [size_sram_clocks $aim_window]
+  report_sram_leads slow
+}
+
+# Timing repair
+if {$setup_short} {
+  repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -skip_gate_cloning
+}
+if {$hold_short || [sta::worst_slack -min -corner fast] < 0.0} {
+  repair_timing -hold -hold_margin 0.02
+}
 lead_timing after
-if {[llength $swapped] == 0} {
-  puts "LEAD ROUND $lead_round: no size brings the leads nearer the window, nothing changed"
+
+# cells that the repair resized or added join the sized clock cells
+foreach inst [$block getInsts] {
+  set key [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $before inst [$inst getName]] && [dict get $before inst [$inst getName]] eq $key} continue
+  if {$inst ni $swapped} { lappend swapped $inst }
+}
+set nets [changed_nets $before]
+if {[llength $nets] == 0} {
+  puts "LEAD ROUND $lead_round: neither a size nor the repair changed a net, nothing changed"
   exit 0
 }
 
-# Only the resized cells move in legalization; every other cell is held, so
-# that no other net changes.
+# Only the resized and new cells move in legalization; every other cell is
+# held, so that no other net changes.
 set held {}
 foreach inst [$block getInsts] {
   if {$inst in $swapped || [$inst getPlacementStatus] ne "PLACED"} continue
@@ -259,7 +292,7 @@ foreach net $nets {
     odb::dbWire_destroy $wire
   }
 }
-puts "LEAD ROUND $lead_round: [llength $swapped] cells sized, [llength $nets] nets routed again: [lmap net $nets {$net getName}]"
+puts "LEAD ROUND $lead_round: [llength $swapped] cells sized or added, [llength $nets] nets routed again: [lmap net $nets {$net getName}]"
 global_route -end_incremental -congestion_report_file $report_dir/lead_${lead_round}_congestion.rpt
 
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
