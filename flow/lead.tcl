@@ -21,11 +21,14 @@
 # Setup and hold are repaired here too, on the same extraction. The tune
 # stage repairs on estimates for the nets that it changes, and in run 36 its
 # estimate of +0.083 ns read -0.089 ns once extracted, on a bank multiplexer
-# path whose o21ai_1 and nand3_1 drivers have no larger size and whose
-# rebuffering failed (RSZ-0075). A round with a negative setup slack repairs
-# it with a 0.05 ns margin, without buffer removal or cloning, so that the
-# changes stay local, and a hold miss at the fast corner gets delay cells.
-# The next round reads the result on new wires.
+# path whose o21ai_1 and nand3_1 drivers (0.73 and 0.68 ns of slew) have no
+# larger size and whose rebuffering failed (RSZ-0075). Pin swaps that the
+# repair then chose read +0.082 ns on estimates and -0.036 ns once routed.
+# A round with a negative setup slack therefore puts a buf_4 behind every
+# driver of a failing path whose slew is over 0.35 ns, and then repairs with
+# a 0.05 ns margin by sizing and buffering alone, so that the changes stay
+# local. A hold miss at the fast corner gets delay cells. The next round
+# reads the result on new wires.
 set ::clock_tree_built 1
 set lead_input $::env(LEAD_INPUT)
 set lead_round $::env(LEAD_ROUND)
@@ -218,6 +221,39 @@ proc size_sram_clocks {window} {
   return $swapped
 }
 
+# Drivers of a failing path whose output slew is over the limit get a
+# sg13g2_buf_4 beside them for every load.
+proc buffer_weak_drivers {slew_limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set drivers [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+                      -sort_by_slack -corner slow -slack_max 0.0] {
+    foreach pin [[$path_end path] pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} break
+      if {![$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+      if {[get_property $pin slew_max] > $slew_limit} {
+        dict set drivers [pin_name $iterm] [list $iterm [get_property $pin slew_max]]
+      }
+    }
+  }
+  dict for {name entry} $drivers {
+    lassign $entry iterm slew
+    set loads {}
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isInputSignal]} { lappend loads [sta::find_pin [pin_name $other]] }
+    }
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name lead_drive \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    puts [format "LEAD DRIVE %s: %.3f ns of slew, %d loads behind a sg13g2_buf_4" $name $slew [llength $loads]]
+  }
+  return [dict size $drivers]
+}
+
 # -----------------------------------------------------------------------------
 # Reading
 # -----------------------------------------------------------------------------
@@ -253,7 +289,8 @@ if {$leads_outside} {
 
 # Timing repair
 if {$setup_short} {
-  repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -skip_gate_cloning
+  buffer_weak_drivers 0.35
+  repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
 }
 if {$hold_short || [sta::worst_slack -min -corner fast] < 0.0} {
   repair_timing -hold -hold_margin 0.02
