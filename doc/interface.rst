@@ -107,9 +107,17 @@ holds the record from that cycle until the next record or a core reset,
 which sets it to 0. There is no back-pressure. The record of a pair appears
 exactly LATENCY cycles after the cycle in which its last beat was taken,
 LATENCY being one constant for every pair, readable in the LATENCY register.
-Its value and the back-to-back tile period at each engine width are given
-in the specification (section Phases). Records appear in the order of their
-pairs.
+Records appear in the order of their pairs. LATENCY and the shortest tile
+period, with pairs offered back to back, depend on the engine width
+(FFT_POINTS) as below, in core cycles, as the top-level unit bench measures
+them (``tb/unit/top``, targets ``pairs`` and ``width4``).
+
+============ ========== =========================
+FFT_POINTS   LATENCY    Tile period back to back
+============ ========== =========================
+2            18,960     18,867
+4            11,280     11,187
+============ ========== =========================
 
 The record is laid out as below.
 
