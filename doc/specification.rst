@@ -1245,18 +1245,19 @@ about 34 mW.
 Result of release 1.2
 ---------------------
 
-Run 34, the layout of release 1.2, reads 25.01 mW of standard cells at
-full load, 13.14 mW (52.5%) at half load and 0.83 mW (3.3%) at idle, and
-BIST draws 55.0% of the full load, macros included (power description,
-section Release 1.2 after routing), so every power target is met. Every
-other figure of the release holds: all 226 signal pins stand at release
-1.1's positions, the SRAM clock leads read 0.924 to 0.980 ns at the slow
-corner on the final extraction, setup is +0.002 ns and hold +0.014 ns, and
-sign-off and every own check pass (``runs/20_release_1_2_lead.rst``). Run
-25, the first layout of release 1.2, met the same power targets but left
-193 of the 226 signal pins elsewhere on their edge; runs 29 and 32 kept the
-pins and missed the lead window on one or two macros
-(``runs/19_release_1_2_pins.rst``), which the lead stage closes.
+Run 36, the layout of release 1.3, which keeps the power recovery of
+release 1.2, reads 25.27 mW of standard cells at full load, 13.29 mW
+(52.6%) at half load and 0.88 mW (3.5%) at idle, and BIST draws 55.0% of
+the full load, macros included (power description, section Release 1.2
+after routing), so every power target is met. Every other figure of the
+release holds: all 226 signal pins stand at release 1.1's positions, the
+SRAM clock leads read 0.925 to 0.978 ns at the slow corner on the final
+extraction, setup is +0.036 ns and hold +0.024 ns, and sign-off and every
+own check pass (``runs/21_release_1_3.rst``). Run 25, the first layout of
+release 1.2, met the same power targets but left 193 of the 226 signal
+pins elsewhere on their edge; runs 29 and 32 kept the pins and missed the
+lead window on one or two macros (``runs/19_release_1_2_pins.rst``), which
+the lead stage closes.
 
 RTL freeze
 ==========
