@@ -10,7 +10,7 @@ Runs
 The table lists every run that reached a stage worth recording. Timing is
 at the slow corner (1.08 V, 125 C) in mode func with 5% OCV and 3% setup
 uncertainty, ideal clocks before the tree. Runs 5 to 8, 10 to 12, 14, 16
-to 18, 24 to 26, 29, 30, 32, 34 and 35 are whole sign-off runs with extracted parasitics;
+to 18, 24 to 26, 29, 30, 32 and 34 to 36 are whole sign-off runs with extracted parasitics;
 their hold figure is the worst over every mode and corner. Run 8 is the first to end in SIGNOFF
 PASS, run 14, the layout of release 1.0, the first with the release bars,
 run 16 the layout of release 1.1 with 1,328 spare cells, run 17 the
@@ -21,7 +21,8 @@ the moved pins, taken to global routing only, run 30 the ECO trial on
 run 25 that passes every check, and runs 29, 32 and 33 the rebuild with
 the pins of release 1.1, none of them signed off. Run 34 is that rebuild
 with the lead stage, the layout of release 1.2, and run 35 the ECO trial
-on it. Run
+on it. Run 36 is the layout of release 1.3, with the window's wake fix, and run
+37 the ECO trial on it. Run
 9's sign-off run was stopped once its one failing check was understood, so
 its figures are the flow's own extraction; run 10 is run 9's trim and final
 stages again with the commit shown. Area is the standard-cell area
@@ -102,6 +103,11 @@ No  Run              Commit   Stage       WNS (ns) TNS (ns)  Hold (ns) Overflow 
     run 32's tune             release)
 35  ECO trial on     81eabdf  ECO sign-   +0.002   0.000     +0.014    none      0 (drc, router)   782,794
     run 34                    off
+36  release 1.3,     545e7dd, sign-off    +0.036   0.000     +0.024    none      0 (drc, router)   783,231
+    wake fix, lead   0af5091, (record,
+    stage repair     4f036c0  release)
+37  ECO trial on     e769750  ECO sign-   -0.069   -0.069    +0.024    none      0 (drc)           783,231
+    run 36                    off
 === ================ ======== =========== ======== ========= ========= ========= ================= =========================
 
 Records
@@ -169,3 +175,8 @@ Records
   tune database in three rounds, the sign-off with the record and the
   release run of release 1.2, its power and IR drop, and the metal-only
   ECO trial on its final database.
+- ``21_release_1_3.rst``: runs 36 and 37, the layout of release 1.3 with
+  the window's wake fix: the fault and its tests, the flow from a clean
+  clone, the setup miss of the final extraction and the lead stage's
+  repair on extraction, the sign-off with the record, the release run, and
+  the metal-only ECO trial on its final database, which misses setup.

@@ -15,7 +15,7 @@ ports and registers are in `doc/interface.rst`, and the integration notes
 
 ![Routed layout](doc/layout.png)
 
-Routed layout of run 34, release 1.2 (Metal2, Metal5 and TopMetal1), made
+Routed layout of run 36, release 1.3 (Metal2, Metal5 and TopMetal1), made
 by `make layout-picture` from the final GDS: buffer 0 along the north edge, buffer 1
 along the south edge, buffer 2 in pairs at the west and east edges, the
 logic in the middle, and the TopMetal1 straps with the ten supply taps on
@@ -23,20 +23,23 @@ the north edge.
 
 ## Releases
 
-Release 1.2 is signed off: its release run, `make signoff
-SIGNOFF_FLAGS=--release` at commit `81eabdf` with the lock folder beside
-the clone, ended in SIGNOFF PASS with every own check passing. Its layout
-is run 34, the rebuild with the power recovery and with every signal pin
-at release 1.1's position, closed by the lead stage: standard-cell power
-of 25.01, 13.14 and 0.83 mW at full, half and idle load against the
-targets of 30.0, 17.0 and 1.2 mW, setup +0.002 ns and hold +0.014 ns, and
-SRAM clock leads of 0.924 to 0.980 ns (`runs/20_release_1_2_lead.rst`).
-The first release run of release 1.2 (`0d2fd3d`, run 25) left 193 of the
-226 signal pins elsewhere on their edge, and run 34 supersedes it. Main's
-committed views are those of run 34.
+Release 1.3 is signed off: its release run, `make signoff
+SIGNOFF_FLAGS=--release` at commit `4f036c0` with the lock folder beside
+the clone, ended in SIGNOFF PASS with every own check passing. It mends
+two faults of release 1.2's RTL: a BIST requested during a pair that ended
+short after a source gap could take buffer 0 while the window still wrote
+a beat to it, and LATENCY stayed at 18,960 cycles at FFT_POINTS = 4 (now
+11,280). Its layout is run 36, built again from a clean clone, whose lead
+stage now also repairs setup and hold on the extraction of its input:
+setup +0.036 ns and hold +0.024 ns, standard-cell power of 25.27, 13.29
+and 0.88 mW at full, half and idle load, and SRAM clock leads of 0.925 to
+0.978 ns (`runs/21_release_1_3.rst`). Every pin is where release 1.2 and
+1.1 put it. Main's committed views are those of run 36.
 
 | Release | Commit | Layout | Verdict | Main figures |
 |---|---|---|---|---|
+| 1.3 | `4f036c0` (synthesis to tune built at `545e7dd`, lead stage at `0af5091`, the same inputs as `4f036c0`) | run 36 | SIGNOFF PASS with `--release` (43 minutes from run 36's build), every own check passes | setup +0.036 ns, hold +0.024 ns, 29.1 mW full load; cells 25.27 mW full, 13.29 mW half (52.6%), 0.88 mW idle; SRAM leads 0.925 to 0.978 ns; 0 router markers; all 226 signal pins in place (`runs/21_release_1_3.rst`) |
+| 1.3, ECO trial | `e769750` | run 37 on run 36 | SIGNOFF FAIL (`slack`: setup -0.069 ns from the core reset synchronizer to `s_axi_rdata[5]`), the other 29 checks pass | 44 nets routed again, metal revision 1; the trial takes the flag's core reset from a late leaf of run 36's reset tree (`runs/21_release_1_3.rst`) |
 | 1.2 | `81eabdf` (synthesis to trim built at `b0167d8`, tune at `357b9a4`, lead stage at `192fd4a`, the same inputs as `81eabdf`) | run 34 | SIGNOFF PASS with `--release` (57 minutes from run 34's build), every own check passes | setup +0.002 ns, hold +0.014 ns, 28.8 mW full load; cells 25.01 mW full, 13.14 mW half (52.5%), 0.83 mW idle; SRAM leads 0.924 to 0.980 ns; 0 router markers; all 226 signal pins at release 1.1's positions (`runs/20_release_1_2_lead.rst`) |
 | 1.2, ECO trial | `81eabdf` | run 35 on run 34 | SIGNOFF PASS, every own check passes | 14 spares from 6 clusters, metal revision 1, 45 nets routed again, 0 untouched nets changed; the far flop 293 um from its leaf on the spare `buf_8` nearest the net ahead of the leaf (115 um), clocked 0.040 ns before its old siblings; setup +0.0015 ns; worst crossing -0.251 ns (`runs/20_release_1_2_lead.rst`) |
 | 1.2, first release run (superseded) | `0d2fd3d` (layout stages from `154d1e0`, trim `6e75668`, tune `63c86ae`, the same inputs as `0d2fd3d`) | run 25 | SIGNOFF PASS with `--release`, every own check passes | setup +0.020 ns, hold +0.025 ns, 28.9 mW full load; cells 24.94 mW full, 13.12 mW half (52.6%), 0.86 mW idle; 0 router markers; 193 of 226 signal pins moved against 1.1, which release 1.2 was to keep (`runs/17_release_1_2.rst`) |
@@ -53,42 +56,74 @@ lists every run with its figures.
 
 ## Targets and results
 
-The release 1.2 figures are of run 34, from its sign-off run with
-`--record` and the own checks of the same `make signoff`; the release 1.1
-figures are of run 16. Release 1.2 keeps every target and lowers the power
-targets as the third column gives (specification, Power recovery, section
-Targets of release 1.2).
+The release 1.3 figures are of run 36, from its sign-off run with
+`--record` and the own checks of the same `make signoff`; the release 1.2
+figures are of run 34. Release 1.3 keeps release 1.2's targets, which keep
+every target of the specification and lower the power targets as the
+third column gives (specification, Power recovery, section Targets of
+release 1.2).
 
-| Target | Specification | Release 1.2 target | Measured, release 1.1 (run 16) | Measured, release 1.2 (run 34) |
+| Target | Specification | Release 1.2 and 1.3 target | Measured, release 1.2 (run 34) | Measured, release 1.3 (run 36) |
 |---|---|---|---|---|
 | Tile period, back to back | at most 20,480 cycles | 18,867 cycles | 18,867 cycles | 18,867 cycles |
 | Latency, last pixel to record | at most 19,500, one constant | 18,960 | 18,960 in every record, RTL and final netlist | 18,960 in every record, RTL and final netlist |
-| Setup, every mode, slow corner | positive | positive | +0.265 ns (func, capture, BIST), +23.56 ns (shift) | +0.002 ns (func, capture, BIST) |
-| Hold, every mode, both corners | positive | positive | +0.026 ns | +0.014 ns |
+| Latency and tile period at FFT_POINTS = 4 | about 12,000 cycles | none | 18,960 and 11,187 cycles (RTL) | 11,280 and 11,187 cycles (RTL, `make -C tb/unit/top width4`) |
+| Setup, every mode, slow corner | positive | positive | +0.002 ns (func, capture, BIST) | +0.036 ns (func, capture, BIST), +22.08 ns (shift) |
+| Hold, every mode, both corners | positive | positive | +0.014 ns | +0.024 ns |
 | Port budgets | px 2.9 ns, res 3.65 ns, AXI 6.6 ns | same | in the SDC of every mode | in the SDC of every mode |
 | Slew, load, fanout | Liberty and SDC limits | same | no pin over | no pin over |
-| SRAM clock lead, slow corner | 0.9 to 1.0 ns | same | 0.924 to 0.987 ns | 0.924 to 0.980 ns |
-| Bus and core trees at crossings | within 0.3 ns | same | -0.185 ns | -0.225 ns |
-| Static IR drop | 2% per rail at 1.25 x full load, so 1.6% at full load | same | 0.61% at full load | 0.39% at full load (`doc/ir_map.png`) |
-| Full-load standard-cell power | no limit of its own | at most 30.0 mW | 43.18 mW | 25.01 mW |
-| Half-load standard-cell power | at most 60% of full load | at most 17.0 mW and 57% of full load | 23.75 mW, 55.0% | 13.14 mW, 52.5% |
-| Idle standard-cell power | at most 15% of full load | at most 1.2 mW | 3.73 mW, 8.6% | 0.83 mW, 3.3% |
-| BIST power | within full load | within full load | 64.5% (30.39 of 47.13 mW) | 55.0% (15.90 of 28.93 mW) |
-| Flops behind clock gates | at least 90% | same | 94.7% | 97.5% |
+| SRAM clock lead, slow corner | 0.9 to 1.0 ns | same | 0.924 to 0.980 ns | 0.925 to 0.978 ns |
+| Bus and core trees at crossings | within 0.3 ns | same | -0.225 ns | +0.236 ns |
+| Static IR drop | 2% per rail at 1.25 x full load, so 1.6% at full load | same | 0.39% at full load | 0.39% at full load (4.69 mV, `doc/ir_map.png`) |
+| Full-load standard-cell power | no limit of its own | at most 30.0 mW | 25.01 mW | 25.27 mW |
+| Half-load standard-cell power | at most 60% of full load | at most 17.0 mW and 57% of full load | 13.14 mW, 52.5% | 13.29 mW, 52.6% |
+| Idle standard-cell power | at most 15% of full load | at most 1.2 mW | 0.83 mW, 3.3% | 0.88 mW, 3.5% |
+| BIST power | within full load | within full load | 55.0% (15.90 of 28.93 mW) | 55.0% (16.05 of 29.19 mW) |
+| Flops behind clock gates | at least 90% | same | 97.5% | 97.5% |
 | SRAM enable without access | none | none | 0 of 717,696 macro edges | 0 of 717,696 macro edges |
-| DRC, LVS, antenna | no marker | no marker, and none from the router's checker | clean (148 router markers) | clean, 0 router markers |
+| DRC, LVS, antenna | no marker | no marker, and none from the router's checker | clean, 0 router markers | clean, 0 router markers |
 | BIST on the final netlist | passes, reports faults | same | pass in four orders, faults reported | pass in four orders, faults reported |
 | Scan shift, every chain | shifts | same | nine chains pass | nine chains pass |
 | Four-state reset | no control output unknown | same | pass, RTL and netlist | pass, RTL and netlist |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | same | no TopMetal2 in the block | no TopMetal2 in the block |
 | Spare cells | at least 1%, within about 150 um | same | 2.9% in 74 clusters, 149.2 um | 2.9% in 74 clusters, 149.2 um |
-| Metal-only ECO | SIGNOFF PASS, only touched nets rerouted | same | run 18: pass, 0 untouched nets changed | run 35: SIGNOFF PASS, every own check passes, 0 untouched nets changed |
-| Die | 52% utilization sets the outline | 2172.00 x 1228.50 um, pins where they are | 2172.00 x 1228.50 um | 2172.00 x 1228.50 um; all 226 signal pins at release 1.1's positions |
+| Metal-only ECO | SIGNOFF PASS, only touched nets rerouted | same | run 35: SIGNOFF PASS, every own check passes, 0 untouched nets changed | run 37 on run 36: SIGNOFF FAIL, setup -0.069 ns on the trial's new STATUS read path, the other sign-off checks pass (`runs/21_release_1_3.rst`) |
+| Die | 52% utilization sets the outline | 2172.00 x 1228.50 um, pins where they are | 2172.00 x 1228.50 um; all 226 signal pins at release 1.1's positions | 2172.00 x 1228.50 um; all 226 signal pins at release 1.1's positions |
 
-Full-load power of release 1.2 is 28.93 mW at the typical corner, 3.92 mW
+Full-load power of release 1.3 is 29.19 mW at the typical corner, 3.92 mW
 of it in the macros, which rest on the SRAM's typical-only Liberty model
-and are an estimate (release 1.1: 47.1 mW, 3.95 mW in the macros). The cell count (40,787 logic cells against about 32,000 planned)
-and utilization are discussed in the specification, section RTL freeze.
+and are an estimate (release 1.2: 28.93 mW). The cell count (40,787 logic
+cells against about 32,000 planned) and utilization are discussed in the
+specification, section RTL freeze.
+
+## Release 1.3
+
+Release 1.3 mends two faults of the RTL and changes no feature, register
+or pin.
+
+- `pcr_window` counts, in the next value of `wake`, the beat that `pop`
+  hands to the lookup stage in the same cycle. Without it, a pair that
+  ended short after a source gap let `wake` and `in_idle` fall one cycle
+  early, and a pending BIST was granted while that beat was still on its
+  way to buffer 0, where the window and the BIST controller then met.
+  The unit benches hold the fault in both forms at both engine widths
+  (`make -C tb/unit/top bist_short_gap bist_short_idle`, and the window
+  bench), and each of those runs fails on release 1.2's RTL.
+- `pcr_pkg::latency_of` gives LATENCY for each engine width: 18,960
+  cycles at two points, unchanged, and 11,280 at four, where the record
+  is ready after 11,231 cycles (`make -C tb/unit/top width4`).
+- The lead stage repairs setup and hold on the extraction of its input,
+  after buffering the drivers of failing paths whose slew is over
+  0.35 ns, since run 36's final extraction read -0.089 ns where the tune
+  stage's estimate had read +0.083 ns (`flow/lead.tcl`,
+  `runs/21_release_1_3.rst`).
+
+The width-2 netlist changes with the first fix, so release 1.3 is a new
+layout rather than a metal-only change. The metal-only ECO trial
+(`make eco-trial`, `tests/cases/eco_trial`) is kept, outside the build and
+CI, as the demonstration of the spare cells. Its run on release 1.2's
+layout passes at `81eabdf` (run 35); on release 1.3's layout (run 37) it
+misses setup by 0.069 ns, as the open items say.
 
 ## Release 1.2
 
@@ -135,7 +170,7 @@ its free-running behaviour in every cycle.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command of `.ci/run`: model tests, cases, unit benches, the bypass proof, `signoff run --only lock,design,bench,coverage,mutants`, flow to placement, `signoff --early`, floorplan and scan rules, placed-database checks (18 minutes on 8 threads on a clean clone of `5364b79`, beside the ECO trial's sign-off) |
-| `make signoff` | rebuilds the layout from a clean checkout to GDS, builds and checks the hand-off views, runs the whole sign-off and every own check, among them the router's checker, the power breakdown and the bypass proof's failing copy, the own checks in four groups side by side beside the sign-off command (about 4.5 hours on 8 threads from a clean checkout, with the lead stage's rounds about 40 minutes and an hour after the GDS); `SIGNOFF_FLAGS=--release` or `--record` in separate runs |
+| `make signoff` | rebuilds the layout from a clean checkout to GDS, builds and checks the hand-off views, runs the whole sign-off and every own check, among them the router's checker, the power breakdown and the bypass proof's failing copy, the own checks in four groups side by side beside the sign-off command (about three hours on 8 threads from a clean checkout: in run 36 about 2 hours 10 minutes to the GDS, 15 of them in the lead stage, then 4 minutes of views and 39 minutes of sign-off beside the own checks); `SIGNOFF_FLAGS=--release` or `--record` in separate runs |
 | `make power-checks`, `make power-breakdown` | gating share, SRAM enables and load power; power of every cell by group, unit and idle source |
 | `make eco-trial` | the metal-only ECO trial on the release's final database and its sign-off (`signoff/toyon_pcr_eco.toml`, never with `--record`) |
 | `make router-check` | the detailed router's first pass alone on a routed database, markers sorted by kind; it fails on run 16 (148 markers) and is one of the own checks of `make signoff` |
@@ -170,33 +205,58 @@ and GNU make.
 
 ## Open items
 
-`signoff/pending` is empty. Release 1.2 is signed off at `81eabdf` on
-run 34, and the figures of this README are of run 34 unless another run
-is named. The commits after it carry the documents of runs 34 and 35.
-These are the known misses and weaknesses.
+`signoff/pending` is empty. Release 1.3 is signed off at `4f036c0` on
+run 36, and the figures of this README are of run 36 unless another run
+is named. The commits after it carry the documents of run 36. These are
+the known misses and weaknesses.
 
-- Setup closes with +0.002 ns at the slow corner in run 34, on a bank's
-  write data register (`u_fft.fft_wr_buf[0]` to `g_buf[1].g_bank[3]`'s
-  `din_q[15]`), the thinnest margin of any release (release 1.1: +0.265
-  ns, run 25: +0.020 ns). Hold is +0.014 ns on a BIST data input of the
-  macro whose lead the lead stage lowered from 0.988 to 0.936 ns.
+- Setup closes with +0.036 ns at the slow corner in run 36, on the parity
+  register of `g_buf[0].g_bank[3]` through the bank multiplexer (from
+  `u_fft.fft_rd_buf[1]`), and hold with +0.024 ns at the fast corner on
+  `A_DIN[1]` of `g_buf[0].g_bank[2]` from its own data register.
+- The tune stage repairs setup on estimates for the nets that it changes,
+  and in run 36 they read 0.17 ns better than the extraction on one path
+  (+0.083 against -0.089 ns). The lead stage now repairs on the
+  extraction instead, with its own slew limit of 0.35 ns for the drivers
+  that it buffers, a figure taken from that one path; its repair is still
+  judged on estimates for the nets that it changes until the next round
+  extracts them, and a layout still short after three rounds is written
+  as it stands and fails sign-off.
+- The metal-only ECO trial fails sign-off on release 1.3's layout (run
+  37): setup -0.069 ns on the trial's new STATUS bit 5, whose change file
+  takes the core reset from the `RESET_B` net of `u_result/res_valid`, a
+  leaf that run 36's reset tree drives 5.3 ns after the clock. The ECO
+  stage judges no timing before it routes, and the trial's own checks are
+  listed in its record. Run 35 passes the same trial on release 1.2's
+  layout.
 - The SRAM clock leads are closed by the lead stage's rounds, whose
   sizing is judged on the previous round's wires: in run 34 the routing
   of a larger tree buffer moved one lead by +0.046 ns after its reading,
   and the second round corrected it. A layout still outside 0.905 to
   0.995 ns after three rounds is written as it stands and fails `make
   clock-report`.
-- The clock-tree arcs of the Liberty views do not bound the arrivals that
-  they stand for: in run 34 the minimum of `clk` at slow (2.096 ns) lies
-  0.25 ns before the earliest SRAM clock pin (2.342 ns), and the maximum of
-  `s_axi_aclk` (3.531 ns) below its mean register arrival (3.538 ns), as in
-  run 25 (`doc/integration.rst`, Clocks). The minimum matches no clock
-  pin's earliest arrival in an OpenSTA session on the same files, so what
-  the model writer takes for it is not known.
+- The bank unit's own busy flop (`u_banks.busy_q`) is not in the block
+  gate's enable, so after a short pair with no request it can stay high
+  for 33 to 106 cycles with the block clock stopped. No output changes,
+  and the bank gate runs about two extra edges when the block next wakes.
+- Nothing rejects an FFT_POINTS other than 2 or 4, and `latency_of`
+  returns 18,960 for any width but four.
+- The interface description's row for a bus reset alone says that every
+  register returns to its reset value, which RESULT_LO, BIST_MAP and
+  BIST_ADDR, held in the core domain, do not.
+- The clock-tree arcs of the Liberty views are timed without on-chip
+  variation and without a driver on the clock ports, so the minimum of
+  `clk` at slow (2.395 ns in run 36) lies 0.25 ns, the delay of the
+  `buf_4` that the functional constraints put on `clk`, before the
+  earliest SRAM clock pin of sign-off's timing (2.646 ns). Timed the
+  models' way, every arc of the three views equals its clock pin's
+  arrival to the picosecond (`doc/integration.rst`, Clocks).
+- Release 1.3 keeps base revision 3, so the ID register does not tell it
+  from release 1.2.
 - Release 1.2's first release run (`0d2fd3d`, run 25) left 193 of the 226
-  signal pins elsewhere on their edge than release 1.1; run 34 keeps all
-  of them in place, so a chip built on that first run's views must take
-  run 34's.
+  signal pins elsewhere on their edge than release 1.1; runs 34 and 36
+  keep all of them in place, so a chip built on that first run's views
+  must take the later ones.
 - The ECO stage picks a far flop's clock branch buffer by distance: the
   spare `buf_8` nearest the net ahead of the leaf, which then drives the
   rest of the way (403 um in run 30, 251 um in run 35). Its timing is
