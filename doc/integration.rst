@@ -408,6 +408,11 @@ run 35.
 The trial took 14 spares from six clusters and routed 45 nets again, with
 no untouched net changed. It ended in SIGNOFF PASS with every own check
 passing, setup at +0.0015 ns and the worst bus crossing at -0.251 ns.
+The same trial on run 36, release 1.3's layout (run 37), misses setup by
+0.069 ns on its new STATUS bit 5, because its change takes the core reset
+from a leaf that run 36's reset tree drives late (``runs/21_release_1_3.rst``,
+section ECO trial on run 36 (run 37)). A change must therefore take each
+signal from a point whose timing it has checked on the layout at hand.
 
 A change that takes a spare flop far from its clock leaf must also be
 checked against the bus crossings of ``make clock-report``, because the

@@ -286,6 +286,14 @@ and ``spare_result_nand2_1_4``:
      1   27.4199    0.2648    0.3842   17.4659 ^ spare_result_nand2_1_4/Y (sg13g2_nand2_1)
                     0.2650    0.0037   17.4696 ^ u_regs/s_axi_rdata[5]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
 
+The trial's own checks all passed (``ECO OWN CHECKS PASS``):
+``eco-nets`` (no untouched net changed), ``spare-check`` (14 spares used,
+metal revision 1), ``router-check`` (0 markers), ``check-topmetal2``,
+``scan-sim`` and ``eco-scan-bad``, ``reset-sim-gate``, ``sram-observe``,
+``bist-sim``, ``clock-report``, ``antenna-strict`` (2 gates flagged, none
+above 220) and ``power-checks`` (25.30, 13.33 and 0.91 mW of standard
+cells). The trial took 95 minutes on four threads beside the other runs.
+
 The trial's change file takes the core reset for the flag's gating from
 the net on the ``RESET_B`` pin of ``u_result/res_valid``, a leaf of the
 reset tree. The placement of run 36 drives that leaf from one of the

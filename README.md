@@ -39,7 +39,7 @@ and 0.88 mW at full, half and idle load, and SRAM clock leads of 0.925 to
 | Release | Commit | Layout | Verdict | Main figures |
 |---|---|---|---|---|
 | 1.3 | `4f036c0` (synthesis to tune built at `545e7dd`, lead stage at `0af5091`, the same inputs as `4f036c0`) | run 36 | SIGNOFF PASS with `--release` (43 minutes from run 36's build), every own check passes | setup +0.036 ns, hold +0.024 ns, 29.1 mW full load; cells 25.27 mW full, 13.29 mW half (52.6%), 0.88 mW idle; SRAM leads 0.925 to 0.978 ns; 0 router markers; all 226 signal pins in place (`runs/21_release_1_3.rst`) |
-| 1.3, ECO trial | `e769750` | run 37 on run 36 | SIGNOFF FAIL (`slack`: setup -0.069 ns from the core reset synchronizer to `s_axi_rdata[5]`), the other 29 checks pass | 44 nets routed again, metal revision 1; the trial takes the flag's core reset from a late leaf of run 36's reset tree (`runs/21_release_1_3.rst`) |
+| 1.3, ECO trial | `e769750` | run 37 on run 36 | SIGNOFF FAIL (`slack`: setup -0.069 ns from the core reset synchronizer to `s_axi_rdata[5]`), the other 29 checks and every own check pass | 44 nets routed again, metal revision 1; the trial takes the flag's core reset from a late leaf of run 36's reset tree (`runs/21_release_1_3.rst`) |
 | 1.2 | `81eabdf` (synthesis to trim built at `b0167d8`, tune at `357b9a4`, lead stage at `192fd4a`, the same inputs as `81eabdf`) | run 34 | SIGNOFF PASS with `--release` (57 minutes from run 34's build), every own check passes | setup +0.002 ns, hold +0.014 ns, 28.8 mW full load; cells 25.01 mW full, 13.14 mW half (52.5%), 0.83 mW idle; SRAM leads 0.924 to 0.980 ns; 0 router markers; all 226 signal pins at release 1.1's positions (`runs/20_release_1_2_lead.rst`) |
 | 1.2, ECO trial | `81eabdf` | run 35 on run 34 | SIGNOFF PASS, every own check passes | 14 spares from 6 clusters, metal revision 1, 45 nets routed again, 0 untouched nets changed; the far flop 293 um from its leaf on the spare `buf_8` nearest the net ahead of the leaf (115 um), clocked 0.040 ns before its old siblings; setup +0.0015 ns; worst crossing -0.251 ns (`runs/20_release_1_2_lead.rst`) |
 | 1.2, first release run (superseded) | `0d2fd3d` (layout stages from `154d1e0`, trim `6e75668`, tune `63c86ae`, the same inputs as `0d2fd3d`) | run 25 | SIGNOFF PASS with `--release`, every own check passes | setup +0.020 ns, hold +0.025 ns, 28.9 mW full load; cells 24.94 mW full, 13.12 mW half (52.6%), 0.86 mW idle; 0 router markers; 193 of 226 signal pins moved against 1.1, which release 1.2 was to keep (`runs/17_release_1_2.rst`) |
@@ -87,7 +87,7 @@ release 1.2).
 | Four-state reset | no control output unknown | same | pass, RTL and netlist | pass, RTL and netlist |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | same | no TopMetal2 in the block | no TopMetal2 in the block |
 | Spare cells | at least 1%, within about 150 um | same | 2.9% in 74 clusters, 149.2 um | 2.9% in 74 clusters, 149.2 um |
-| Metal-only ECO | SIGNOFF PASS, only touched nets rerouted | same | run 35: SIGNOFF PASS, every own check passes, 0 untouched nets changed | run 37 on run 36: SIGNOFF FAIL, setup -0.069 ns on the trial's new STATUS read path, the other sign-off checks pass (`runs/21_release_1_3.rst`) |
+| Metal-only ECO | SIGNOFF PASS, only touched nets rerouted | same | run 35: SIGNOFF PASS, every own check passes, 0 untouched nets changed | run 37 on run 36: SIGNOFF FAIL, setup -0.069 ns on the trial's new STATUS read path, the other sign-off checks and every own check pass, 0 untouched nets changed (`runs/21_release_1_3.rst`) |
 | Die | 52% utilization sets the outline | 2172.00 x 1228.50 um, pins where they are | 2172.00 x 1228.50 um; all 226 signal pins at release 1.1's positions | 2172.00 x 1228.50 um; all 226 signal pins at release 1.1's positions |
 
 Full-load power of release 1.3 is 29.19 mW at the typical corner, 3.92 mW
@@ -169,7 +169,7 @@ its free-running behaviour in every cycle.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of `.ci/run`: model tests, cases, unit benches, the bypass proof, `signoff run --only lock,design,bench,coverage,mutants`, flow to placement, `signoff --early`, floorplan and scan rules, placed-database checks (18 minutes on 8 threads on a clean clone of `5364b79`, beside the ECO trial's sign-off) |
+| `make ci` | the test command of `.ci/run`: model tests, cases, unit benches, the bypass proof, `signoff run --only lock,design,bench,coverage,mutants`, flow to placement, `signoff --early`, floorplan and scan rules, placed-database checks (17 minutes on 8 threads on a clean clone of `db01b9c`, beside the ECO trial's own checks) |
 | `make signoff` | rebuilds the layout from a clean checkout to GDS, builds and checks the hand-off views, runs the whole sign-off and every own check, among them the router's checker, the power breakdown and the bypass proof's failing copy, the own checks in four groups side by side beside the sign-off command (about three hours on 8 threads from a clean checkout: in run 36 about 2 hours 10 minutes to the GDS, 15 of them in the lead stage, then 4 minutes of views and 39 minutes of sign-off beside the own checks); `SIGNOFF_FLAGS=--release` or `--record` in separate runs |
 | `make power-checks`, `make power-breakdown` | gating share, SRAM enables and load power; power of every cell by group, unit and idle source |
 | `make eco-trial` | the metal-only ECO trial on the release's final database and its sign-off (`signoff/toyon_pcr_eco.toml`, never with `--record`) |
@@ -226,9 +226,8 @@ the known misses and weaknesses.
   37): setup -0.069 ns on the trial's new STATUS bit 5, whose change file
   takes the core reset from the `RESET_B` net of `u_result/res_valid`, a
   leaf that run 36's reset tree drives 5.3 ns after the clock. The ECO
-  stage judges no timing before it routes, and the trial's own checks are
-  listed in its record. Run 35 passes the same trial on release 1.2's
-  layout.
+  stage judges no timing before it routes; every own check of the trial
+  passes. Run 35 passes the same trial on release 1.2's layout.
 - The SRAM clock leads are closed by the lead stage's rounds, whose
   sizing is judged on the previous round's wires: in run 34 the routing
   of a larger tree buffer moved one lead by +0.046 ns after its reading,
@@ -306,8 +305,9 @@ the known misses and weaknesses.
   multi-pixel shifts (specification, Accuracy).
 - The trim stage buffers SRAM pins over their limits itself, because
   `repair_design` did not (`runs/07_sram_pins_and_signoff.rst`).
-- Continuous integration took 18 minutes on a clean clone of `5364b79`
-  beside the ECO trial's sign-off, within its 20-minute aim, but 23 minutes
+- Continuous integration took 17 minutes on a clean clone of `db01b9c`
+  beside the ECO trial's own checks, and 18 minutes on `5364b79`, within
+  its 20-minute aim, but 23 minutes
   (1,390 s) on `fe3bacc` beside both the release run and the ECO trial; the
   bypass proof adds 2 minutes, and the unit benches run three side by side
   (3 minutes).
