@@ -65,7 +65,7 @@ module pcr_regs #(
   localparam logic [3:0] REG_LATENCY      = 4'd12;
 
   localparam logic [23:0] ID_DEVICE      = 24'h50_4352;
-  localparam logic [3:0]  BASE_REVISION  = 4'd3;
+  localparam logic [3:0]  BASE_REVISION  = 4'd4;
   localparam logic [3:0]  METAL_REVISION = 4'd0;
   localparam logic [31:0] LATENCY_VALUE  = 32'(pcr_pkg::latency_of(FFT_POINTS));
 

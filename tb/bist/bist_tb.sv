@@ -27,7 +27,7 @@ module bist_tb;
   localparam logic [11:0] ADDR_BIST_ADDR    = 12'h02C;
 
   localparam logic [23:0] ID_DEVICE         = 24'h50_4352;
-  localparam logic [3:0]  ID_BASE_REVISION  = 4'd3;
+  localparam logic [3:0]  ID_BASE_REVISION  = 4'd4;
   localparam logic [3:0]  ID_METAL_REVISION = 4'd0;
   localparam logic [31:0] CTRL_IRQ_BIST     = 32'h04;
   localparam logic [31:0] STATUS_BUSY       = 32'h01;
