@@ -289,9 +289,11 @@ rst_n alone      the core stops: px_ready low, res_valid low and res_data 0, pai
                  keeps working: core-side addresses answer SLVERR, other registers answer
                  normally, and STATUS.CORE_RESET reads 1.
 s_axi_aresetn    the bus stops: awready, wready, arready, bvalid and rvalid low, transfers in
-alone            progress are dropped, every register returns to its reset value (so HOLD
-                 and the interrupt enables return to 0) and irq goes low. The core keeps
-                 processing, and records come out on time.
+alone            progress are dropped, the registers held on the bus side (CTRL,
+                 IRQ_STATUS, the counters and RESULT_HI) return to their reset values, so
+                 HOLD and the interrupt enables return to 0, while STATUS, RESULT_LO,
+                 BIST_MAP and BIST_ADDR keep showing the core, and irq goes low. The core
+                 keeps processing, and records come out on time.
 both             both of the above
 ================ ===========================================================================
 

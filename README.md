@@ -240,9 +240,6 @@ the known misses and weaknesses.
   and the bank gate runs about two extra edges when the block next wakes.
 - Nothing rejects an FFT_POINTS other than 2 or 4, and `latency_of`
   returns 18,960 for any width but four.
-- The interface description's row for a bus reset alone says that every
-  register returns to its reset value, which RESULT_LO, BIST_MAP and
-  BIST_ADDR, held in the core domain, do not.
 - The clock-tree arcs of the Liberty views are timed without on-chip
   variation and without a driver on the clock ports, so the minimum of
   `clk` at slow (2.395 ns in run 36) lies 0.25 ns, the delay of the
