@@ -388,27 +388,29 @@ Spare cells and metal revision
 ==============================
 
 The base layers carry spare cells for fixes in metal alone, and a metal
-revision that such a fix moves. The ID register reads 0x50435230 in
-releases 1.2 and 1.3, base revision 3 and metal revision 0 (interface
-description, section Registers). The metal-only ECO stage is run by
-``make eco-trial`` on the released final database and is described in the
-specification, section ECO resources. It maps each added gate onto a free
+revision that such a fix moves. Release 1.3 sets the base revision to 4,
+so its ID register reads 0x50435240 with metal revision 0 (interface
+description, section Registers). The metal-only ECO stage is described
+in the specification, section ECO resources, and its trial is run by
+``make eco-trial`` on a released final database. It maps each added gate onto a free
 spare, joins the changed nets and the revision ties, and routes the touched
 nets again while every other net is held as it is, so that only the metal
 and via masks of the touched nets change. The chip's routing over the block is not affected,
 because the ECO stays on Metal1 to Metal5 like the block.
 
 The trial change of the stage adds a sticky flag (BIST_IGNORED, bit 5 of
-STATUS) and sets the metal revision to 1, so that ID reads 0x50435231 after
-it. Its run on the final database of run 34, release 1.2's layout, is
-run 35, which is recorded in ``runs/20_release_1_2_lead.rst`` (section ECO
+STATUS) and sets the metal revision to 1 on a layout of base revision 3,
+so that ID reads 0x50435231 after it. Its patch holds base revision 3, so
+the trial runs at commit ``81eabdf`` on run 34 and at ``e769750`` on run
+36, and does not apply to the RTL of release 1.3. Its run on the final
+database of run 34, release 1.2's layout, is run 35, which is recorded in ``runs/20_release_1_2_lead.rst`` (section ECO
 trial on run 34 (run 35)). The figures of the trial below are those of
 run 35.
 
 The trial took 14 spares from six clusters and routed 45 nets again, with
 no untouched net changed. It ended in SIGNOFF PASS with every own check
 passing, setup at +0.0015 ns and the worst bus crossing at -0.251 ns.
-The same trial on run 36, release 1.3's layout (run 37), misses setup by
+The same trial on run 36, the first layout of release 1.3 (run 37), misses setup by
 0.069 ns on its new STATUS bit 5, because its change takes the core reset
 from a leaf that run 36's reset tree drives late (``runs/21_release_1_3.rst``,
 section ECO trial on run 36 (run 37)). A change must therefore take each

@@ -182,9 +182,10 @@ Offset Name          Access    Fields
 All fields reset to 0 except ID and LATENCY. The fields behave as follows.
 
 - ID: DEVICE is 0x504352 ("PCR"). BASE_REV counts base-layer revisions and
-  METAL_REV revisions made in metal alone, each from 0 to 15. Release 1.2
-  reads 0x50435230 (BASE_REV 3, METAL_REV 0) and release 1.1 0x50435220
-  (BASE_REV 2, METAL_REV 0). Release 1.0 had one revision
+  METAL_REV revisions made in metal alone, each from 0 to 15. Release 1.3
+  reads 0x50435240 (BASE_REV 4, METAL_REV 0), release 1.2 0x50435230
+  (BASE_REV 3, METAL_REV 0) and release 1.1 0x50435220 (BASE_REV 2,
+  METAL_REV 0). Release 1.0 had one revision
   byte and reads 0x50435201, which is base revision 1 with no metal field,
   not a metal revision of base 0. BASE_REV 0 is never issued, so software
   must decode 0x50435201 as release 1.0 and read both fields of every other

@@ -831,7 +831,8 @@ their nets. A metal change moves a bit by joining its loads to the
 neighbouring tie instead.
 
 Release 1.1 sets the base revision to 2, one step above release 1.0's
-revision 1, and release 1.2 sets it to 3, each with metal revision 0.
+revision 1, release 1.2 sets it to 3 and release 1.3 to 4, each with
+metal revision 0.
 
 Metal-only ECO
 --------------
@@ -1344,10 +1345,10 @@ than its field, fails every run. The file holds the values below, in this
 order.
 
 =========== ============ =====================================================
-Value       Release 1.2  Checked against
+Value       Release 1.3  Checked against
 =========== ============ =====================================================
 DEVICE      0x504352     ID[31:8]
-BASE_REV    3            ID[7:4]
+BASE_REV    4            ID[7:4]
 METAL_REV   0            ID[3:0]
 LATENCY     18,960       the LATENCY register and every record of every run
 Tile period 18,867       the last beats of consecutive pairs of ``back2back``
@@ -1424,5 +1425,5 @@ The testbench, the fault reference that it imports
 (``tb/models/sram_fault_reference.sv``), its runs in ``design.json`` and the
 data that it reads (``tests/cases/pairs.hex``, ``records.hex`` and
 ``release.hex``) are frozen for release 1.2. The release constants file
-stays open for the revisions, and release 1.2 moves the base revision to 3
+stays open for the revisions, and release 1.3 sets the base revision to 4
 there.

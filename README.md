@@ -247,8 +247,6 @@ the known misses and weaknesses.
   earliest SRAM clock pin of sign-off's timing (2.646 ns). Timed the
   models' way, every arc of the three views equals its clock pin's
   arrival to the picosecond (`doc/integration.rst`, Clocks).
-- Release 1.3 keeps base revision 3, so the ID register does not tell it
-  from release 1.2.
 - Release 1.2's first release run (`0d2fd3d`, run 25) left 193 of the 226
   signal pins elsewhere on their edge than release 1.1; runs 34 and 36
   keep all of them in place, so a chip built on that first run's views
