@@ -403,9 +403,9 @@ STATUS) and sets the metal revision to 1 on a layout of base revision 3,
 so that ID reads 0x50435231 after it. Its patch holds base revision 3, so
 the trial runs at commit ``81eabdf`` on run 34 and at ``e769750`` on run
 36, and does not apply to the RTL of release 1.3. Its run on the final
-database of run 34, release 1.2's layout, is run 35, which is recorded in ``runs/20_release_1_2_lead.rst`` (section ECO
-trial on run 34 (run 35)). The figures of the trial below are those of
-run 35.
+database of run 34, release 1.2's layout, is run 35, which is recorded in
+``runs/20_release_1_2_lead.rst`` (section ECO trial on run 34 (run 35)).
+The figures of the trial below are those of run 35.
 
 The trial took 14 spares from six clusters and routed 45 nets again, with
 no untouched net changed. It ended in SIGNOFF PASS with every own check
