@@ -10,7 +10,7 @@ Runs
 The table lists every run that reached a stage worth recording. Timing is
 at the slow corner (1.08 V, 125 C) in mode func with 5% OCV and 3% setup
 uncertainty, ideal clocks before the tree. Runs 5 to 8, 10 to 12, 14, 16
-to 18, 24 to 26, 29, 30, 32 and 34 to 36 are whole sign-off runs with extracted parasitics;
+to 18, 24 to 26, 29, 30, 32, 34 to 36 and 38 are whole sign-off runs with extracted parasitics;
 their hold figure is the worst over every mode and corner. Run 8 is the first to end in SIGNOFF
 PASS, run 14, the layout of release 1.0, the first with the release bars,
 run 16 the layout of release 1.1 with 1,328 spare cells, run 17 the
@@ -22,7 +22,8 @@ run 25 that passes every check, and runs 29, 32 and 33 the rebuild with
 the pins of release 1.1, none of them signed off. Run 34 is that rebuild
 with the lead stage, the layout of release 1.2, and run 35 the ECO trial
 on it. Run 36 is the layout of release 1.3, with the window's wake fix, and run
-37 the ECO trial on it. Run
+37 the ECO trial on it. Run 38 is release 1.3 laid out again at base
+revision 4, whose sign-off run failed only the parasitics check on one net. Run
 9's sign-off run was stopped once its one failing check was understood, so
 its figures are the flow's own extraction; run 10 is run 9's trim and final
 stages again with the commit shown. Area is the standard-cell area
@@ -108,6 +109,10 @@ No  Run              Commit   Stage       WNS (ns) TNS (ns)  Hold (ns) Overflow 
     stage repair     4f036c0  release)
 37  ECO trial on     e769750  ECO sign-   -0.069   -0.069    +0.024    none      0 (drc)           783,231
     run 36                    off
+38  release 1.3,     d127838, sign-off    +0.052   0.000     +0.008    none      0 (drc, router)   782,906
+    base revision    0d1b6bc  (record,
+    4                         FAIL:
+                              parasitics)
 === ================ ======== =========== ======== ========= ========= ========= ================= =========================
 
 Records
@@ -180,3 +185,6 @@ Records
   clone, the setup miss of the final extraction and the lead stage's
   repair on extraction, the sign-off with the record, the release run, and
   the metal-only ECO trial on its final database, which misses setup.
+- ``22_release_1_3_base_4.rst``: run 38, release 1.3 laid out again at
+  base revision 4: the flow from a clean clone and its sign-off run with
+  the record, which fails the parasitics check on one net.

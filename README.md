@@ -23,9 +23,15 @@ the north edge.
 
 ## Releases
 
-Release 1.3 is signed off: its release run, `make signoff
-SIGNOFF_FLAGS=--release` at commit `4f036c0` with the lock folder beside
-the clone, ended in SIGNOFF PASS with every own check passing. It mends
+Release 1.3 at base revision 4 (ID 0x50435240, from `d127838`) is laid
+out as run 38 and is not signed off: its sign-off run with the record at
+`0d1b6bc` failed the parasitics check on one net of 52,733 and passed
+every other check and every own check (`runs/22_release_1_3_base_4.rst`,
+`signoff/pending`). The release 1.3 layout that is signed off is run 36,
+whose release run, `make signoff SIGNOFF_FLAGS=--release` at commit
+`4f036c0` with the lock folder beside the clone, ended in SIGNOFF PASS
+with every own check passing; its RTL reads base revision 3, as release
+1.2 does. Release 1.3 mends
 two faults of release 1.2's RTL: a BIST requested during a pair that ended
 short after a source gap could take buffer 0 while the window still wrote
 a beat to it, and LATENCY stayed at 18,960 cycles at FFT_POINTS = 4 (now
@@ -34,10 +40,12 @@ stage now also repairs setup and hold on the extraction of its input:
 setup +0.036 ns and hold +0.024 ns, standard-cell power of 25.27, 13.29
 and 0.88 mW at full, half and idle load, and SRAM clock leads of 0.925 to
 0.978 ns (`runs/21_release_1_3.rst`). Every pin is where release 1.2 and
-1.1 put it. Main's committed views are those of run 36.
+1.1 put it. Main's committed Liberty views are those of run 38 (the LEF
+is the same for both runs), and the documents' figures are of run 36.
 
 | Release | Commit | Layout | Verdict | Main figures |
 |---|---|---|---|---|
+| 1.3 at base revision 4 | `d127838` (layout), `0d1b6bc` (views and sign-off) | run 38 | SIGNOFF FAIL (`parasitics`: `u_fft.u_agu/net16700` has a partial RC tree at every corner), every other check and every own check pass; not signed off | setup +0.052 ns, hold +0.008 ns, 29.13 mW full load; cells 25.29 mW full, 13.30 mW half (52.6%), 0.87 mW idle; SRAM leads 0.911 to 0.984 ns (flow); 0 router markers (`runs/22_release_1_3_base_4.rst`) |
 | 1.3 | `4f036c0` (synthesis to tune built at `545e7dd`, lead stage at `0af5091`, the same inputs as `4f036c0`) | run 36 | SIGNOFF PASS with `--release` (43 minutes from run 36's build), every own check passes | setup +0.036 ns, hold +0.024 ns, 29.1 mW full load; cells 25.27 mW full, 13.29 mW half (52.6%), 0.88 mW idle; SRAM leads 0.925 to 0.978 ns; 0 router markers; all 226 signal pins in place (`runs/21_release_1_3.rst`) |
 | 1.3, ECO trial | `e769750` | run 37 on run 36 | SIGNOFF FAIL (`slack`: setup -0.069 ns from the core reset synchronizer to `s_axi_rdata[5]`), the other 29 checks and every own check pass | 44 nets routed again, metal revision 1; the trial takes the flag's core reset from a late leaf of run 36's reset tree (`runs/21_release_1_3.rst`) |
 | 1.2 | `81eabdf` (synthesis to trim built at `b0167d8`, tune at `357b9a4`, lead stage at `192fd4a`, the same inputs as `81eabdf`) | run 34 | SIGNOFF PASS with `--release` (57 minutes from run 34's build), every own check passes | setup +0.002 ns, hold +0.014 ns, 28.8 mW full load; cells 25.01 mW full, 13.14 mW half (52.5%), 0.83 mW idle; SRAM leads 0.924 to 0.980 ns; 0 router markers; all 226 signal pins at release 1.1's positions (`runs/20_release_1_2_lead.rst`) |
@@ -112,6 +120,8 @@ or pin.
 - `pcr_pkg::latency_of` gives LATENCY for each engine width: 18,960
   cycles at two points, unchanged, and 11,280 at four, where the record
   is ready after 11,231 cycles (`make -C tb/unit/top width4`).
+- The base revision moves to 4, so ID reads 0x50435240, since release
+  1.3 is a new netlist and layout (run 38, not yet signed off).
 - The lead stage repairs setup and hold on the extraction of its input,
   after buffering the drivers of failing paths whose slew is over
   0.35 ns, since run 36's final extraction read -0.089 ns where the tune
@@ -121,9 +131,10 @@ or pin.
 The width-2 netlist changes with the first fix, so release 1.3 is a new
 layout rather than a metal-only change. The metal-only ECO trial
 (`make eco-trial`, `tests/cases/eco_trial`) is kept, outside the build and
-CI, as the demonstration of the spare cells. Its run on release 1.2's
-layout passes at `81eabdf` (run 35); on release 1.3's layout (run 37) it
-misses setup by 0.069 ns, as the open items say.
+CI, as the demonstration of the spare cells. Its patch holds base
+revision 3, so it runs at `81eabdf` on run 34 (run 35, which passes) and at
+`e769750` on run 36 (run 37, which misses setup by 0.069 ns, as the open
+items say), and does not apply at base revision 4.
 
 ## Release 1.2
 
@@ -205,10 +216,20 @@ and GNU make.
 
 ## Open items
 
-`signoff/pending` is empty. Release 1.3 is signed off at `4f036c0` on
-run 36, and the figures of this README are of run 36 unless another run
-is named. The commits after it carry the documents of run 36. These are
+`signoff/pending` holds one row, the parasitics check of run 38.
+Release 1.3 is signed off at `4f036c0` on run 36 at base revision 3; at
+base revision 4 (run 38) it is not signed off. The figures of this README
+and of the documents are of run 36 unless another run is named. These are
 the known misses and weaknesses.
+
+- Run 38, the layout of release 1.3 at base revision 4, fails sign-off's
+  parasitics check on one net: the extracted RC tree of
+  `u_fft.u_agu/net16700` splits the branch to two of its six loads from
+  the driver at every corner, where routing, LVS and DRC find no open.
+  The cause in the wire was not found; the net is to be routed again by a
+  scripted stage on the routed database, then the record and release runs
+  repeated. The views committed in `0d1b6bc` are of this run. Its hold at
+  the fast corner is +0.008 ns, against run 36's +0.024 ns.
 
 - Setup closes with +0.036 ns at the slow corner in run 36, on the parity
   register of `g_buf[0].g_bank[3]` through the bank multiplexer (from
