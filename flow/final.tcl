@@ -3,7 +3,7 @@
 # =============================================================================
 
 set ::clock_tree_built 1
-set stage_input 5_6_lead.odb
+set stage_input 5_7_order.odb
 source flow/load.tcl
 source flow/clock_tune.tcl
 

@@ -52,7 +52,8 @@ $(eval $(call stage_digest,eco,flow/eco.tcl flow/clock_tune.tcl flow/reroute.tcl
 $(eval $(call stage_digest,trim,flow/trim.tcl flow/clock_tune.tcl flow/reroute.tcl flow/sram_pins.tcl $(STAGE_INPUTS)))
 $(eval $(call stage_digest,tune,flow/tune.tcl flow/clock_tune.tcl flow/reroute.tcl flow/sram_pins.tcl $(STAGE_INPUTS)))
 $(eval $(call stage_digest,lead,flow/lead.tcl flow/clock_tune.tcl flow/reroute.tcl $(STAGE_INPUTS)))
-$(eval $(call stage_digest,final,flow/final.tcl flow/clock_tune.tcl $(STAGE_INPUTS)))
+$(eval $(call stage_digest,wire_order,flow/wire_order.py scripts/rc_trees.py $(STAGE_INPUTS)))
+$(eval $(call stage_digest,final,flow/final.tcl flow/clock_tune.tcl scripts/rc_trees.py $(STAGE_INPUTS)))
 
 # Each stage runs in a fresh openroad session, from the project's root.
 FLOW_RUN = mkdir -p $(FLOW_BUILD)/logs && \
@@ -187,10 +188,40 @@ $(FLOW_BUILD)/5_6_lead.odb: $(FLOW_BUILD)/5_5_tune.odb $(FLOW_BUILD)/5_5_tune.sl
 	done; \
 	cp $(FLOW_BUILD)/$$input.odb $@
 
+# The wire order stage (flow/wire_order.py) stores again, in an order that
+# the extraction joins into one tree, the paths of each net whose extracted
+# RC network scripts/rc_trees.py finds split. Its result is extracted and
+# checked again, and the stage fails if a net is still split.
+PYTHON3 ?= python3
+
+$(FLOW_BUILD)/5_6_lead.slow.spef: $(FLOW_BUILD)/5_6_lead.odb $(DIGEST)/extract.sha
+	export EXTRACT_STAGE=5_6_lead && $(call FLOW_RUN,extract,extract_lead)
+
+$(FLOW_BUILD)/5_7_order.odb: $(FLOW_BUILD)/5_6_lead.odb $(FLOW_BUILD)/5_6_lead.slow.spef $(DIGEST)/wire_order.sha
+	rm -f $(FLOW_BUILD)/5_7_order*
+	mkdir -p $(FLOW_BUILD)/logs
+	$(PYTHON3) scripts/rc_trees.py $(FLOW_BUILD)/5_6_lead.typ.spef $(FLOW_BUILD)/5_7_order.nets
+	if [ -s $(FLOW_BUILD)/5_7_order.nets ]; then \
+	  FLOW_BUILD=$(FLOW_BUILD) ORDER_INPUT=5_6_lead ORDER_NETS=$(FLOW_BUILD)/5_7_order.nets ORDER_OUTPUT=5_7_order_1 \
+	    /usr/bin/time -f "wire_order: %e s, %M kB" -o $(FLOW_BUILD)/logs/wire_order.time \
+	    $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) -python flow/wire_order.py \
+	    > $(FLOW_BUILD)/logs/wire_order.log 2>&1 || { grep "WIRE ORDER" $(FLOW_BUILD)/logs/wire_order.log; exit 1; }; \
+	  grep "WIRE ORDER" $(FLOW_BUILD)/logs/wire_order.log; \
+	  export EXTRACT_STAGE=5_7_order_1 && $(call FLOW_RUN,extract,extract_order) || exit 1; \
+	  $(PYTHON3) scripts/rc_trees.py $(FLOW_BUILD)/5_7_order_1.typ.spef $(FLOW_BUILD)/5_7_order.left || exit 1; \
+	  if [ -s $(FLOW_BUILD)/5_7_order.left ]; then echo "wire order: nets still split"; exit 1; fi; \
+	  cp $(FLOW_BUILD)/5_7_order_1.odb $@; \
+	else \
+	  cp $(FLOW_BUILD)/5_6_lead.odb $@; \
+	fi
+
 final: $(FLOW_BUILD)/6_final.odb
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_6_lead.odb $(DIGEST)/final.sha
+# The final extraction is checked for split RC networks as well.
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_7_order.odb $(DIGEST)/final.sha
 	$(call FLOW_RUN,final)
+	$(PYTHON3) scripts/rc_trees.py $(FLOW_BUILD)/6_final_typ.spef $(FLOW_BUILD)/6_final.split
+	if [ -s $(FLOW_BUILD)/6_final.split ]; then rm -f $@; echo "final: split RC networks"; exit 1; fi
 
 PYTHON_EXE   ?= /opt/eda/bin/python
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
