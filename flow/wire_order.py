@@ -1,25 +1,14 @@
 # =============================================================================
-# wire_order.py    routed wires written again in an order the extraction joins
+# wire_order.py    wire paths reordered for the extraction
 # =============================================================================
 #
-# The detailed router stores each net's wire as loose paths, one per segment,
-# via or patch. Extraction first orders every such wire into trees from the
-# driver (OpenDB's wire ordering), and that ordering depends on the order of
-# the paths: where several segments, vias and a patch meet at one point it
-# can leave a branch unjoined, so the net's parasitics lose the branch though
-# the layout is connected and passes LVS and DRC. Routing the net again gives
-# the same paths in the same order.
-#
-# For each net that scripts/rc_trees.py lists from the stage's extraction
-# (ORDER_NETS), the paths are tried in turn at the head of the wire, in a
-# copy of the database, until the ordering gives one tree that holds every
-# pin of the net. The working order is then written into the stage's
-# database. Shapes, layers and vias stay as routed; only the order in which
-# the paths are stored changes. The next extraction is checked in its turn
-# (flow.mk), and the stage fails if a listed net finds no such order.
-#
-#   FLOW_BUILD=... ORDER_INPUT=5_6_lead ORDER_NETS=... ORDER_OUTPUT=5_7_order \
-#     openroad -no_init -no_splash -exit -python flow/wire_order.py
+# The extraction orders each routed wire into a tree before it extracts it,
+# and that ordering depends on the order in which the router stored the
+# paths. Where several segments, vias and a patch meet at one point it can
+# leave a branch out, so the net's RC network is split though the layout is
+# connected. Routing the net again stores the same paths in the same order.
+# Each listed net is therefore stored again with another path at its head,
+# found by trial in a copy of the database. The shapes do not change.
 
 import os
 import sys

@@ -1,17 +1,16 @@
 #!/usr/bin/env python3
-"""Nets whose extracted RC network does not join all of their pins.
+# =============================================================================
+# rc_trees.py    nets whose extracted RC network leaves pins unjoined
+# =============================================================================
 
-Reads a SPEF file that the flow's extraction wrote and, for every net with two
-or more pins in its *CONN section, joins the nodes that each *RES entry
-connects. A net whose pins do not all fall in one joined group (a pin with no
-resistor, or a branch of the routed wire that the extraction did not join to
-the driver) is written to OUT, one net name per line, and counted on standard
-output. The layout stage that follows routes these nets again.
+"""Lists the nets of a SPEF file whose *RES network does not join every pin
+of their *CONN section: a pin without a resistor, or a branch of the routed
+wire that the extraction did not join to the rest. Nets with fewer than two
+pins are skipped. The names go to OUT, one per line, and the count to
+standard output. The exit status is 1 when the file cannot be read or
+parsed, whatever it holds otherwise.
 
     rc_trees.py STAGE.typ.spef OUT.txt
-
-Exit status 0 when the file was read to its end, whatever it found; 1 when it
-could not be read or parsed.
 """
 
 import sys
