@@ -17,11 +17,11 @@ and the behaviour at every port are given in the specification
 (toyon-PCR interface). This document gives what the chip needs to place,
 supply, clock, time and test the block.
 
-Every figure below comes from run 36 of the run register, the layout of
+Every figure below comes from run 39 of the run register, the layout of
 release 1.3, whose sign-off run with ``--record`` ended in SIGNOFF PASS,
-and names that run (``runs/21_release_1_3.rst``). The one exception is
-the metal-only ECO trial of section `Spare cells and metal revision`_,
-whose figures are of run 35 on release 1.2's layout.
+and names that run (``runs/23_release_1_3_signoff.rst``). The one
+exception is the metal-only ECO trial of section `Spare cells and metal
+revision`_, whose figures are of run 35 on release 1.2's layout.
 
 Hand-off views
 --------------
@@ -73,7 +73,7 @@ Outline and origin
 ==================
 
 The block is a rectangle of 2172.00 x 1228.50 um (2.668 mm\ :sup:`2`) in
-run 36, as in releases 1.1 and 1.2. Its origin is the lower left corner of
+run 39, as in releases 1.1 and 1.2. Its origin is the lower left corner of
 the outline, with no offset in the LEF (``ORIGIN`` absent,
 ``FOREIGN toyon_pcr 0 0``) or in the GDS, whose top cell spans (0, 0) to
 (2172, 1228.5). The core is 2131.68 x 1183.14 um, starting at (20.16,
@@ -91,7 +91,7 @@ Pins
    :start-after: .. signal pins
    :end-before: .. supply taps
 
-``make pin-table SIGNOFF_RUN=36`` regenerates these tables and the tap table
+``make pin-table SIGNOFF_RUN=39`` regenerates these tables and the tap table
 of section `Supply taps`_ from the committed LEF and the IR outputs of that
 sign-off run. Every signal pin is a rectangle at the edge, so the chip
 connects to it on the same layer from outside the outline.
@@ -100,7 +100,7 @@ Every signal pin of release 1.3 is placed where releases 1.1 and 1.2 have
 it, on the same edge and layer and with the same size. The floorplan stage
 places each pin from a table of release 1.1's positions
 (``constraints/pin_positions.txt``), and ``make pin-check`` found all 226
-signal pins of run 36 at those positions. A chip built around release 1.1's
+signal pins of run 39 at those positions. A chip built around release 1.1's
 pins therefore needs no change at the block's edge. The supply taps have
 not moved either. The first layout of release 1.2 (run 25,
 ``runs/17_release_1_2.rst``) left the pins to the pin placer, which moved
@@ -112,37 +112,37 @@ Abstract and routing over the block
 
 The LEF blocks Metal1 to Metal5 and TopMetal1 over the whole outline, so
 the chip may route over the block only on TopMetal2. The block draws no
-TopMetal2 (``make check-topmetal2`` on the final GDS of run 36 reads 0
+TopMetal2 (``make check-topmetal2`` on the final GDS of run 39 reads 0
 shapes). The chip's own TopMetal2 over the block, power trunk included,
 must therefore keep the kit's rule TM2.bR by itself: 5 um between two
 TopMetal2 lines where one of them is wider than 5 um and they run side by
 side for more than 50 um.
 
 The GDS holds the filler cells of every row but no density fill on any
-layer, and the sign-off DRC of run 36 did not check density. The chip's fill
+layer, and the sign-off DRC of run 39 did not check density. The chip's fill
 step must cover the block's outline.
 
 Power
 =====
 
-Power was measured on the final netlist of run 36 with the activity of the
+Power was measured on the final netlist of run 39 with the activity of the
 testbench's three loads (toyon-PCR power and gating, section Loads) at the
 typical corner (1.20 V, 25 C) with the typical SPEF. Full load is one tile
 pair in every 20,480-cycle slot, half load one pair in two slots, and idle
 no tile and no bus access. BIST is the first test of the ``bist_idle``
 run, from its request to ``bist_done``. The table gives ``make load-power``
-for run 36.
+for run 39.
 
 =========== ============ =========== ============ ==============================
 Load        Total (mW)   SRAM (mW)   Cells (mW)   Cells against full load
 =========== ============ =========== ============ ==============================
-Full        29.19        3.92        25.27        100%
-Half        13.92        0.63        13.29        52.6% (at most 57%)
-Idle        0.88         0.003       0.88         3.5% (at most 15%)
-BIST        16.05        6.42        9.63         55.0% of full load in total
+Full        29.21        3.92        25.29        100%
+Half        13.93        0.63        13.30        52.6% (at most 57%)
+Idle        0.87         0.003       0.87         3.4% (at most 15%)
+BIST        16.24        6.42        9.82         55.6% of full load in total
 =========== ============ =========== ============ ==============================
 
-Sign-off's own power check of run 36 gives 29.12 mW for the full load, and
+Sign-off's own power check of run 39 gives 29.13 mW for the full load, and
 its IR analysis draws that power, 24.27 mA per rail at 1.20 V. The SRAM
 figures rest on the kit's typical Liberty model of the macro. Power in
 memory BIST is given in section `Memory BIST`_.
@@ -172,7 +172,7 @@ Share of the IR drop limit
 The limit is a static drop of 2% of the supply per rail at 1.25 times the
 power of the full load (24 mV at 1.20 V), for the block and the chip
 together, since their drops add. Sign-off applies it to the block as 1.6%
-at full load. Sign-off's static analysis of run 36 held
+at full load. Sign-off's static analysis of run 39 held
 the five taps of each rail at the ideal supply, so its worst drop is the
 block's share alone. Static drop scales with current, so the share at
 1.25 times full load is 1.25 times the drop at full load. The table gives
@@ -181,8 +181,8 @@ both and what is left for the chip.
 ====== ================ ================= ================== ==========================
 Rail   Full load        1.25 x full load  Left for the chip  Chip resistance allowed
 ====== ================ ================= ================== ==========================
-VDD    4.69 mV (0.39%)  5.86 mV (0.49%)   18.14 mV (1.51%)   0.60 ohm at 30.34 mA
-VSS    4.38 mV (0.37%)  5.48 mV (0.46%)   18.52 mV (1.54%)   0.61 ohm at 30.33 mA
+VDD    4.66 mV (0.39%)  5.83 mV (0.49%)   18.17 mV (1.51%)   0.60 ohm at 30.34 mA
+VSS    4.35 mV (0.36%)  5.43 mV (0.45%)   18.57 mV (1.55%)   0.61 ohm at 30.34 mA
 ====== ================ ================= ================== ==========================
 
 The chip's share covers everything from its supply pads to the worst of
@@ -203,9 +203,9 @@ between the two ports: both clocks are defined at their ports with no
 source latency, and the paths between the domains are timed with the
 rising edges aligned there. A skew between the ports moves the slack of
 those paths by the same amount, up for one direction and down for the
-other. The worst slack of any path in run 36 is +0.036 ns for setup (slow
-corner) and +0.024 ns for hold (fast corner), and it bounds the crossing
-paths too. A skew of up to 24 ps between the ports is therefore safe, and
+other. The worst slack of any path in run 39 is +0.052 ns for setup (slow
+corner) and +0.008 ns for hold (fast corner), and it bounds the crossing
+paths too. A skew of up to 8 ps between the ports is therefore safe, and
 a larger one must be checked by timing the crossings flat with the netlist
 and SPEF. The table gives the clocks as the constraints define them.
 
@@ -219,13 +219,13 @@ s_axi_aclk  14.598       7.299       clk divided by two, edge aligned
 The insertion delay of each clock, from its port to the clock sinks, is
 read from the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
 the Liberty views that ``make views`` builds from the final database of run
-36. Both clocks are active on the rising edge. The SRAM clock pins lead the
+39. Both clocks are active on the rising edge. The SRAM clock pins lead the
 registers by design (specification, section SRAM clock lead), but the
-minimum of ``clk`` in the models (2.395 ns at slow) lies 0.25 ns before the
-earliest of them (2.646 ns in ``make clock-report`` of run 36), and it
+minimum of ``clk`` in the models (2.377 ns at slow) lies 0.29 ns before the
+earliest of them (2.663 ns in ``make clock-report`` of run 39), and it
 matches no clock pin's earliest arrival at slow with derates in an OpenSTA
-session on the same database and SPEF (clock gates from 0.558 ns, SRAM
-clock pins from 2.513 ns, flip-flops from 3.042 ns). The maximum of
+session on the same database and SPEF (clock gates from 0.586 ns, SRAM
+clock pins from 2.530 ns, flip-flops from 3.148 ns). The maximum of
 ``s_axi_aclk`` at slow is also below the mean register arrival of the last
 column.
 
@@ -235,31 +235,31 @@ written from a copy of the functional constraints without
 ``set_driving_cell``. Timed that way in the same session, the earliest
 SRAM clock pin gives the minimum of ``clk``, the earliest flip-flop that
 of ``s_axi_aclk``, and the latest flip-flop of each clock its maximum,
-every arc of the three models to the picosecond. The 0.25 ns is the delay
+every arc of the three models to the picosecond. The 0.29 ns is the delay
 of the ``sg13g2_buf_4`` that the functional constraints put on ``clk`` as
 its driver. The last column gives the mean arrival at the registers from
-sign-off's clock check of run 36, which includes that driver and from
+sign-off's clock check of run 39, which includes that driver and from
 which the port budgets count.
 
 =========== ======== ================ ================ ======================
 Clock       Corner   Minimum (ns)     Maximum (ns)     Register mean (ns)
 =========== ======== ================ ================ ======================
-clk         slow     2.395            3.725            3.624
-clk         typ      1.501            2.302            2.234
-clk         fast     1.004            1.553            1.465
-s_axi_aclk  slow     3.657            3.791            3.804
-s_axi_aclk  typ      2.260            2.346            2.350
-s_axi_aclk  fast     1.509            1.568            1.569
+clk         slow     2.377            3.744            3.649
+clk         typ      1.492            2.318            2.249
+clk         fast     1.000            1.529            1.478
+s_axi_aclk  slow     3.842            3.911            3.929
+s_axi_aclk  typ      2.377            2.418            2.428
+s_axi_aclk  fast     1.593            1.618            1.624
 =========== ======== ================ ================ ======================
 
-With the driver, the latest register arrival of ``clk`` is 3.995 ns at
-the slow corner in run 36 (``make clock-report``), 0.27 ns after the
+With the driver, the latest register arrival of ``clk`` is 4.037 ns at
+the slow corner in run 39 (``make clock-report``), 0.29 ns after the
 model's maximum. The chip's timer adds the delay of its own clock driver
 and applies the model's arcs as latency to the port paths of the model.
 The clock tree keeps every clock pin slew within 0.15 ns at the typical
-corner (worst 0.099 ns in run 36), and the arrivals at the port registers
-spread by at most 0.375 ns around the mean (``clk``, slow corner,
-functional mode, run 36, ``u_window/wake``).
+corner (worst 0.118 ns in run 39), and the arrivals at the port registers
+spread by at most 0.377 ns around the mean (``clk``, slow corner,
+functional mode, run 39, ``u_result/res_valid``).
 
 Resets
 ======
@@ -325,7 +325,7 @@ Scan
 
 Every flip-flop of the block is a scan flip-flop on one of nine chains. No
 chain changes clock, so the chains need no lockup latch. The chain lengths
-below were read from the final netlist of run 36 by ``make scan-sim``, which
+below were read from the final netlist of run 39 by ``make scan-sim``, which
 shifted through every chain. The 89 flip-flops of the spare cells are on no
 chain (section `Spare cells and metal revision`_).
 
@@ -371,15 +371,15 @@ that a pair already partly received is completed and the beats of a discard
 
 ``bist_done`` rises when the test ends and stays high until the next BIST
 request is taken (one during a run is ignored) or the core is reset, with
-``bist_fail`` valid while it is high. In the gate-level bench of run 36 on
+``bist_fail`` valid while it is high. In the gate-level bench of run 39 on
 the final netlist (``test=bist_idle``), ``bist_done`` rose 7,699 cycles
 after a register request and 7,702 cycles after a pin request, about
 56.2 us at 137 MHz. After BIST the buffers hold
 no valid data and the block is idle.
 
-BIST keeps the four macros of one buffer active in every cycle. In run 36
-it draws 16.05 mW at the typical corner, 55.0% of the full load's
-29.19 mW, so its supply current stays within the full-load case that the
+BIST keeps the four macros of one buffer active in every cycle. In run 39
+it draws 16.24 mW at the typical corner, 55.6% of the full load's
+29.21 mW, so its supply current stays within the full-load case that the
 specification sets. The macros draw 6.42 mW of it, about 1.6 times their
 share at full load, and the figure rests on the SRAM's typical-only
 Liberty model, so it is an estimate (``make load-power``).
@@ -420,7 +420,7 @@ A change that takes a spare flop far from its clock leaf must also be
 checked against the bus crossings of ``make clock-report``, because the
 flop takes its clock through its cluster's buffer and can arrive late.
 
-The table below is generated from the final database of run 36.
+The table below is generated from the final database of run 39.
 
 .. include:: spare_table.rst
    :start-after: .. spare table
@@ -429,34 +429,34 @@ Known limitations
 =================
 
 The open items of the README that concern the chip are listed below, as
-they stand for run 36.
+they stand for run 39.
 
 - Scan observes the functional input pins of the SRAMs through a parity
   register in each wrapper (design review record, finding C4), but not
   ``A_BIST_DIN``, which BIST covers. Two stuck-at faults on the pins of one
-  wrapper can cancel in its parity. In run 36 ``make sram-observe`` found
+  wrapper can cancel in its parity. In run 39 ``make sram-observe`` found
   a tap on every pin net that it reads (all but ``A_BIST_DIN``) and saw all
   nine planted pin faults, and the stuck-at-0 and stuck-at-1 faults planted
   on the 27 clock gate enables of release 1.2.
 - A stricter reading of the kit's antenna deck (``make antenna-strict``)
   takes a cumulative ratio of 200 as the limit and lets gates up to 220
-  stand. In run 36 it flags two gates, both at a ratio of 200.1, so
-  neither is above 220. The kit's own deck and sign-off's antenna check
-  pass the layout.
+  stand. In run 39 it flags four gates, two at a ratio of 200.7 and two
+  at 200.8, so none is above 220. The kit's own deck and sign-off's
+  antenna check pass the layout.
 - ``px_valid`` and ``px_last`` select the next ``px_ready`` and ``wake``
   among three values prepared from flip-flops, through five gates, because
   the port must take or refuse the next beat in the cycle after a short
   pair. ``px_valid`` also enters the enable of the pixel port gate. On the
-  flow's slow extraction of run 36 the worst pixel input (``px_valid`` to
+  flow's slow extraction of run 39 the worst pixel input (``px_valid`` to
   the gate's enable) meets the 2.9 ns input budget with a slack of
-  +0.441 ns, and ``px_valid`` to ``wake`` with +0.934 ns.
+  +1.236 ns, and ``px_valid`` to ``wake`` with +1.889 ns.
 - In scan shift at the fast corner, the hold slack from ``rst_n`` to the
-  first stage of the core synchronizer is +0.075 ns (run 36, the flow's
+  first stage of the core synchronizer is +0.081 ns (run 39, the flow's
   fast extraction), met by the flow's hold repair. Like every input,
   ``rst_n`` must not change before the mean register clock arrival that
   follows the shift clock edge at the port.
 - The grid has Metal5 straps only over the macros. The static drop is
-  0.39% at full load in run 36.
+  0.39% at full load in run 39.
 - The re-estimator halves the error of the parabola fit for shifts under
   one pixel but is 4 to 30% worse than the fit for integer shifts and
   shifts of several pixels (specification, section Accuracy).

@@ -389,44 +389,44 @@ Release 1.2 after routing
 =========================
 
 ``make power-breakdown`` and ``make load-power`` on the final netlist of
-run 36, the layout of release 1.3, which keeps the power recovery of
+run 39, the layout of release 1.3, which keeps the power recovery of
 release 1.2, with its typical SPEF, give the figures below against run
 16's final netlist, both read the same way with the same activity
-(``runs/21_release_1_3.rst``). The standard-cell power at the three loads
+(``runs/23_release_1_3_signoff.rst``). The standard-cell power at the three loads
 meets the targets of release 1.2 (specification, Power recovery, section
-Targets of release 1.2), and the BIST run draws 55.0% of the full load,
+Targets of release 1.2), and the BIST run draws 55.6% of the full load,
 macros included. Run 25, the first layout of release 1.2, whose pins moved,
 read 24.94, 13.12 and 0.86 mW.
 
 =============================== ========= ========= ========= ========= ========= =========
 Figure, mW at the typical       Full,     Full,     Half,     Half,     Idle,     Idle,
-corner                          run 16    run 36    run 16    run 36    run 16    run 36
+corner                          run 16    run 39    run 16    run 39    run 16    run 39
 =============================== ========= ========= ========= ========= ========= =========
-Clock network                   20.773    7.659     11.735    4.158     2.697     0.657
-Clock pins of flops and macros  12.618    9.098     6.805     4.649     0.992     0.199
-Flop internals                  2.915     2.780     1.777     1.624     0.022     0.005
-Combinational logic             6.869     5.720     3.426     2.851     0.007     0.007
+Clock network                   20.773    7.706     11.735    4.176     2.697     0.645
+Clock pins of flops and macros  12.618    9.091     6.805     4.646     0.992     0.200
+Flop internals                  2.915     2.729     1.777     1.599     0.022     0.005
+Combinational logic             6.869     5.749     3.426     2.866     0.007     0.007
 Leakage, standard cells         0.011     0.010     0.011     0.010     0.011     0.010
-Standard cells                  43.18     25.27     23.75     13.29     3.73      0.88
+Standard cells                  43.18     25.29     23.75     13.30     3.73      0.87
 Target of release 1.2                     30.0                17.0                1.2
 Estimate of the plan                      25.8                13.9                0.86
 =============================== ========= ========= ========= ========= ========= =========
 
-Half load is 52.6% of full load (at most 57%) and idle 3.5% (at most 15%).
-The BIST run draws 16.05 mW, 9.63 mW of it in standard cells, against
+Half load is 52.6% of full load (at most 57%) and idle 3.4% (at most 15%).
+The BIST run draws 16.24 mW, 9.82 mW of it in standard cells, against
 30.39 mW and 23.97 mW in run 16. The lines of the breakdown that each
 measure was aimed at moved as below, at full load unless marked, with each
 measure's estimated saving.
 
 =========================================== ========= ========= ========= =========
-Line, mW                                    Run 16    Run 36    Change    Estimate
+Line, mW                                    Run 16    Run 39    Change    Estimate
 =========================================== ========= ========= ========= =========
-Clock network (tree measure)                20.77     7.66      -13.11    -10.0
+Clock network (tree measure)                20.77     7.71      -13.06    -10.0
 Pixel port register and its branch, idle    1.93      0.02      -1.91     -0.96
-Bus domain, idle                            0.41      0.15      -0.26     -0.15
-Bank registers and their tree               18.12     9.10      -9.02     -4.34
-Result unit and its tree                    1.97      1.21      -0.76     -0.49
-Complex multiplier                          6.52      5.67      -0.85     -1.5
+Bus domain, idle                            0.41      0.14      -0.27     -0.15
+Bank registers and their tree               18.12     9.32      -8.80     -4.34
+Result unit and its tree                    1.97      1.03      -0.94     -0.49
+Complex multiplier                          6.52      5.68      -0.84     -1.5
 =========================================== ========= ========= ========= =========
 
 The lines overlap: the bank, result and port lines fall by the tree
@@ -437,30 +437,30 @@ bypass adds 74 flip-flops and its select, as measured before routing. The
 flow measure of the plan (area script and downsizing, -0.5 mW) was
 measured and not taken (``runs/16_clock_tree_power.rst``). Against the
 placement estimates of run 24's tree database (22.45, 11.80 and 0.72 mW),
-the final SPEF of run 36 reads 13% higher at full and half load and 22%
+the final SPEF of run 39 reads 13% higher at full and half load and 20%
 higher at idle, more than the 7% of run 16, since the smaller leaf buffers of the new
 tree drive longer wires. The 30 clock buffers that the tune stage adds at
 the crossings in run 25 (``runs/17_release_1_2.rst``, Run 25) change the
 total by under 0.01 mW against run 24, which had none.
 
-At idle, the shared trunk above the block gate takes 0.26 of the 0.88 mW,
-the sequencer's idle detection 0.23 mW, the branches to the closed gates
-0.19 mW and the bus domain 0.15 mW. The pixel port register, which took
+At idle, the shared trunk above the block gate takes 0.27 of the 0.87 mW,
+the sequencer's idle detection 0.22 mW, the branches to the closed gates
+0.18 mW and the bus domain 0.14 mW. The pixel port register, which took
 half of run 16's idle power, now takes 0.02 mW behind its gate.
 
 Static IR drop
 ==============
 
-Sign-off's static analysis of run 36 (full load, typical corner, the ten
-TopMetal1 taps on the north edge as sources) gives a worst drop of 4.69 mV
-(0.39%) on VDD and 4.38 mV (0.37%) on VSS, against 1.6% at full load. Run
+Sign-off's static analysis of run 39 (full load, typical corner, the ten
+TopMetal1 taps on the north edge as sources) gives a worst drop of 4.66 mV
+(0.39%) on VDD and 4.35 mV (0.36%) on VSS, against 1.6% at full load. Run
 25 read 4.66 and 4.27 mV, and run 16 7.32 mV (0.61%) and 7.16 mV (0.60%)
-at its higher power. The map below is of run 36.
+at its higher power. The map below is of run 39.
 ``make ir-map`` draws the worst drop of each 8 x 8 um tile from the run's
 node voltages into a picture (``scripts/ir_map.py``); the committed one is
-``doc/ir_map.png``, made from the IR outputs of run 36's sign-off run with
+``doc/ir_map.png``, made from the IR outputs of run 39's sign-off run with
 ``--record``, VDD above and VSS below, on one scale from no drop (dark
-blue) to 4.69 mV (red). The drop is lowest near the outer taps at the
+blue) to 4.66 mV (red). The drop is lowest near the outer taps at the
 north-west and north-east corners, where no macro lies between the taps and
 the rows, and highest in the middle of the logic and towards the south
 macros, the furthest from the taps.

@@ -518,7 +518,7 @@ each step of excess lead. The trim and tune stages then size the buffers of
 each branch on the extraction of the database they edit, since rerouting the
 branch nets alone moved two leads by more than 0.03 ns in run 10. Their own
 routing still moves the leads afterwards (-0.016 to +0.046 ns in runs 29,
-32 and 33), so the lead stage, the last before the final stage, reads them
+32 and 33), so the lead stage, the last to change cells or wires, reads them
 on the extraction of the layout that the final stage writes, sizes branch
 cells and the tree buffers above them towards 0.92 to 0.98 ns where a lead
 lies outside 0.905 to 0.995 ns, routes the changed nets, and reads again on
@@ -1246,15 +1246,15 @@ about 34 mW.
 Result of release 1.2
 ---------------------
 
-Run 36, the layout of release 1.3, which keeps the power recovery of
-release 1.2, reads 25.27 mW of standard cells at full load, 13.29 mW
-(52.6%) at half load and 0.88 mW (3.5%) at idle, and BIST draws 55.0% of
+Run 39, the layout of release 1.3, which keeps the power recovery of
+release 1.2, reads 25.29 mW of standard cells at full load, 13.30 mW
+(52.6%) at half load and 0.87 mW (3.4%) at idle, and BIST draws 55.6% of
 the full load, macros included (power description, section Release 1.2
 after routing), so every power target is met. Every other figure of the
 release holds: all 226 signal pins stand at release 1.1's positions, the
-SRAM clock leads read 0.925 to 0.978 ns at the slow corner on the final
-extraction, setup is +0.036 ns and hold +0.024 ns, and sign-off and every
-own check pass (``runs/21_release_1_3.rst``). Run 25, the first layout of
+SRAM clock leads read 0.911 to 0.984 ns at the slow corner on the final
+extraction, setup is +0.052 ns and hold +0.008 ns, and sign-off and every
+own check pass (``runs/23_release_1_3_signoff.rst``). Run 25, the first layout of
 release 1.2, met the same power targets but left 193 of the 226 signal
 pins elsewhere on their edge; runs 29 and 32 kept the pins and missed the
 lead window on one or two macros (``runs/19_release_1_2_pins.rst``), which

@@ -10,7 +10,7 @@ Runs
 The table lists every run that reached a stage worth recording. Timing is
 at the slow corner (1.08 V, 125 C) in mode func with 5% OCV and 3% setup
 uncertainty, ideal clocks before the tree. Runs 5 to 8, 10 to 12, 14, 16
-to 18, 24 to 26, 29, 30, 32, 34 to 36 and 38 are whole sign-off runs with extracted parasitics;
+to 18, 24 to 26, 29, 30, 32, 34 to 36, 38 and 39 are whole sign-off runs with extracted parasitics;
 their hold figure is the worst over every mode and corner. Run 8 is the first to end in SIGNOFF
 PASS, run 14, the layout of release 1.0, the first with the release bars,
 run 16 the layout of release 1.1 with 1,328 spare cells, run 17 the
@@ -23,7 +23,9 @@ the pins of release 1.1, none of them signed off. Run 34 is that rebuild
 with the lead stage, the layout of release 1.2, and run 35 the ECO trial
 on it. Run 36 is the layout of release 1.3, with the window's wake fix, and run
 37 the ECO trial on it. Run 38 is release 1.3 laid out again at base
-revision 4, whose sign-off run failed only the parasitics check on one net. Run
+revision 4, whose sign-off run failed only the parasitics check on one net, and
+run 39 run 38's layout with the wire order stage, the layout of release 1.3
+that is signed off. Run
 9's sign-off run was stopped once its one failing check was understood, so
 its figures are the flow's own extraction; run 10 is run 9's trim and final
 stages again with the commit shown. Area is the standard-cell area
@@ -113,6 +115,9 @@ No  Run              Commit   Stage       WNS (ns) TNS (ns)  Hold (ns) Overflow 
     base revision    0d1b6bc  (record,
     4                         FAIL:
                               parasitics)
+39  run 38 with the  fa93809, sign-off    +0.052   0.000     +0.008    none      0 (drc, router)   782,906
+    wire order       3961a1c  (record,
+    stage                     release)
 === ================ ======== =========== ======== ========= ========= ========= ================= =========================
 
 Records
@@ -188,3 +193,7 @@ Records
 - ``22_release_1_3_base_4.rst``: run 38, release 1.3 laid out again at
   base revision 4: the flow from a clean clone and its sign-off run with
   the record, which fails the parasitics check on one net.
+- ``23_release_1_3_signoff.rst``: run 39, the split RC network of run
+  38's one net, its cause in the extraction's ordering of the stored
+  wire, the wire order stage, and the sign-off with the record and the
+  release run of release 1.3.

@@ -15,7 +15,7 @@ ports and registers are in `doc/interface.rst`, and the integration notes
 
 ![Routed layout](doc/layout.png)
 
-Routed layout of run 36, release 1.3 (Metal2, Metal5 and TopMetal1), made
+Routed layout of run 39, release 1.3 (Metal2, Metal5 and TopMetal1), made
 by `make layout-picture` from the final GDS: buffer 0 along the north edge, buffer 1
 along the south edge, buffer 2 in pairs at the west and east edges, the
 logic in the middle, and the TopMetal1 straps with the ten supply taps on
@@ -23,30 +23,27 @@ the north edge.
 
 ## Releases
 
-Release 1.3 at base revision 4 (ID 0x50435240, from `d127838`) is laid
-out as run 38 and is not signed off: its sign-off run with the record at
-`0d1b6bc` failed the parasitics check on one net of 52,733 and passed
-every other check and every own check (`runs/22_release_1_3_base_4.rst`,
-`signoff/pending`). The release 1.3 layout that is signed off is run 36,
-whose release run, `make signoff SIGNOFF_FLAGS=--release` at commit
-`4f036c0` with the lock folder beside the clone, ended in SIGNOFF PASS
-with every own check passing; its RTL reads base revision 3, as release
-1.2 does. Release 1.3 mends
-two faults of release 1.2's RTL: a BIST requested during a pair that ended
-short after a source gap could take buffer 0 while the window still wrote
-a beat to it, and LATENCY stayed at 18,960 cycles at FFT_POINTS = 4 (now
-11,280). Its layout is run 36, built again from a clean clone, whose lead
-stage now also repairs setup and hold on the extraction of its input:
-setup +0.036 ns and hold +0.024 ns, standard-cell power of 25.27, 13.29
-and 0.88 mW at full, half and idle load, and SRAM clock leads of 0.925 to
-0.978 ns (`runs/21_release_1_3.rst`). Every pin is where release 1.2 and
-1.1 put it. Main's committed Liberty views are those of run 38 (the LEF
-is the same for both runs), and the documents' figures are of run 36.
+Release 1.3 (ID 0x50435240, base revision 4) is signed off on run 39:
+its release run, `make signoff SIGNOFF_FLAGS=--release` at commit
+`3961a1c` with the lock folder beside the clone, ended in SIGNOFF PASS
+with every own check passing (`runs/23_release_1_3_signoff.rst`). Release
+1.3 mends two faults of release 1.2's RTL: a BIST requested during a pair
+that ended short after a source gap could take buffer 0 while the window
+still wrote a beat to it, and LATENCY stayed at 18,960 cycles at
+FFT_POINTS = 4 (now 11,280). Run 39 is the layout of a clean rebuild from
+`d127838` (run 38) with the wire order stage before the final stage, which
+stores the routed paths of a net whose extraction was split in an order
+that the extraction joins and changes no shape: setup +0.052 ns and hold
++0.008 ns, standard-cell power of 25.29, 13.30 and 0.87 mW at full, half
+and idle load, and SRAM clock leads of 0.911 to 0.984 ns. Every pin is
+where releases 1.2 and 1.1 put it, and the documents' figures are of run
+39.
 
 | Release | Commit | Layout | Verdict | Main figures |
 |---|---|---|---|---|
-| 1.3 at base revision 4 | `d127838` (layout), `0d1b6bc` (views and sign-off) | run 38 | SIGNOFF FAIL (`parasitics`: `u_fft.u_agu/net16700` has a partial RC tree at every corner), every other check and every own check pass; not signed off | setup +0.052 ns, hold +0.008 ns, 29.13 mW full load; cells 25.29 mW full, 13.30 mW half (52.6%), 0.87 mW idle; SRAM leads 0.911 to 0.984 ns (flow); 0 router markers (`runs/22_release_1_3_base_4.rst`) |
-| 1.3 | `4f036c0` (synthesis to tune built at `545e7dd`, lead stage at `0af5091`, the same inputs as `4f036c0`) | run 36 | SIGNOFF PASS with `--release` (43 minutes from run 36's build), every own check passes | setup +0.036 ns, hold +0.024 ns, 29.1 mW full load; cells 25.27 mW full, 13.29 mW half (52.6%), 0.88 mW idle; SRAM leads 0.925 to 0.978 ns; 0 router markers; all 226 signal pins in place (`runs/21_release_1_3.rst`) |
+| 1.3 | `3961a1c` (synthesis to lead stage built at `d127838`, wire order and final stages at `fa93809`, the same inputs as `3961a1c`) | run 39 | SIGNOFF PASS with `--release` (31 minutes from run 39's build), every own check passes | setup +0.052 ns, hold +0.008 ns, 29.13 mW full load; cells 25.29 mW full, 13.30 mW half (52.6%), 0.87 mW idle; SRAM leads 0.911 to 0.984 ns; 0 router markers; all 226 signal pins in place (`runs/23_release_1_3_signoff.rst`) |
+| 1.3, first layout at base revision 4 (superseded) | `d127838` (layout), `0d1b6bc` (views and sign-off) | run 38 | SIGNOFF FAIL (`parasitics`: `u_fft.u_agu/net16700` has a partial RC tree at every corner), every other check and every own check pass; not signed off | setup +0.052 ns, hold +0.008 ns, 29.13 mW full load; cells 25.29 mW full, 13.30 mW half (52.6%), 0.87 mW idle; SRAM leads 0.911 to 0.984 ns (flow); 0 router markers (`runs/22_release_1_3_base_4.rst`) |
+| 1.3 at base revision 3 (superseded) | `4f036c0` (synthesis to tune built at `545e7dd`, lead stage at `0af5091`, the same inputs as `4f036c0`) | run 36 | SIGNOFF PASS with `--release` (43 minutes from run 36's build), every own check passes | setup +0.036 ns, hold +0.024 ns, 29.1 mW full load; cells 25.27 mW full, 13.29 mW half (52.6%), 0.88 mW idle; SRAM leads 0.925 to 0.978 ns; 0 router markers; all 226 signal pins in place (`runs/21_release_1_3.rst`) |
 | 1.3, ECO trial | `e769750` | run 37 on run 36 | SIGNOFF FAIL (`slack`: setup -0.069 ns from the core reset synchronizer to `s_axi_rdata[5]`), the other 29 checks and every own check pass | 44 nets routed again, metal revision 1; the trial takes the flag's core reset from a late leaf of run 36's reset tree (`runs/21_release_1_3.rst`) |
 | 1.2 | `81eabdf` (synthesis to trim built at `b0167d8`, tune at `357b9a4`, lead stage at `192fd4a`, the same inputs as `81eabdf`) | run 34 | SIGNOFF PASS with `--release` (57 minutes from run 34's build), every own check passes | setup +0.002 ns, hold +0.014 ns, 28.8 mW full load; cells 25.01 mW full, 13.14 mW half (52.5%), 0.83 mW idle; SRAM leads 0.924 to 0.980 ns; 0 router markers; all 226 signal pins at release 1.1's positions (`runs/20_release_1_2_lead.rst`) |
 | 1.2, ECO trial | `81eabdf` | run 35 on run 34 | SIGNOFF PASS, every own check passes | 14 spares from 6 clusters, metal revision 1, 45 nets routed again, 0 untouched nets changed; the far flop 293 um from its leaf on the spare `buf_8` nearest the net ahead of the leaf (115 um), clocked 0.040 ns before its old siblings; setup +0.0015 ns; worst crossing -0.251 ns (`runs/20_release_1_2_lead.rst`) |
@@ -64,29 +61,29 @@ lists every run with its figures.
 
 ## Targets and results
 
-The release 1.3 figures are of run 36, from its sign-off run with
+The release 1.3 figures are of run 39, from its sign-off run with
 `--record` and the own checks of the same `make signoff`; the release 1.2
 figures are of run 34. Release 1.3 keeps release 1.2's targets, which keep
 every target of the specification and lower the power targets as the
 third column gives (specification, Power recovery, section Targets of
 release 1.2).
 
-| Target | Specification | Release 1.2 and 1.3 target | Measured, release 1.2 (run 34) | Measured, release 1.3 (run 36) |
+| Target | Specification | Release 1.2 and 1.3 target | Measured, release 1.2 (run 34) | Measured, release 1.3 (run 39) |
 |---|---|---|---|---|
 | Tile period, back to back | at most 20,480 cycles | 18,867 cycles | 18,867 cycles | 18,867 cycles |
 | Latency, last pixel to record | at most 19,500, one constant | 18,960 | 18,960 in every record, RTL and final netlist | 18,960 in every record, RTL and final netlist |
 | Latency and tile period at FFT_POINTS = 4 | about 12,000 cycles | none | 18,960 and 11,187 cycles (RTL) | 11,280 and 11,187 cycles (RTL, `make -C tb/unit/top width4`) |
-| Setup, every mode, slow corner | positive | positive | +0.002 ns (func, capture, BIST) | +0.036 ns (func, capture, BIST), +22.08 ns (shift) |
-| Hold, every mode, both corners | positive | positive | +0.014 ns | +0.024 ns |
+| Setup, every mode, slow corner | positive | positive | +0.002 ns (func, capture, BIST) | +0.052 ns (func, capture, BIST), +23.88 ns (shift) |
+| Hold, every mode, both corners | positive | positive | +0.014 ns | +0.008 ns |
 | Port budgets | px 2.9 ns, res 3.65 ns, AXI 6.6 ns | same | in the SDC of every mode | in the SDC of every mode |
 | Slew, load, fanout | Liberty and SDC limits | same | no pin over | no pin over |
-| SRAM clock lead, slow corner | 0.9 to 1.0 ns | same | 0.924 to 0.980 ns | 0.925 to 0.978 ns |
-| Bus and core trees at crossings | within 0.3 ns | same | -0.225 ns | +0.236 ns |
-| Static IR drop | 2% per rail at 1.25 x full load, so 1.6% at full load | same | 0.39% at full load | 0.39% at full load (4.69 mV, `doc/ir_map.png`) |
-| Full-load standard-cell power | no limit of its own | at most 30.0 mW | 25.01 mW | 25.27 mW |
-| Half-load standard-cell power | at most 60% of full load | at most 17.0 mW and 57% of full load | 13.14 mW, 52.5% | 13.29 mW, 52.6% |
-| Idle standard-cell power | at most 15% of full load | at most 1.2 mW | 0.83 mW, 3.3% | 0.88 mW, 3.5% |
-| BIST power | within full load | within full load | 55.0% (15.90 of 28.93 mW) | 55.0% (16.05 of 29.19 mW) |
+| SRAM clock lead, slow corner | 0.9 to 1.0 ns | same | 0.924 to 0.980 ns | 0.911 to 0.984 ns |
+| Bus and core trees at crossings | within 0.3 ns | same | -0.225 ns | -0.090 ns |
+| Static IR drop | 2% per rail at 1.25 x full load, so 1.6% at full load | same | 0.39% at full load | 0.39% at full load (4.66 mV, `doc/ir_map.png`) |
+| Full-load standard-cell power | no limit of its own | at most 30.0 mW | 25.01 mW | 25.29 mW |
+| Half-load standard-cell power | at most 60% of full load | at most 17.0 mW and 57% of full load | 13.14 mW, 52.5% | 13.30 mW, 52.6% |
+| Idle standard-cell power | at most 15% of full load | at most 1.2 mW | 0.83 mW, 3.3% | 0.87 mW, 3.4% |
+| BIST power | within full load | within full load | 55.0% (15.90 of 28.93 mW) | 55.6% (16.24 of 29.21 mW) |
 | Flops behind clock gates | at least 90% | same | 97.5% | 97.5% |
 | SRAM enable without access | none | none | 0 of 717,696 macro edges | 0 of 717,696 macro edges |
 | DRC, LVS, antenna | no marker | no marker, and none from the router's checker | clean, 0 router markers | clean, 0 router markers |
@@ -98,7 +95,7 @@ release 1.2).
 | Metal-only ECO | SIGNOFF PASS, only touched nets rerouted | same | run 35: SIGNOFF PASS, every own check passes, 0 untouched nets changed | run 37 on run 36: SIGNOFF FAIL, setup -0.069 ns on the trial's new STATUS read path, the other sign-off checks and every own check pass, 0 untouched nets changed (`runs/21_release_1_3.rst`) |
 | Die | 52% utilization sets the outline | 2172.00 x 1228.50 um, pins where they are | 2172.00 x 1228.50 um; all 226 signal pins at release 1.1's positions | 2172.00 x 1228.50 um; all 226 signal pins at release 1.1's positions |
 
-Full-load power of release 1.3 is 29.19 mW at the typical corner, 3.92 mW
+Full-load power of release 1.3 is 29.21 mW at the typical corner, 3.92 mW
 of it in the macros, which rest on the SRAM's typical-only Liberty model
 and are an estimate (release 1.2: 28.93 mW). The cell count (40,787 logic
 cells against about 32,000 planned) and utilization are discussed in the
@@ -121,7 +118,13 @@ or pin.
   cycles at two points, unchanged, and 11,280 at four, where the record
   is ready after 11,231 cycles (`make -C tb/unit/top width4`).
 - The base revision moves to 4, so ID reads 0x50435240, since release
-  1.3 is a new netlist and layout (run 38, not yet signed off).
+  1.3 is a new netlist and layout.
+- A wire order stage between the lead and final stages lists the nets
+  whose extracted RC network leaves a pin unjoined (`scripts/rc_trees.py`)
+  and stores each such net's routed paths with another path first, found
+  by trial, so that the extraction's ordering of the wire joins every
+  pin; the final stage fails on a split net (`flow/wire_order.py`,
+  `runs/23_release_1_3_signoff.rst`).
 - The lead stage repairs setup and hold on the extraction of its input,
   after buffering the drivers of failing paths whose slew is over
   0.35 ns, since run 36's final extraction read -0.089 ns where the tune
@@ -216,25 +219,22 @@ and GNU make.
 
 ## Open items
 
-`signoff/pending` holds one row, the parasitics check of run 38.
-Release 1.3 is signed off at `4f036c0` on run 36 at base revision 3; at
-base revision 4 (run 38) it is not signed off. The figures of this README
-and of the documents are of run 36 unless another run is named. These are
-the known misses and weaknesses.
+`signoff/pending` is empty. Release 1.3 is signed off at `3961a1c` on run
+39. The figures of this README and of the documents are of run 39 unless
+another run is named. These are the known misses and weaknesses.
 
-- Run 38, the layout of release 1.3 at base revision 4, fails sign-off's
-  parasitics check on one net: the extracted RC tree of
-  `u_fft.u_agu/net16700` splits the branch to two of its six loads from
-  the driver at every corner, where routing, LVS and DRC find no open.
-  The cause in the wire was not found; the net is to be routed again by a
-  scripted stage on the routed database, then the record and release runs
-  repeated. The views committed in `0d1b6bc` are of this run. Its hold at
-  the fast corner is +0.008 ns, against run 36's +0.024 ns.
-
-- Setup closes with +0.036 ns at the slow corner in run 36, on the parity
-  register of `g_buf[0].g_bank[3]` through the bank multiplexer (from
-  `u_fft.fft_rd_buf[1]`), and hold with +0.024 ns at the fast corner on
-  `A_DIN[1]` of `g_buf[0].g_bank[2]` from its own data register.
+- Hold closes with +0.008 ns at the fast corner in run 39, on `A_DIN[19]`
+  of `g_buf[2].g_bank[1]` from its own data register (run 36: +0.024 ns),
+  and setup with +0.052 ns at the slow corner from `u_fft.fft_wr_buf[0]`
+  to the data register of `g_buf[0].g_bank[3]`. The hold slack also
+  bounds the skew that the chip may leave between the two clock ports,
+  now 8 ps (`doc/integration.rst`, Clocks).
+- The wire order stage mends a fault of the extraction's wire ordering,
+  not of the layout: in run 38 one net of 52,733 had its RC network split
+  at a Metal2 point where three segments, two vias and a patch meet,
+  though LVS and DRC found it connected. Routing the net again gave the
+  same paths in the same order. The stage finds an order by trial and
+  fails if none joins the net; a net with a port is not handled.
 - The tune stage repairs setup on estimates for the nets that it changes,
   and in run 36 they read 0.17 ns better than the extraction on one path
   (+0.083 against -0.089 ns). The lead stage now repairs on the
@@ -263,13 +263,13 @@ the known misses and weaknesses.
   returns 18,960 for any width but four.
 - The clock-tree arcs of the Liberty views are timed without on-chip
   variation and without a driver on the clock ports, so the minimum of
-  `clk` at slow (2.395 ns in run 36) lies 0.25 ns, the delay of the
+  `clk` at slow (2.377 ns in run 39) lies 0.29 ns, the delay of the
   `buf_4` that the functional constraints put on `clk`, before the
-  earliest SRAM clock pin of sign-off's timing (2.646 ns). Timed the
+  earliest SRAM clock pin of `make clock-report` (2.663 ns). Timed the
   models' way, every arc of the three views equals its clock pin's
   arrival to the picosecond (`doc/integration.rst`, Clocks).
 - Release 1.2's first release run (`0d2fd3d`, run 25) left 193 of the 226
-  signal pins elsewhere on their edge than release 1.1; runs 34 and 36
+  signal pins elsewhere on their edge than release 1.1; runs 34, 36 and 39
   keep all of them in place, so a chip built on that first run's views
   must take the later ones.
 - The ECO stage picks a far flop's clock branch buffer by distance: the
