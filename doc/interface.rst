@@ -250,7 +250,8 @@ request is a rising edge on ``bist_start`` or a write of 1 to BIST_START.
 ``bist_start`` high when the core reset ends counts as a rising edge.
 ``bist_done`` rises when the test of all three buffers ends and stays high
 until the next BIST request is taken (one during a run is ignored) or the
-core is reset. ``bist_fail`` is valid while ``bist_done`` is high.
+core is reset. ``bist_fail`` is valid while ``bist_done`` is high and is
+low while ``bist_done`` is low.
 
 BIST tests buffer 0, then buffer 1, then buffer 2, the four banks of a
 buffer in parallel, with solid backgrounds (every bit of a word 0, or every

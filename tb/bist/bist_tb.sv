@@ -159,6 +159,17 @@ module bist_tb;
     $display("ERROR cycle %0d: %s", cycle, message);
   endtask
 
+  // bist_fail only with bist_done
+  int fail_alone = 0;
+
+  always @(negedge clk) begin
+    if (rst_n === 1'b1 && bist_done !== 1'b1 && bist_fail !== 1'b0) begin
+      if (fail_alone < 4)
+        fail($sformatf("bist_fail %b while bist_done is %b", bist_fail, bist_done));
+      fail_alone = fail_alone + 1;
+    end
+  end
+
   initial begin
     wait (clocks_set);
     while (cycle < WATCHDOG_CYCLES)
@@ -277,6 +288,7 @@ module bist_tb;
     logic [31:0] address;
     logic [31:0] pending;
     longint      requested;
+    int          polls;
 
     expected(order, expect_fail, expect_map, expect_address, expect_bank, expect_element, tie);
     expect_word = address_word(expect_fail, expect_bank, expect_address);
@@ -299,10 +311,18 @@ module bist_tb;
       end
     join_none
 
+    // the first poll falls inside the test, after the request cleared the
+    // last result
     status = '0;
+    polls  = 0;
     while ((status & STATUS_BIST_DONE) == '0 && cycle < requested + BIST_LIMIT) begin
       repeat (POLL_CYCLES) @(posedge clk);
       axi_read(ADDR_STATUS, status);
+      if (polls == 0 && (status & (STATUS_BIST_BUSY | STATUS_BIST_DONE | STATUS_BIST_FAIL)) !== STATUS_BIST_BUSY)
+        fail($sformatf("order %0d: STATUS %h during BIST, expected BIST_BUSY alone of the BIST bits", order, status));
+      if ((status & (STATUS_BIST_DONE | STATUS_BIST_FAIL)) === STATUS_BIST_FAIL)
+        fail($sformatf("order %0d: STATUS %h, BIST_FAIL without BIST_DONE", order, status));
+      polls = polls + 1;
     end
     axi_read(ADDR_BIST_MAP, map);
     axi_read(ADDR_BIST_ADDR, address);
