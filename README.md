@@ -331,7 +331,6 @@ another run is named. These are the known misses and weaknesses.
 - Continuous integration took 17 minutes on a clean clone of `db01b9c`
   beside the ECO trial's own checks, and 18 minutes on `5364b79`, within
   its 20-minute aim, but 23 minutes
-  (1,390 s) on `fe3bacc` beside both the release run and the ECO trial, and
-  24 minutes (1,438 s) alone on `882dcdb`, over the aim; the
-  bypass proof adds 2 minutes, the mutants 6, and the unit benches run
-  three side by side (3 minutes).
+  (1,390 s) on `fe3bacc` beside both the release run and the ECO trial; the
+  bypass proof adds 2 minutes, and the unit benches run three side by side
+  (3 minutes).
