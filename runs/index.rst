@@ -25,7 +25,10 @@ on it. Run 36 is the layout of release 1.3, with the window's wake fix, and run
 37 the ECO trial on it. Run 38 is release 1.3 laid out again at base
 revision 4, whose sign-off run failed only the parasitics check on one net, and
 run 39 run 38's layout with the wire order stage, the layout of release 1.3
-that is signed off. Run
+that is signed off. Run 40 builds run 39's layout again, with
+views byte-identical to run 39's, for the BIST simulation of the final
+netlist with the BIST bench's added checks, and its figures are the flow's
+own extraction. Run
 9's sign-off run was stopped once its one failing check was understood, so
 its figures are the flow's own extraction; run 10 is run 9's trim and final
 stages again with the commit shown. Area is the standard-cell area
@@ -118,6 +121,9 @@ No  Run              Commit   Stage       WNS (ns) TNS (ns)  Hold (ns) Overflow 
 39  run 38 with the  fa93809, sign-off    +0.052   0.000     +0.008    none      0 (drc, router)   782,906
     wire order       3961a1c  (record,
     stage                     release)
+40  run 39's layout cf39c8b  final       +0.074   0.000     +0.007    none      not run           782,906
+    built again for           (flow)
+    the BIST bench
 === ================ ======== =========== ======== ========= ========= ========= ================= =========================
 
 Records
@@ -197,3 +203,6 @@ Records
   38's one net, its cause in the extraction's ordering of the stored
   wire, the wire order stage, and the sign-off with the record and the
   release run of release 1.3.
+- ``24_bist_bench_final_netlist.rst``: run 40, the BIST bench's checks
+  of ``bist_fail`` and STATUS between a request and its end, seen failing
+  on the RTL with the fault and passing on the final netlist.

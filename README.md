@@ -289,11 +289,13 @@ another run is named. These are the known misses and weaknesses.
   bench; only the window unit bench fails on it.
 - The frozen top-level bench judges `bist_fail` only while `bist_done` is
   high, and a sequencer that sets `bist_fail` instead of clearing it when a
-  BIST request is taken passes every run of it. The BIST bench (`tb/bist/bist_tb.sv`) fails on that
-  fault: `bist_fail` must be low while `bist_done` is low, and the first
-  STATUS poll of each test must read BIST_BUSY without BIST_DONE and
-  BIST_FAIL. It counts for coverage and mutants, but at a release only the
-  top-level bench counts.
+  BIST request is taken passes every run of it. The BIST bench
+  (`tb/bist/bist_tb.sv`) fails on that fault: `bist_fail` must be low
+  while `bist_done` is low, and the first STATUS poll of each test must
+  read BIST_BUSY without BIST_DONE and BIST_FAIL. It passes on the RTL
+  and on the final netlist of run 40, run 39's layout built again
+  (`runs/24_bist_bench_final_netlist.rst`). It counts for coverage and
+  mutants, but at a release only the top-level bench counts.
 - The tune stage's crossing buffers delay the clock of the 56 record
   registers by 0.11 to 0.25 ns so that the bus tree can centre the
   crossings; its own reading
@@ -331,6 +333,7 @@ another run is named. These are the known misses and weaknesses.
 - Continuous integration took 17 minutes on a clean clone of `db01b9c`
   beside the ECO trial's own checks, and 18 minutes on `5364b79`, within
   its 20-minute aim, but 23 minutes
-  (1,390 s) on `fe3bacc` beside both the release run and the ECO trial; the
-  bypass proof adds 2 minutes, and the unit benches run three side by side
-  (3 minutes).
+  (1,390 s) on `fe3bacc` beside both the release run and the ECO trial,
+  and 24 minutes (1,457 s) on `a68f80a` beside a layout run; the bypass
+  proof adds 2 minutes, the mutants 6, and the unit benches run three side
+  by side (3 minutes).
