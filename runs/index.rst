@@ -121,7 +121,7 @@ No  Run              Commit   Stage       WNS (ns) TNS (ns)  Hold (ns) Overflow 
 39  run 38 with the  fa93809, sign-off    +0.052   0.000     +0.008    none      0 (drc, router)   782,906
     wire order       3961a1c  (record,
     stage                     release)
-40  run 39's layout cf39c8b  final       +0.074   0.000     +0.007    none      not run           782,906
+40  run 39's layout  cf39c8b  final       +0.074   0.000     +0.007    none      not run           782,906
     built again for           (flow)
     the BIST bench
 === ================ ======== =========== ======== ========= ========= ========= ================= =========================
