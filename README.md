@@ -332,8 +332,8 @@ another run is named. These are the known misses and weaknesses.
   `repair_design` did not (`runs/07_sram_pins_and_signoff.rst`).
 - Continuous integration took 17 minutes on a clean clone of `db01b9c`
   beside the ECO trial's own checks, and 18 minutes on `5364b79`, within
-  its 20-minute aim, but 23 minutes
-  (1,390 s) on `fe3bacc` beside both the release run and the ECO trial,
-  and 24 minutes (1,457 s) on `a68f80a` beside a layout run; the bypass
-  proof adds 2 minutes, the mutants 6, and the unit benches run three side
-  by side (3 minutes).
+  its 20-minute aim, but 23 minutes (1,390 s) on `fe3bacc` beside both the
+  release run and the ECO trial, 24 minutes (1,457 s) on `a68f80a` beside
+  a layout run, and 20 minutes (1,226 s) alone on `7bec644`. The bypass
+  proof adds 2 minutes, the mutants 5 to 6, and the unit benches run three
+  side by side (3 minutes).
